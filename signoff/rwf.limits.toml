@@ -1,0 +1,94 @@
+# Tridymite-RWF limits, from the specification
+kind = "block"
+kit = "asap7"
+cells = 100000                      # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 3.0                   # static drop per rail
+
+[routing]
+top_layer = "M7"                    # M8 and M9 carry the core's grid
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.0    # each window-store macro
+
+# Clocks: functional first, then scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111                   # 900 MHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 5.0                     # APB, asynchronous to clk
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                    # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.030]
+
+# Port environment
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Port budgets by interface
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "cmt_*"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "opd_*"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "sf_*"
+modes = ["func"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Throughput and operand latency from the workload run
+[[goal]]
+figure = "bench_ops_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_operand_latency_max"
+max = 5
