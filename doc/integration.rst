@@ -1,0 +1,78 @@
+Integrating Tridymite-RWF
+=========================
+
+Tridymite-RWF is delivered as one hardened block, ``rwf``, for each core of
+the die. This page tells you how to place it in the core, what its ports
+expect from their neighbours, and which views you receive. The behaviour at
+the ports is specified in :doc:`interface`.
+
+Placement in the core
+---------------------
+
+The block is a rectangle with a 1.3:1 aspect ratio, wide side east-west. Its
+pins are grouped by edge, and you should abut the neighbours on those edges.
+
+=====  ================================================  =====================
+Edge   Ports                                             Neighbour
+=====  ================================================  =====================
+west   ``dec_*``, ``cmt_*``                              decode and the reorder buffer
+east   ``wb_*``, ``opd_*``                               issue side and the execution pipes
+south  ``sf_*``                                          L1 data cache
+north  ``apb_*``, ``clk``, ``pclk``, ``rst_n``,          clock and reset entry, APB
+       ``preset_n``, ``scan_*``                          fabric, scan
+=====  ================================================  =====================
+
+Signals use M1 to M7. The core's power grid passes over the block on M8 and
+M9, and the block's supply pins (``VDD``, ``VSS``) are on M9 at the core's
+pitch, so you connect them by vias from your M9 straps.
+
+Port budgets
+------------
+
+The block was closed against the following external delays, counted from the
+mean clock arrival at the block's port registers. Every input is assumed to be
+driven by a ``BUFx4_ASAP7_75t_R`` and every output to carry 5 fF.
+
+=============================  =======  =========  ============================
+Ports                          Clock    Budget     Reason
+=============================  =======  =========  ============================
+``dec_*`` inputs               clk      500 ps     decode is across the west edge
+``dec_ready``                  clk      500 ps
+``cmt_*``                      clk      610 ps     the reorder buffer is across the core
+``wb_*``                       clk      400 ps     the pipes abut the east edge
+``opd_*``                      clk      445 ps
+``sf_*``                       clk      390 ps     each way
+``apb_*``                      pclk     2.0 ns     each way
+``scan_*``                     clk      40 %       of the period, in every mode
+=============================  =======  =========  ============================
+
+In the scan shift mode every port is held to 40 % of the 10 ns period.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``pclk`` are asynchronous in function. In the scan shift mode
+both must come from one tester source, in phase, at 100 MHz. Each reset is
+synchronized inside the block and must be held low for at least four cycles
+of its own clock. You may reset either domain alone. The outcome of every
+transfer in flight when a reset asserts is given in :doc:`interface`.
+
+Rules for the core
+------------------
+
+The core must keep the rules listed under *Rules for the core* in
+:doc:`interface`. The ones that most often break an integration are these:
+
+- The writebacks of flushed operations must be dropped from the edge after
+  the flush, or the block will flag a sticky error.
+- Checkpoints must be released as soon as no flush can name them. If they are
+  held until commit, eight are not enough for bursts of SAVE and RESTORE
+  groups and ``dec_ready`` drops.
+- The issue side must match writebacks from the cycle in which ``opd_*`` is
+  presented, because earlier writebacks are already inside ``opd_*``.
+
+Test
+----
+
+Scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Hold ``scan_mode``
+and ``scan_en`` low in function.
