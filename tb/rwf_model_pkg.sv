@@ -1,0 +1,1010 @@
+// Tridymite-RWF reference model
+
+package rwf_model_pkg;
+
+  localparam int REGISTERS = 136;
+  localparam int NO_REGISTER = -1;
+  localparam real FOREVER = 1.0e18;
+
+  typedef struct {
+    logic rst_n;
+    logic dec_valid;
+    logic [1:0] dec_op_valid;
+    logic [1:0] dec_save;
+    logic [1:0] dec_restore;
+    logic dec_checkpoint;
+    logic [3:0] dec_src_valid;
+    logic [19:0] dec_src_name;
+    logic [1:0] dec_dst_valid;
+    logic [9:0] dec_dst_name;
+    logic [1:0] cmt_valid;
+    logic cmt_flush;
+    logic [2:0] cmt_flush_id;
+    logic cmt_flush_all;
+    logic [2:0] cmt_window;
+    logic cmt_release;
+    logic [1:0] wb_valid;
+    logic [13:0] wb_tag;
+    logic [127:0] wb_data;
+    logic sf_cmd_valid;
+    logic sf_cmd_fill;
+    logic [2:0] sf_cmd_window;
+    logic sf_wdata_ready;
+    logic sf_rdata_valid;
+    logic [127:0] sf_rdata;
+    logic sf_rdata_poison;
+  } rwf_inputs;
+
+  typedef struct {
+    logic dec_ready;
+    logic [1:0] opd_valid;
+    logic [1:0] opd_dst_valid;
+    logic [13:0] opd_dst_tag;
+    logic [3:0] opd_src_valid;
+    logic [3:0] opd_ready;
+    logic [27:0] opd_tag;
+    logic [255:0] opd_data;
+    logic opd_checkpoint;
+    logic [2:0] opd_checkpoint_id;
+    logic sf_cmd_ready;
+    logic sf_wdata_valid;
+    logic [127:0] sf_wdata;
+    logic sf_rdata_ready;
+    logic sf_done;
+  } rwf_outputs;
+
+  // Register reached by a name in a window
+  function automatic int register_of(int name, int window);
+    if (name == 0) return NO_REGISTER;
+    if (name < 8) return 128 + name;
+    if (name < 24) return 16 * window + name - 8;
+    return 16 * ((window + 1) % 8) + name - 24;
+  endfunction
+
+  function automatic string register_text(int index);
+    if (index == NO_REGISTER) return "%g0";
+    if (index >= 128) return $sformatf("g%0d", index - 128);
+    return $sformatf("w%0d", index);
+  endfunction
+
+  // Xorshift generator, so that both simulators draw the same stimulus
+  class rwf_random;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+      if (state == 0) state = 1;
+      repeat (4) void'(next());
+    endfunction
+
+    function longint unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function int below(int count);
+      longint unsigned draw;
+      if (count <= 1) return 0;
+      draw = next() >> 11;
+      return int'(draw % longint'(count));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function bit [63:0] word();
+      return next();
+    endfunction
+  endclass
+
+  // Group offered by decode
+  class rwf_group;
+    bit [1:0] op_valid;
+    bit [1:0] save;
+    bit [1:0] restore;
+    bit checkpoint;
+    bit [3:0] src_valid;
+    bit [4:0] src_name[4];
+    bit [1:0] dst_valid;
+    bit [4:0] dst_name[2];
+    int wb_latency[2];
+    bit hold_checkpoint;
+    int label;
+
+    function new();
+      op_valid = 2'b01;
+      wb_latency[0] = 0;
+      wb_latency[1] = 0;
+      label = -1;
+    endfunction
+
+    function int operations();
+      return op_valid[1] ? 2 : 1;
+    endfunction
+  endclass
+
+  class rwf_operation;
+    int order;
+    int group;
+    int slot;
+    int label;
+    bit save;
+    bit restore;
+    bit [1:0] src_valid;
+    bit [4:0] src_name[2];
+    int src_register[2];
+    bit has_tag;
+    bit [4:0] dst_name;
+    int dst_register;
+    bit [6:0] tag;
+    bit presented;
+    int presented_cycle;
+    bit written;
+    int written_edge;
+    bit [63:0] data;
+    bit committed;
+    bit killed;
+    int wb_latency;
+  endclass
+
+  // Part of a group that renames in one cycle
+  class rwf_part;
+    rwf_operation ops[$];
+    bit [1:0] slots;
+    bit takes_checkpoint;
+    int checkpoint_window;
+    bit hold_checkpoint;
+    int accept_edge;
+    int group;
+    int label;
+    bit late_reported;
+  endclass
+
+  class rwf_checkpoint;
+    int id;
+    int kill_order;
+    int window;
+    int presented_cycle;
+    bit hold;
+    int release_edge;
+    int flush_edge;
+    int label;
+  endclass
+
+  // Values a register may hold over time, for reads across clock domains
+  class rwf_history;
+    int unsigned values[$];
+    real starts[$];
+    real ends[$];
+
+    function void set(int unsigned value, real at, real settle);
+      foreach (ends[i]) begin
+        if (ends[i] >= FOREVER) ends[i] = at + settle;
+      end
+      values.push_back(value);
+      starts.push_back(at);
+      ends.push_back(FOREVER);
+    endfunction
+
+    function void add(int unsigned value, real at);
+      values.push_back(value);
+      starts.push_back(at);
+      ends.push_back(FOREVER);
+    endfunction
+
+    function bit allows(int unsigned value, real start, real stop);
+      foreach (values[i]) begin
+        if (values[i] == value && starts[i] <= stop && ends[i] >= start) return 1;
+      end
+      return 0;
+    endfunction
+
+    function string describe(real start, real stop);
+      string text;
+      text = "";
+      foreach (values[i]) begin
+        if (starts[i] <= stop && ends[i] >= start) text = {text, $sformatf(" 0x%0h", values[i])};
+      end
+      return text;
+    endfunction
+
+    function void trim(real older_than);
+      for (int i = values.size() - 1; i >= 0; i--) begin
+        if (ends[i] < older_than) begin
+          values.delete(i);
+          starts.delete(i);
+          ends.delete(i);
+        end
+      end
+    endfunction
+  endclass
+
+  class rwf_model;
+    int depth;
+    int errors;
+    int error_limit;
+    int checks;
+    int unchecked_reads;
+    real clk_period;
+
+    // register contents
+    bit [63:0] value[REGISTERS];
+    bit known[REGISTERS];
+
+    // rename side
+    int rename_window;
+    int next_checkpoint;
+    int order;
+    int group_count;
+    rwf_part pending[$];
+    rwf_operation live[$];
+    rwf_checkpoint checkpoints[$];
+    int last_present_cycle;
+    int entry_free_from[$];
+    int checkpoint_freed_edge[$];
+    int entry_commit_edge[64];
+    int bank_next[3];
+    int drain_done_edge;
+    int full_flush_edge;
+    int full_flush_until;
+    int last_activity_edge;
+    int reset_group_count;
+
+    // what the last step saw
+    rwf_operation presented_now[$];
+    rwf_checkpoint new_checkpoints[$];
+    bit accepted_now;
+    int edge_index;
+    real edge_time;
+
+    // clk reset tracking
+    bit reset_seen;
+    int reset_fall;
+    int reset_rise;
+    int recovery_until;
+    real reset_assert_time[$];
+    real reset_release_time[$];
+
+    // spill and fill engine
+    bit sf_busy;
+    bit sf_fill;
+    int sf_window;
+    int sf_beat;
+    int sf_accept_edge;
+    int sf_last_edge;
+    int sf_done_cycle;
+    bit sf_started;
+    bit sf_held;
+    bit sf_taken_now;
+
+    // registers behind APB
+    rwf_history status;
+    rwf_history error_tag;
+    int error_edges[$];
+    int last_error_edge;
+
+    // statistics
+    int accepted_operations;
+    int offered_cycles;
+    int offered_tight_cycles;
+    int stalled_cycles;
+    int latency_max;
+    int latency_min;
+    int presented_parts;
+    int checkpoint_stalls;
+
+    function new(real period);
+      clk_period = period;
+      depth = 32;
+      error_limit = 30;
+      status = new();
+      error_tag = new();
+      status.set(0, 0.0, 0.0);
+      error_tag.set(0, 0.0, 0.0);
+      for (int i = 0; i < REGISTERS; i++) known[i] = 0;
+      reset_seen = 0;
+      recovery_until = -1;
+      clear_statistics();
+      hard_reset(0.0);
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= error_limit) $display("BENCH ERROR edge %0d: %s", edge_index, text);
+    endfunction
+
+    function void clear_statistics();
+      accepted_operations = 0;
+      offered_cycles = 0;
+      offered_tight_cycles = 0;
+      stalled_cycles = 0;
+      latency_max = 0;
+      latency_min = 1000;
+      presented_parts = 0;
+      checkpoint_stalls = 0;
+    endfunction
+
+    // Reset of the clk domain as the model sees it
+    function void hard_reset(real at);
+      foreach (pending[i]) foreach (pending[i].ops[j]) pending[i].ops[j].killed = 1;
+      foreach (live[i]) live[i].killed = 1;
+      pending.delete();
+      live.delete();
+      checkpoints.delete();
+      entry_free_from.delete();
+      checkpoint_freed_edge.delete();
+      error_edges.delete();
+      for (int i = 0; i < 64; i++) entry_commit_edge[i] = -1000;
+      for (int i = 0; i < 3; i++) bank_next[i] = 0;
+      for (int i = 0; i < REGISTERS; i++) known[i] = 0;
+      rename_window = 0;
+      next_checkpoint = 0;
+      reset_group_count = group_count;
+      last_present_cycle = -1000;
+      drain_done_edge = 0;
+      full_flush_edge = -1000;
+      full_flush_until = -1000;
+      sf_busy = 0;
+      sf_done_cycle = -1000;
+      last_error_edge = -1000;
+      status.set(0, at, 0.0);
+      error_tag.set(0, at, 0.0);
+    endfunction
+
+    // Committed value known to the bench
+    function void set_value(int index, bit [63:0] data);
+      value[index] = data;
+      known[index] = 1;
+    endfunction
+
+    function bit quiet(int margin);
+      return pending.size() == 0 && !sf_busy && edge_index > last_activity_edge + margin
+             && edge_index > drain_done_edge + margin && !reset_seen;
+    endfunction
+
+    function int unsigned state_value();
+      int unsigned result;
+      result = rename_window & 7;
+      result |= (checkpoints.size() & 15) << 8;
+      result |= ((depth - live.size()) & 63) << 16;
+      return result;
+    endfunction
+
+    // Entries that a rename at edge R cannot allocate
+    function int entries_in_use(int rename_edge);
+      int count;
+      count = live.size();
+      foreach (entry_free_from[i]) if (entry_free_from[i] > rename_edge) count++;
+      return count;
+    endfunction
+
+    function int checkpoints_in_use(int rename_edge);
+      int count;
+      count = checkpoints.size();
+      foreach (checkpoint_freed_edge[i]) if (checkpoint_freed_edge[i] >= rename_edge - 1) count++;
+      return count;
+    endfunction
+
+    function int part_entries(rwf_part part);
+      int count;
+      count = 0;
+      foreach (part.ops[i]) if (part.ops[i].has_tag) count++;
+      return count;
+    endfunction
+
+    function bit could_stall(rwf_part part, int rename_edge);
+      if (part.takes_checkpoint && checkpoints_in_use(rename_edge) >= 8) return 1;
+      if (entries_in_use(rename_edge) + part_entries(part) > depth) return 1;
+      return 0;
+    endfunction
+
+    // Free entries and checkpoints left after the accepted groups
+    function int spare_entries(int at_edge);
+      int count;
+      count = depth - entries_in_use(at_edge + 1);
+      foreach (pending[i]) count -= part_entries(pending[i]);
+      return count;
+    endfunction
+
+    function int spare_checkpoints(int at_edge);
+      int count;
+      count = 8 - checkpoints_in_use(at_edge + 1);
+      foreach (pending[i]) if (pending[i].takes_checkpoint) count--;
+      return count;
+    endfunction
+
+    function void trim(int at_edge);
+      for (int i = entry_free_from.size() - 1; i >= 0; i--)
+        if (entry_free_from[i] < at_edge - 4) entry_free_from.delete(i);
+      for (int i = checkpoint_freed_edge.size() - 1; i >= 0; i--)
+        if (checkpoint_freed_edge[i] < at_edge - 4) checkpoint_freed_edge.delete(i);
+      while (error_edges.size() > 0 && error_edges[0] < at_edge - 4000) void'(error_edges.pop_front());
+      status.trim(edge_time - 20000.0);
+      error_tag.trim(edge_time - 20000.0);
+    endfunction
+
+    // Decode side
+    function void accept(rwf_inputs in, rwf_group offered, int at_edge);
+      rwf_operation ops[$];
+      rwf_operation op;
+      rwf_part part;
+      int window;
+      int window_before[2];
+      bit is_split;
+      bit needs_checkpoint;
+      bit [1:0] valid;
+
+      valid = in.dec_op_valid;
+      if (valid != 2'b01 && valid != 2'b11) begin
+        fail($sformatf("bench offered dec_op_valid %b", valid));
+        return;
+      end
+      window = rename_window;
+      for (int s = 0; s < 2; s++) begin
+        if (!valid[s]) continue;
+        op = new();
+        op.order = order++;
+        op.group = group_count;
+        op.slot = s;
+        op.label = offered != null ? offered.label : -1;
+        op.wb_latency = offered != null ? offered.wb_latency[s] : 0;
+        op.save = in.dec_save[s];
+        op.restore = in.dec_restore[s];
+        window_before[s] = window;
+        for (int i = 0; i < 2; i++) begin
+          op.src_valid[i] = in.dec_src_valid[2 * s + i];
+          op.src_name[i] = in.dec_src_name[5 * (2 * s + i) +: 5];
+          op.src_register[i] = register_of(op.src_name[i], window);
+        end
+        if (op.save) window = (window + 7) % 8;
+        if (op.restore) window = (window + 1) % 8;
+        op.dst_name = in.dec_dst_name[5 * s +: 5];
+        op.has_tag = in.dec_dst_valid[s] && op.dst_name != 0;
+        op.dst_register = op.has_tag ? register_of(op.dst_name, window) : NO_REGISTER;
+        ops.push_back(op);
+      end
+      rename_window = window;
+
+      needs_checkpoint = in.dec_checkpoint;
+      foreach (ops[i]) if (ops[i].save || ops[i].restore) needs_checkpoint = 1;
+      is_split = 0;
+      if (ops.size() == 2 && (ops[0].save || ops[0].restore)) begin
+        if (ops[1].save || ops[1].restore) is_split = 1;
+        for (int i = 0; i < 2; i++)
+          if (ops[0].has_tag && ops[1].src_valid[i] && ops[1].src_name[i] == ops[0].dst_name) is_split = 1;
+      end
+
+      if (is_split) begin
+        for (int s = 0; s < 2; s++) begin
+          part = new();
+          part.ops.push_back(ops[s]);
+          part.slots = s == 0 ? 2'b01 : 2'b10;
+          part.takes_checkpoint = s == 0 ? needs_checkpoint : (ops[1].save || ops[1].restore);
+          part.checkpoint_window = window_before[s];
+          part.hold_checkpoint = offered != null ? offered.hold_checkpoint : 0;
+          part.accept_edge = at_edge;
+          part.group = group_count;
+          part.label = offered != null ? offered.label : -1;
+          pending.push_back(part);
+        end
+      end else begin
+        part = new();
+        foreach (ops[i]) part.ops.push_back(ops[i]);
+        part.slots = valid;
+        part.takes_checkpoint = needs_checkpoint;
+        part.checkpoint_window = window_before[0];
+        part.hold_checkpoint = offered != null ? offered.hold_checkpoint : 0;
+        part.accept_edge = at_edge;
+        part.group = group_count;
+        part.label = offered != null ? offered.label : -1;
+        pending.push_back(part);
+      end
+      group_count++;
+      accepted_operations += ops.size();
+      accepted_now = 1;
+      last_activity_edge = at_edge;
+    endfunction
+
+    // Commit side
+    function void commit_oldest(int at_edge);
+      rwf_operation op;
+      int bank;
+      int slot;
+      if (live.size() == 0) begin
+        fail("bench committed with no live entry");
+        return;
+      end
+      op = live.pop_front();
+      if (!op.written) fail($sformatf("bench committed unwritten tag 0x%0h", op.tag));
+      op.committed = 1;
+      set_value(op.dst_register, op.data);
+      entry_commit_edge[op.tag[5:0]] = at_edge;
+      bank = op.dst_register >= 128 ? 2 : op.dst_register % 2;
+      slot = at_edge + 1 > bank_next[bank] ? at_edge + 1 : bank_next[bank];
+      bank_next[bank] = slot + 1;
+      entry_free_from.push_back(slot + 8);
+      if (slot + 8 > drain_done_edge) drain_done_edge = slot + 8;
+      last_activity_edge = at_edge;
+    endfunction
+
+    function void release_oldest(int at_edge);
+      if (checkpoints.size() == 0) begin
+        fail("bench released with no live checkpoint");
+        return;
+      end
+      void'(checkpoints.pop_front());
+      checkpoint_freed_edge.push_back(at_edge);
+      last_activity_edge = at_edge;
+    endfunction
+
+    function int find_checkpoint(int id);
+      foreach (checkpoints[i]) if (checkpoints[i].id == id) return i;
+      return -1;
+    endfunction
+
+    function void kill_pending();
+      foreach (pending[i]) foreach (pending[i].ops[j]) pending[i].ops[j].killed = 1;
+      pending.delete();
+      last_present_cycle = -1000;
+    endfunction
+
+    function void flush_to(int index, int at_edge);
+      rwf_checkpoint target;
+      target = checkpoints[index];
+      kill_pending();
+      for (int i = live.size() - 1; i >= 0; i--) begin
+        if (live[i].order >= target.kill_order) begin
+          live[i].killed = 1;
+          entry_free_from.push_back(at_edge + 2);
+          live.delete(i);
+        end
+      end
+      while (checkpoints.size() > index) begin
+        void'(checkpoints.pop_back());
+        checkpoint_freed_edge.push_back(at_edge);
+      end
+      next_checkpoint = target.id;
+      rename_window = target.window;
+      last_activity_edge = at_edge;
+    endfunction
+
+    function void flush_all(int window, int at_edge);
+      kill_pending();
+      foreach (live[i]) begin
+        live[i].killed = 1;
+        entry_free_from.push_back(at_edge + 2);
+      end
+      live.delete();
+      while (checkpoints.size() > 0) begin
+        void'(checkpoints.pop_back());
+        checkpoint_freed_edge.push_back(at_edge);
+      end
+      next_checkpoint = 0;
+      rename_window = window;
+      full_flush_edge = at_edge;
+      full_flush_until = (drain_done_edge > at_edge + 2 ? drain_done_edge : at_edge + 2) + 4;
+      last_activity_edge = at_edge;
+    endfunction
+
+    function void error_event(bit [6:0] tag, int at_edge);
+      real settle;
+      settle = 6.0 * clk_period;
+      status.set(1, edge_time, settle);
+      if (last_error_edge == at_edge) error_tag.add(tag, edge_time);
+      else error_tag.set(tag, edge_time, settle);
+      last_error_edge = at_edge;
+      error_edges.push_back(at_edge);
+    endfunction
+
+    function void writeback(bit [6:0] tag, bit [63:0] data, int at_edge, rwf_operation dying[$]);
+      foreach (dying[i]) begin
+        if (dying[i].presented && dying[i].has_tag && dying[i].tag[5:0] == tag[5:0]) begin
+          // A stale generation on an entry freed at this edge has no stated outcome
+          if (dying[i].tag != tag) status.add(1, edge_time);
+          return;
+        end
+      end
+      foreach (live[i]) begin
+        if (live[i].tag[5:0] == tag[5:0]) begin
+          if (live[i].tag == tag && !live[i].written) begin
+            live[i].written = 1;
+            live[i].written_edge = at_edge;
+            live[i].data = data;
+            return;
+          end
+          break;
+        end
+      end
+      error_event(tag, at_edge);
+    endfunction
+
+    // Bit 0 of STATUS after a write of one, given the errors that met it
+    function void clear_status(real start, real stop);
+      int first;
+      int last;
+      int hits;
+      first = edge_index - int'((edge_time - start) / clk_period) - 1;
+      last = edge_index;
+      hits = 0;
+      foreach (error_edges[i]) if (error_edges[i] >= first && error_edges[i] <= last) hits++;
+      if (hits == 0) begin
+        status.set(0, start, stop - start);
+      end else if (hits < last - first + 1) begin
+        status.add(0, start);
+      end
+    endfunction
+
+    // Operand lane check against the value rule
+    function void check_lane(rwf_operation op, int i, int lane, rwf_outputs now, int load_edge);
+      int index;
+      rwf_operation producer;
+      logic ready;
+      logic [6:0] tag;
+      logic [63:0] data;
+      string where;
+
+      ready = now.opd_ready[lane];
+      tag = now.opd_tag[7 * lane +: 7];
+      data = now.opd_data[64 * lane +: 64];
+      index = op.src_register[i];
+      where = $sformatf("group %0d slot %0d lane %0d (name %0d, %s, label %0d)",
+                        op.group, op.slot, lane, op.src_name[i], register_text(index), op.label);
+      checks++;
+      if (index == NO_REGISTER) begin
+        if (ready !== 1'b1 || data !== 64'd0)
+          fail($sformatf("%s: expected ready 1 data 0, saw ready %b data 0x%0h", where, ready, data));
+        return;
+      end
+      producer = null;
+      for (int k = live.size() - 1; k >= 0; k--) begin
+        if (live[k].dst_register == index) begin
+          producer = live[k];
+          break;
+        end
+      end
+      if (producer != null) begin
+        if (producer.written && producer.written_edge <= load_edge) begin
+          if (ready !== 1'b1 || data !== producer.data)
+            fail($sformatf("%s: expected value 0x%0h of tag 0x%0h (written at edge %0d, load edge %0d), saw ready %b data 0x%0h tag 0x%0h",
+                           where, producer.data, producer.tag, producer.written_edge, load_edge, ready, data, tag));
+        end else begin
+          if (ready !== 1'b0 || tag !== producer.tag)
+            fail($sformatf("%s: expected tag 0x%0h not ready (load edge %0d), saw ready %b tag 0x%0h data 0x%0h",
+                           where, producer.tag, load_edge, ready, tag, data));
+        end
+      end else begin
+        if (ready !== 1'b1)
+          fail($sformatf("%s: expected the committed value, saw ready %b tag 0x%0h", where, ready, tag));
+        else if (known[index] && data !== value[index])
+          fail($sformatf("%s: expected committed value 0x%0h, saw 0x%0h", where, value[index], data));
+      end
+    endfunction
+
+    function void present(rwf_part part, rwf_outputs now, int cycle);
+      int load_edge;
+      int slot;
+      int latency;
+      logic [6:0] tag;
+      rwf_checkpoint checkpoint;
+
+      load_edge = cycle - 1;
+      latency = load_edge - part.accept_edge;
+      if (latency > latency_max) latency_max = latency;
+      if (latency < latency_min) latency_min = latency;
+      presented_parts++;
+      if (now.opd_valid !== part.slots)
+        fail($sformatf("group %0d: opd_valid %b, expected %b", part.group, now.opd_valid, part.slots));
+      foreach (part.ops[k]) begin
+        rwf_operation op;
+        op = part.ops[k];
+        slot = op.slot;
+        if (now.opd_src_valid[2 * slot +: 2] !== op.src_valid)
+          fail($sformatf("group %0d slot %0d: opd_src_valid %b, expected %b",
+                         op.group, slot, now.opd_src_valid[2 * slot +: 2], op.src_valid));
+        if (now.opd_dst_valid[slot] !== op.has_tag)
+          fail($sformatf("group %0d slot %0d: opd_dst_valid %b, expected %b",
+                         op.group, slot, now.opd_dst_valid[slot], op.has_tag));
+        for (int i = 0; i < 2; i++) if (op.src_valid[i]) check_lane(op, i, 2 * slot + i, now, load_edge);
+        op.presented = 1;
+        op.presented_cycle = cycle;
+        if (op.has_tag) begin
+          tag = now.opd_dst_tag[7 * slot +: 7];
+          if ($isunknown(tag)) begin
+            fail($sformatf("group %0d slot %0d: unknown opd_dst_tag", op.group, slot));
+            tag = 0;
+          end
+          if (tag[5:0] >= depth) fail($sformatf("group %0d slot %0d: tag 0x%0h names no entry", op.group, slot, tag));
+          foreach (live[j]) if (live[j].tag[5:0] == tag[5:0])
+            fail($sformatf("group %0d slot %0d: tag 0x%0h already held by live group %0d", op.group, slot, tag, live[j].group));
+          if (entry_commit_edge[tag[5:0]] >= cycle - 4)
+            fail($sformatf("group %0d slot %0d: entry of tag 0x%0h reused older_than its drain", op.group, slot, tag));
+          op.tag = tag;
+          live.push_back(op);
+        end
+        presented_now.push_back(op);
+      end
+      if (now.opd_checkpoint !== part.takes_checkpoint) begin
+        fail($sformatf("group %0d: opd_checkpoint %b, expected %b", part.group, now.opd_checkpoint, part.takes_checkpoint));
+      end else if (part.takes_checkpoint) begin
+        if (now.opd_checkpoint_id !== next_checkpoint[2:0])
+          fail($sformatf("group %0d: opd_checkpoint_id %0d, expected %0d", part.group, now.opd_checkpoint_id, next_checkpoint));
+        if (checkpoints.size() >= 8) fail($sformatf("group %0d: a ninth checkpoint was taken", part.group));
+        checkpoint = new();
+        checkpoint.id = next_checkpoint;
+        checkpoint.kill_order = part.ops[0].order;
+        checkpoint.window = part.checkpoint_window;
+        checkpoint.presented_cycle = cycle;
+        checkpoint.hold = part.hold_checkpoint;
+        checkpoint.release_edge = -1;
+        checkpoint.flush_edge = -1;
+        checkpoint.label = part.label;
+        checkpoints.push_back(checkpoint);
+        new_checkpoints.push_back(checkpoint);
+        next_checkpoint = (next_checkpoint + 1) % 8;
+      end
+      last_present_cycle = cycle;
+      last_activity_edge = cycle;
+    endfunction
+
+    function void check_operands(rwf_outputs now, int at_edge);
+      int cycle;
+      int expected;
+      rwf_part head;
+
+      cycle = at_edge + 1;
+      if (pending.size() == 0) begin
+        if (now.opd_valid !== 2'b00) fail($sformatf("opd_valid %b with no group due", now.opd_valid));
+        return;
+      end
+      head = pending[0];
+      expected = head.accept_edge + 5;
+      if (last_present_cycle + 1 > expected) expected = last_present_cycle + 1;
+      if (now.opd_valid === 2'b00) begin
+        if (cycle >= expected && !could_stall(head, cycle - 4) && !head.late_reported) begin
+          fail($sformatf("group %0d (label %0d) accepted at edge %0d not presented in cycle %0d",
+                         head.group, head.label, head.accept_edge, cycle));
+          head.late_reported = 1;
+        end
+        if (cycle >= expected && head.takes_checkpoint && checkpoints_in_use(cycle - 4) >= 8) checkpoint_stalls++;
+        if (cycle > expected + 500) begin
+          fail($sformatf("group %0d never presented", head.group));
+          void'(pending.pop_front());
+        end
+        return;
+      end
+      if (cycle < expected)
+        fail($sformatf("group %0d accepted at edge %0d presented early, in cycle %0d (expected %0d)",
+                       head.group, head.accept_edge, cycle, expected));
+      void'(pending.pop_front());
+      present(head, now, cycle);
+    endfunction
+
+    // Spill beat expected starts the committed values
+    function void check_spill_beat(logic [127:0] beat);
+      int low;
+      int high;
+      low = register_of(16 + 2 * sf_beat, sf_window);
+      high = register_of(17 + 2 * sf_beat, sf_window);
+      checks++;
+      if ((known[low] && beat[63:0] !== value[low]) || (known[high] && beat[127:64] !== value[high]) || $isunknown(beat) && known[low] && known[high])
+        fail($sformatf("spill window %0d beat %0d: saw 0x%0h, expected 0x%0h_%0h (known %b%b)",
+                       sf_window, sf_beat, beat, value[high], value[low], known[high], known[low]));
+    endfunction
+
+    function void step_spill_fill(rwf_inputs in, rwf_outputs previous, rwf_outputs now, int at_edge);
+      int cycle;
+      bit taken;
+      cycle = at_edge + 1;
+
+      if (in.sf_cmd_valid === 1'b1 && previous.sf_cmd_ready === 1'b1) begin
+        if (sf_busy) fail("spill/fill command accepted while the engine was busy");
+        sf_busy = 1;
+        sf_fill = in.sf_cmd_fill;
+        sf_window = in.sf_cmd_window;
+        sf_beat = 0;
+        sf_accept_edge = at_edge;
+        sf_last_edge = -1000;
+        sf_done_cycle = -1000;
+        sf_started = 0;
+        sf_held = 1;
+        last_activity_edge = at_edge;
+      end
+
+      taken = 0;
+      if (sf_busy && !sf_fill && sf_beat < 8) begin
+        if (sf_started && in.sf_wdata_ready !== 1'b1) sf_held = 0;
+        if (previous.sf_wdata_valid === 1'b1 && in.sf_wdata_ready === 1'b1) begin
+          taken = 1;
+          sf_beat++;
+          if (sf_beat == 8) sf_last_edge = at_edge;
+        end
+      end
+      if (sf_busy && sf_fill && sf_beat < 8 && at_edge > sf_accept_edge) begin
+        if (in.sf_rdata_valid !== 1'b1) sf_held = 0;
+        if (in.sf_rdata_valid === 1'b1 && previous.sf_rdata_ready === 1'b1) begin
+          taken = 1;
+          set_value(register_of(16 + 2 * sf_beat, sf_window), in.sf_rdata[63:0]);
+          set_value(register_of(17 + 2 * sf_beat, sf_window), in.sf_rdata[127:64]);
+          sf_beat++;
+          if (sf_beat == 8) sf_last_edge = at_edge;
+        end
+      end
+      sf_taken_now = taken;
+
+      // sf_done window
+      if (now.sf_done === 1'b1) begin
+        if (!(sf_busy && sf_beat == 8 && cycle >= sf_last_edge + 1 && cycle <= sf_last_edge + 2))
+          fail($sformatf("sf_done in cycle %0d out of place (beats %0d, last beat at edge %0d)", cycle, sf_beat, sf_last_edge));
+        else begin
+          sf_busy = 0;
+          sf_done_cycle = cycle;
+          last_activity_edge = at_edge;
+        end
+      end else if (now.sf_done !== 1'b0) begin
+        fail("sf_done unknown");
+      end else if (sf_busy && sf_beat == 8 && cycle >= sf_last_edge + 2) begin
+        fail($sformatf("sf_done missing after the last beat at edge %0d", sf_last_edge));
+        sf_busy = 0;
+        sf_done_cycle = cycle;
+      end
+      if (now.sf_done === 1'b1 && previous.sf_done === 1'b1) fail("sf_done longer than one cycle");
+
+      // spill beats
+      if (now.sf_wdata_valid === 1'b1) begin
+        if (!(sf_busy && !sf_fill && sf_beat < 8)) fail($sformatf("sf_wdata_valid with no spill beat due (beats %0d)", sf_beat));
+        else begin
+          sf_started = 1;
+          check_spill_beat(now.sf_wdata);
+        end
+      end else if (now.sf_wdata_valid !== 1'b0) begin
+        fail("sf_wdata_valid unknown");
+      end else if (sf_busy && !sf_fill && sf_beat < 8) begin
+        if (previous.sf_wdata_valid === 1'b1 && !taken) fail($sformatf("spill beat %0d withdrawn older_than it was taken", sf_beat));
+        if (sf_held && taken && sf_beat > 0) fail($sformatf("spill beat %0d late with sf_wdata_ready held high", sf_beat));
+      end
+
+      // fill beats
+      if (now.sf_rdata_ready === 1'b1) begin
+        if (!(sf_busy && sf_fill && sf_beat < 8)) fail($sformatf("sf_rdata_ready with no fill beat due (beats %0d)", sf_beat));
+      end else if (now.sf_rdata_ready !== 1'b0) begin
+        fail("sf_rdata_ready unknown");
+      end else if (sf_busy && sf_fill && sf_beat > 0 && sf_beat < 8 && sf_held && taken) begin
+        fail($sformatf("fill beat %0d not taken in the next cycle with sf_rdata_valid held high", sf_beat));
+      end
+
+      // sf_cmd_ready
+      if (sf_busy && cycle > sf_accept_edge) begin
+        if (now.sf_cmd_ready !== 1'b0) fail("sf_cmd_ready high while the engine is busy");
+      end else if (!sf_busy && cycle >= sf_done_cycle + 2 && cycle > recovery_until) begin
+        if (now.sf_cmd_ready !== 1'b1) fail("sf_cmd_ready low with the engine idle");
+      end
+
+      if (sf_busy && cycle > sf_accept_edge + 400) begin
+        fail("spill/fill command did not finish");
+        sf_busy = 0;
+      end
+    endfunction
+
+    function void check_dec_ready(rwf_outputs now, int at_edge, bit offered_valid);
+      int cycle;
+      bit must_low;
+      bit may_low;
+      int unrenamed;
+      int expected;
+      cycle = at_edge + 1;
+
+      must_low = (cycle == full_flush_edge + 1) || (sf_busy && cycle > sf_accept_edge) || (cycle == sf_done_cycle);
+      may_low = must_low || cycle <= full_flush_until || cycle == sf_done_cycle + 1 || cycle <= recovery_until;
+      if (spare_entries(at_edge) < 4 || spare_checkpoints(at_edge) < 2) may_low = 1;
+      unrenamed = 0;
+      expected = last_present_cycle;
+      foreach (pending[i]) begin
+        int part_cycle;
+        part_cycle = pending[i].accept_edge + 5;
+        if (expected + 1 > part_cycle) part_cycle = expected + 1;
+        expected = part_cycle;
+        if (part_cycle - 4 > at_edge || pending[i].late_reported) unrenamed++;
+      end
+      if (unrenamed >= 2) may_low = 1;
+
+      if (must_low && now.dec_ready !== 1'b0)
+        fail($sformatf("dec_ready %b in cycle %0d, expected low", now.dec_ready, cycle));
+      if (!may_low && now.dec_ready !== 1'b1)
+        fail($sformatf("dec_ready %b in cycle %0d with free entries and checkpoints (spare %0d, %0d)",
+                       now.dec_ready, cycle, spare_entries(at_edge), spare_checkpoints(at_edge)));
+    endfunction
+
+    // One clk edge: apply what was sampled at edge e, then check the outputs of cycle e + 1
+    function void step(int at_edge, real at_time, rwf_inputs in, rwf_outputs previous, rwf_outputs now, rwf_group offered);
+      int commits;
+      int index;
+      bit full;
+      bit flush;
+      rwf_operation dying[$];
+      bit checking;
+
+      edge_index = at_edge;
+      edge_time = at_time;
+      presented_now.delete();
+      new_checkpoints.delete();
+      accepted_now = 0;
+      trim(at_edge);
+
+      // clk reset order
+      if (in.rst_n !== 1'b1 && !reset_seen) begin
+        reset_seen = 1;
+        reset_fall = at_edge;
+        reset_rise = -1;
+      end
+      if (reset_seen && in.rst_n === 1'b1 && reset_rise < 0 && at_edge > reset_fall) reset_rise = at_edge;
+      if (reset_seen) begin
+        if (at_edge == reset_fall + 2) begin
+          hard_reset(at_time);
+          reset_assert_time.push_back(at_time);
+        end
+        if (at_edge >= reset_fall + 3) begin
+          if (now.dec_ready !== 1'b0 || now.sf_cmd_ready !== 1'b0 || now.sf_rdata_ready !== 1'b0 ||
+              now.opd_valid !== 2'b00 || now.sf_wdata_valid !== 1'b0 || now.sf_done !== 1'b0)
+            fail($sformatf("ports not idle in reset: dec_ready %b sf_cmd_ready %b sf_rdata_ready %b opd_valid %b sf_wdata_valid %b sf_done %b",
+                           now.dec_ready, now.sf_cmd_ready, now.sf_rdata_ready, now.opd_valid, now.sf_wdata_valid, now.sf_done));
+        end
+        if (reset_rise >= 0 && at_edge == reset_rise + 1) begin
+          reset_seen = 0;
+          recovery_until = reset_rise + 3;
+          reset_release_time.push_back(at_time);
+          last_activity_edge = at_edge;
+        end
+        if (at_edge >= reset_fall + 2) return;
+      end
+      checking = !reset_seen;
+
+      // decode
+      if (in.dec_valid === 1'b1) begin
+        offered_cycles++;
+        if (spare_entries(at_edge) < (offered != null ? 2 * offered.operations() : 2)) offered_tight_cycles++;
+        if (previous.dec_ready !== 1'b1) stalled_cycles++;
+      end
+      if (in.dec_valid === 1'b1 && previous.dec_ready === 1'b1) accept(in, offered, at_edge);
+
+      // commit older_than flush
+      commits = in.cmt_valid == 2'b11 ? 2 : (in.cmt_valid == 2'b01 ? 1 : 0);
+      for (int i = 0; i < commits; i++) commit_oldest(at_edge);
+
+      full = in.cmt_flush_all === 1'b1;
+      flush = in.cmt_flush === 1'b1 && !full;
+      if (in.cmt_release === 1'b1 && !full) release_oldest(at_edge);
+      index = -1;
+      if (flush) begin
+        index = find_checkpoint(in.cmt_flush_id);
+        if (index < 0) begin
+          fail($sformatf("bench flushed checkpoint %0d, which is not live", in.cmt_flush_id));
+          flush = 0;
+        end
+      end
+      if (full) foreach (live[i]) dying.push_back(live[i]);
+      if (flush) foreach (live[i]) if (live[i].order >= checkpoints[index].kill_order) dying.push_back(live[i]);
+
+      // writebacks, pipe 0 first
+      for (int p = 0; p < 2; p++)
+        if (in.wb_valid[p] === 1'b1) writeback(in.wb_tag[7 * p +: 7], in.wb_data[64 * p +: 64], at_edge, dying);
+
+      if (full) flush_all(in.cmt_window, at_edge);
+      else if (flush) flush_to(index, at_edge);
+
+      // outputs of the next cycle
+      if (checking) begin
+        step_spill_fill(in, previous, now, at_edge);
+        check_operands(now, at_edge);
+        check_dec_ready(now, at_edge, in.dec_valid === 1'b1);
+      end
+    endfunction
+  endclass
+
+endpackage

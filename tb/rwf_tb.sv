@@ -1,0 +1,1947 @@
+// Tridymite-RWF top-level testbench
+
+module rwf_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import rwf_model_pkg::*;
+
+  localparam real PCLK_PERIOD = 5.0;
+  localparam real PCLK_OFFSET = 1.37;
+  localparam int APB_LIMIT = 12;
+
+  // clocks, resets and scan
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic preset_n;
+  logic scan_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // decode
+  logic dec_valid;
+  logic dec_ready;
+  logic [1:0] dec_op_valid;
+  logic [1:0] dec_save;
+  logic [1:0] dec_restore;
+  logic dec_checkpoint;
+  logic [3:0] dec_src_valid;
+  logic [19:0] dec_src_name;
+  logic [1:0] dec_dst_valid;
+  logic [9:0] dec_dst_name;
+
+  // commit, flush and release
+  logic [1:0] cmt_valid;
+  logic cmt_flush;
+  logic [2:0] cmt_flush_id;
+  logic cmt_flush_all;
+  logic [2:0] cmt_window;
+  logic cmt_release;
+
+  // writeback
+  logic [1:0] wb_valid;
+  logic [13:0] wb_tag;
+  logic [127:0] wb_data;
+
+  // operands
+  logic [1:0] opd_valid;
+  logic [1:0] opd_dst_valid;
+  logic [13:0] opd_dst_tag;
+  logic [3:0] opd_src_valid;
+  logic [3:0] opd_ready;
+  logic [27:0] opd_tag;
+  logic [255:0] opd_data;
+  logic opd_checkpoint;
+  logic [2:0] opd_checkpoint_id;
+
+  // spill and fill
+  logic sf_cmd_valid;
+  logic sf_cmd_ready;
+  logic sf_cmd_fill;
+  logic [2:0] sf_cmd_window;
+  logic sf_wdata_valid;
+  logic sf_wdata_ready;
+  logic [127:0] sf_wdata;
+  logic sf_rdata_valid;
+  logic sf_rdata_ready;
+  logic [127:0] sf_rdata;
+  logic sf_rdata_poison;
+  logic sf_done;
+
+  // APB
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  rwf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .preset_n(preset_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .dec_valid(dec_valid),
+    .dec_ready(dec_ready),
+    .dec_op_valid(dec_op_valid),
+    .dec_save(dec_save),
+    .dec_restore(dec_restore),
+    .dec_checkpoint(dec_checkpoint),
+    .dec_src_valid(dec_src_valid),
+    .dec_src_name(dec_src_name),
+    .dec_dst_valid(dec_dst_valid),
+    .dec_dst_name(dec_dst_name),
+    .cmt_valid(cmt_valid),
+    .cmt_flush(cmt_flush),
+    .cmt_flush_id(cmt_flush_id),
+    .cmt_flush_all(cmt_flush_all),
+    .cmt_window(cmt_window),
+    .cmt_release(cmt_release),
+    .wb_valid(wb_valid),
+    .wb_tag(wb_tag),
+    .wb_data(wb_data),
+    .opd_valid(opd_valid),
+    .opd_dst_valid(opd_dst_valid),
+    .opd_dst_tag(opd_dst_tag),
+    .opd_src_valid(opd_src_valid),
+    .opd_ready(opd_ready),
+    .opd_tag(opd_tag),
+    .opd_data(opd_data),
+    .opd_checkpoint(opd_checkpoint),
+    .opd_checkpoint_id(opd_checkpoint_id),
+    .sf_cmd_valid(sf_cmd_valid),
+    .sf_cmd_ready(sf_cmd_ready),
+    .sf_cmd_fill(sf_cmd_fill),
+    .sf_cmd_window(sf_cmd_window),
+    .sf_wdata_valid(sf_wdata_valid),
+    .sf_wdata_ready(sf_wdata_ready),
+    .sf_wdata(sf_wdata),
+    .sf_rdata_valid(sf_rdata_valid),
+    .sf_rdata_ready(sf_rdata_ready),
+    .sf_rdata(sf_rdata),
+    .sf_rdata_poison(sf_rdata_poison),
+    .sf_done(sf_done),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  rwf_model model;
+  rwf_random random;
+  real clk_period;
+  bit clocks_on;
+  string test_name;
+  int bench_errors;
+
+  // Report a bench-side failure
+  function automatic void bench_fail(string text);
+    bench_errors++;
+    $display("BENCH ERROR: %s", text);
+  endfunction
+
+  // Clocks
+  initial begin
+    clk = 0;
+    wait (clocks_on);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 0;
+    wait (clocks_on);
+    #(PCLK_OFFSET);
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core side on clk: decode, writeback, commit, flush, release, spill and fill
+  // ---------------------------------------------------------------------------
+
+  int edge_count;
+  real edge_at;
+  event stepped;
+  rwf_inputs drive;
+  rwf_inputs sampled;
+  rwf_outputs seen;
+  rwf_outputs seen_before;
+  rwf_group offer;
+  rwf_group offer_sampled;
+
+  // traffic profile
+  bit auto_offer;
+  bit auto_commit;
+  bit auto_release;
+  int offer_percent;
+  int two_op_percent;
+  int dst_percent;
+  int src_percent;
+  int sr_percent;
+  int both_sr_percent;
+  int split_percent;
+  int raw_percent;
+  int waw_percent;
+  int branch_percent;
+  int hot_percent;
+  int wb_min;
+  int wb_max;
+  int release_min;
+  int release_max;
+  int mispredict_percent;
+  int flush_min;
+  int flush_max;
+  int full_flush_per_mille;
+  int store_after_flush_percent;
+  int commit_percent;
+  int commit_not_before;
+  int store_gap_percent;
+  bit reset_junk;
+
+  // requests from the test sequences
+  rwf_group directed[$];
+  int flush_request;
+  bit flush_all_request;
+  int flush_all_window;
+  bit flush_with_full;
+  bit release_request;
+  int commit_request;
+  bit [1:0] raw_valid[$];
+  bit [13:0] raw_tag[$];
+  bit [127:0] raw_data[$];
+  int rst_low_cycles;
+  int rst_rise_edge;
+  bit store_phase;
+  bit store_fill[$];
+  int store_window[$];
+  bit [127:0] fill_beats[8];
+  bit store_command_sent;
+  int error_storm;
+
+  // writeback schedule
+  rwf_operation wb_ops[$];
+  int wb_due[$];
+
+  function automatic void default_profile();
+    auto_offer = 0;
+    auto_commit = 1;
+    auto_release = 1;
+    offer_percent = 100;
+    two_op_percent = 100;
+    dst_percent = 60;
+    src_percent = 70;
+    sr_percent = 0;
+    both_sr_percent = 0;
+    split_percent = 0;
+    raw_percent = 20;
+    waw_percent = 5;
+    branch_percent = 0;
+    hot_percent = 40;
+    wb_min = 1;
+    wb_max = 4;
+    release_min = 1;
+    release_max = 2;
+    mispredict_percent = 0;
+    flush_min = 1;
+    flush_max = 3;
+    full_flush_per_mille = 0;
+    store_after_flush_percent = 0;
+    commit_percent = 100;
+    commit_not_before = 0;
+    store_gap_percent = 0;
+    reset_junk = 0;
+    flush_request = -1;
+    flush_all_request = 0;
+    flush_with_full = 0;
+    release_request = 0;
+    commit_request = 0;
+    rst_low_cycles = 0;
+    rst_rise_edge = -1;
+    store_phase = 0;
+    error_storm = 0;
+  endfunction
+
+  function automatic int pick_name();
+    int hot[10];
+    hot = '{0, 1, 2, 8, 9, 16, 17, 24, 25, 31};
+    if (random.chance(hot_percent)) return hot[random.below(10)];
+    return random.below(32);
+  endfunction
+
+  function automatic rwf_group random_group();
+    rwf_group group;
+    bit two;
+    int slot;
+    bit first_sr;
+    group = new();
+    two = random.chance(two_op_percent);
+    group.op_valid = two ? 2'b11 : 2'b01;
+    for (int l = 0; l < 4; l++) begin
+      group.src_valid[l] = random.chance(src_percent);
+      group.src_name[l] = group.src_valid[l] ? pick_name() : random.below(32);
+    end
+    for (int s = 0; s < 2; s++) begin
+      group.dst_valid[s] = random.chance(dst_percent);
+      group.dst_name[s] = pick_name();
+    end
+    group.save = 2'b00;
+    group.restore = 2'b00;
+    if (random.chance(sr_percent)) begin
+      slot = two ? random.below(2) : 0;
+      if (random.chance(50)) group.save[slot] = 1;
+      else group.restore[slot] = 1;
+      if (two && random.chance(both_sr_percent)) begin
+        if (random.chance(50)) group.save[1 - slot] = 1;
+        else group.restore[1 - slot] = 1;
+      end
+    end
+    group.checkpoint = random.chance(branch_percent);
+    if (two) begin
+      if (random.chance(raw_percent)) begin
+        slot = 2 + random.below(2);
+        group.dst_valid[0] = 1;
+        group.src_valid[slot] = 1;
+        group.src_name[slot] = group.dst_name[0];
+      end
+      if (random.chance(waw_percent)) begin
+        group.dst_valid[1] = 1;
+        group.dst_name[1] = group.dst_name[0];
+      end
+      first_sr = group.save[0] || group.restore[0];
+      if (first_sr && group.dst_valid[0] && group.dst_name[0] != 0) begin
+        if (random.chance(split_percent)) begin
+          group.src_valid[2] = 1;
+          group.src_name[2] = group.dst_name[0];
+        end else begin
+          for (int l = 2; l < 4; l++)
+            if (group.src_valid[l] && group.src_name[l] == group.dst_name[0]) group.src_name[l] = group.dst_name[0] + 5'd1;
+        end
+      end
+    end else begin
+      // Fill the empty slot with noise, which the block must ignore
+      group.save[1] = random.chance(50);
+      group.restore[1] = random.chance(50);
+      group.src_valid[3:2] = random.below(4);
+      group.dst_valid[1] = random.chance(50);
+    end
+    return group;
+  endfunction
+
+  function automatic rwf_outputs sample_outputs();
+    rwf_outputs result;
+    result.dec_ready = dec_ready;
+    result.opd_valid = opd_valid;
+    result.opd_dst_valid = opd_dst_valid;
+    result.opd_dst_tag = opd_dst_tag;
+    result.opd_src_valid = opd_src_valid;
+    result.opd_ready = opd_ready;
+    result.opd_tag = opd_tag;
+    result.opd_data = opd_data;
+    result.opd_checkpoint = opd_checkpoint;
+    result.opd_checkpoint_id = opd_checkpoint_id;
+    result.sf_cmd_ready = sf_cmd_ready;
+    result.sf_wdata_valid = sf_wdata_valid;
+    result.sf_wdata = sf_wdata;
+    result.sf_rdata_ready = sf_rdata_ready;
+    result.sf_done = sf_done;
+    return result;
+  endfunction
+
+  function automatic void apply_drive();
+    rst_n = drive.rst_n;
+    dec_valid = drive.dec_valid;
+    dec_op_valid = drive.dec_op_valid;
+    dec_save = drive.dec_save;
+    dec_restore = drive.dec_restore;
+    dec_checkpoint = drive.dec_checkpoint;
+    dec_src_valid = drive.dec_src_valid;
+    dec_src_name = drive.dec_src_name;
+    dec_dst_valid = drive.dec_dst_valid;
+    dec_dst_name = drive.dec_dst_name;
+    cmt_valid = drive.cmt_valid;
+    cmt_flush = drive.cmt_flush;
+    cmt_flush_id = drive.cmt_flush_id;
+    cmt_flush_all = drive.cmt_flush_all;
+    cmt_window = drive.cmt_window;
+    cmt_release = drive.cmt_release;
+    wb_valid = drive.wb_valid;
+    wb_tag = drive.wb_tag;
+    wb_data = drive.wb_data;
+    sf_cmd_valid = drive.sf_cmd_valid;
+    sf_cmd_fill = drive.sf_cmd_fill;
+    sf_cmd_window = drive.sf_cmd_window;
+    sf_wdata_ready = drive.sf_wdata_ready;
+    sf_rdata_valid = drive.sf_rdata_valid;
+    sf_rdata = drive.sf_rdata;
+    sf_rdata_poison = drive.sf_rdata_poison;
+  endfunction
+
+  function automatic void drive_group(rwf_group group);
+    drive.dec_valid = 1;
+    drive.dec_op_valid = group.op_valid;
+    drive.dec_save = group.save;
+    drive.dec_restore = group.restore;
+    drive.dec_checkpoint = group.checkpoint;
+    drive.dec_src_valid = group.src_valid;
+    for (int l = 0; l < 4; l++) drive.dec_src_name[5 * l +: 5] = group.src_name[l];
+    drive.dec_dst_valid = group.dst_valid;
+    for (int s = 0; s < 2; s++) drive.dec_dst_name[5 * s +: 5] = group.dst_name[s];
+  endfunction
+
+  // Noise on every clk-domain port while the domain is in reset
+  function automatic void drive_reset_noise();
+    drive_group(random_group());
+    drive.cmt_valid = random.chance(50) ? 2'b11 : 2'b01;
+    drive.cmt_flush = random.chance(50);
+    drive.cmt_flush_id = random.below(8);
+    drive.cmt_flush_all = random.chance(50);
+    drive.cmt_window = 3'd5;
+    drive.cmt_release = 1;
+    drive.wb_valid = 2'b11;
+    drive.wb_tag = {random.word()}[13:0];
+    drive.wb_data = {random.word(), random.word()};
+    drive.sf_cmd_valid = 1;
+    drive.sf_cmd_fill = random.chance(50);
+    drive.sf_cmd_window = random.below(8);
+    drive.sf_wdata_ready = 1;
+    drive.sf_rdata_valid = 1;
+    drive.sf_rdata = {random.word(), random.word()};
+  endfunction
+
+  function automatic void schedule_writebacks();
+    rwf_operation op;
+    int latency;
+    foreach (model.presented_now[i]) begin
+      op = model.presented_now[i];
+      if (!op.has_tag || op.wb_latency < 0) continue;
+      latency = op.wb_latency > 0 ? op.wb_latency : random.range(wb_min, wb_max);
+      wb_ops.push_back(op);
+      wb_due.push_back(op.presented_cycle + latency);
+    end
+  endfunction
+
+  function automatic void plan_checkpoints();
+    rwf_checkpoint checkpoint;
+    foreach (model.new_checkpoints[i]) begin
+      checkpoint = model.new_checkpoints[i];
+      if (checkpoint.hold) continue;
+      if (random.chance(mispredict_percent)) checkpoint.flush_edge = checkpoint.presented_cycle + random.range(flush_min, flush_max);
+      else checkpoint.release_edge = checkpoint.presented_cycle + random.range(release_min, release_max);
+    end
+  endfunction
+
+  function automatic void drive_flushes(int next_edge, output int flush_id);
+    bit full;
+    flush_id = -1;
+    full = 0;
+    if (flush_all_request) begin
+      full = 1;
+      drive.cmt_window = flush_all_window;
+      flush_all_request = 0;
+    end else if (!store_phase && full_flush_per_mille > 0 && random.below(1000) < full_flush_per_mille) begin
+      full = 1;
+      drive.cmt_window = random.below(8);
+      if (random.chance(store_after_flush_percent)) begin
+        store_phase = 1;
+        store_command_sent = 0;
+        repeat (random.range(1, 2)) begin
+          store_fill.push_back(random.chance(50));
+          store_window.push_back(random.below(8));
+        end
+      end
+    end
+    if (flush_request >= 0) begin
+      flush_id = flush_request;
+      flush_request = -1;
+    end else begin
+      foreach (model.checkpoints[i]) begin
+        if (model.checkpoints[i].flush_edge >= 0 && model.checkpoints[i].flush_edge <= next_edge) begin
+          flush_id = model.checkpoints[i].id;
+          break;
+        end
+      end
+    end
+    if (full && (flush_with_full || random.chance(10)) && model.checkpoints.size() > 0) begin
+      flush_id = model.checkpoints[random.below(model.checkpoints.size())].id;
+      flush_with_full = 0;
+    end
+    drive.cmt_flush_all = full;
+    drive.cmt_flush = flush_id >= 0;
+    drive.cmt_flush_id = flush_id >= 0 ? flush_id : random.below(8);
+    if (!full) drive.cmt_window = random.below(8);
+  endfunction
+
+  function automatic void drive_release(int next_edge, int flush_id);
+    rwf_checkpoint oldest;
+    if (model.checkpoints.size() == 0) return;
+    oldest = model.checkpoints[0];
+    if (oldest.id == flush_id) return;
+    if (release_request) begin
+      drive.cmt_release = 1;
+      release_request = 0;
+    end else if (auto_release && !oldest.hold && oldest.flush_edge < 0 && oldest.release_edge >= 0 && oldest.release_edge <= next_edge) begin
+      drive.cmt_release = 1;
+    end
+  endfunction
+
+  function automatic void drive_commits(int next_edge);
+    int count;
+    int limit;
+    rwf_operation op;
+    count = 0;
+    limit = model.checkpoints.size() > 0 ? model.checkpoints[0].kill_order : 32'h7fff_ffff;
+    if (commit_request > 0 || (auto_commit && next_edge >= commit_not_before && random.chance(commit_percent))) begin
+      for (int i = 0; i < 2 && i < model.live.size(); i++) begin
+        op = model.live[i];
+        if (!op.written || op.written_edge >= next_edge || op.order >= limit) break;
+        if (commit_request > 0 && count >= commit_request) break;
+        count++;
+      end
+      if (commit_request > 0) commit_request -= count;
+    end
+    drive.cmt_valid = count == 2 ? 2'b11 : (count == 1 ? 2'b01 : 2'b00);
+  endfunction
+
+  function automatic void drive_writebacks(int next_edge);
+    bit [1:0] used;
+    int pipe;
+    used = 2'b00;
+    if (raw_valid.size() > 0) begin
+      used = raw_valid.pop_front();
+      drive.wb_valid = used;
+      drive.wb_tag = raw_tag.pop_front();
+      drive.wb_data = raw_data.pop_front();
+    end
+    for (int i = 0; i < wb_ops.size() && used != 2'b11; ) begin
+      if (wb_ops[i].killed || wb_ops[i].written) begin
+        wb_ops.delete(i);
+        wb_due.delete(i);
+        continue;
+      end
+      if (wb_due[i] <= next_edge) begin
+        pipe = used[0] ? 1 : (used[1] ? 0 : random.below(2));
+        used[pipe] = 1;
+        drive.wb_valid[pipe] = 1;
+        drive.wb_tag[7 * pipe +: 7] = wb_ops[i].tag;
+        drive.wb_data[64 * pipe +: 64] = random.word();
+        wb_ops.delete(i);
+        wb_due.delete(i);
+        continue;
+      end
+      i++;
+    end
+  endfunction
+
+  // Faulty writeback in every cycle, to a free entry
+  function automatic void drive_error_storm();
+    bit [5:0] entry;
+    bit taken;
+    if (error_storm <= 0 || drive.wb_valid[0]) return;
+    for (int e = 0; e < model.depth; e++) begin
+      entry = e;
+      taken = 0;
+      foreach (model.live[i]) if (model.live[i].tag[5:0] == entry) taken = 1;
+      if (!taken) break;
+    end
+    drive.wb_valid[0] = 1;
+    drive.wb_tag[6:0] = {random.chance(50) ? 1'b1 : 1'b0, entry};
+    drive.wb_data[63:0] = random.word();
+    error_storm--;
+  endfunction
+
+  function automatic void drive_store(int next_edge);
+    bit start_beats;
+    drive.sf_wdata_ready = !random.chance(store_gap_percent);
+    drive.sf_rdata_poison = random.chance(30);
+    if (model.sf_busy && model.sf_fill && model.sf_beat < 8) begin
+      drive.sf_rdata_valid = !random.chance(store_gap_percent);
+      drive.sf_rdata = fill_beats[model.sf_beat];
+    end else begin
+      drive.sf_rdata_valid = random.chance(20);
+      drive.sf_rdata = {random.word(), random.word()};
+    end
+    if (!store_phase) return;
+    if (store_command_sent) begin
+      if (!model.sf_busy) store_command_sent = 0;
+      else return;
+    end
+    if (store_fill.size() == 0) begin
+      if (!model.sf_busy) store_phase = 0;
+      return;
+    end
+    drive.sf_cmd_valid = 1;
+    drive.sf_cmd_fill = store_fill[0];
+    drive.sf_cmd_window = store_window[0];
+    if (seen.sf_cmd_ready === 1'b1) begin
+      void'(store_fill.pop_front());
+      void'(store_window.pop_front());
+      for (int k = 0; k < 8; k++) fill_beats[k] = {random.word(), random.word()};
+      store_command_sent = 1;
+    end
+  endfunction
+
+  function automatic void core_drive();
+    int next_edge;
+    int flush_id;
+    next_edge = edge_count + 1;
+    drive = '{default: '0};
+    drive.dec_src_name = {random.word()}[19:0];
+    drive.dec_dst_name = {random.word()}[9:0];
+    drive.wb_tag = {random.word()}[13:0];
+    drive.wb_data = {random.word(), random.word()};
+
+    // clk reset
+    drive.rst_n = 1;
+    if (rst_low_cycles > 0) begin
+      drive.rst_n = 0;
+      rst_low_cycles--;
+      if (rst_low_cycles == 0) rst_rise_edge = next_edge + 1;
+    end
+    if (model.reset_seen && next_edge >= model.reset_fall + 2) begin
+      wb_ops.delete();
+      wb_due.delete();
+      if (reset_junk && next_edge >= model.reset_fall + 3 && (rst_rise_edge < 0 || next_edge <= rst_rise_edge))
+        drive_reset_noise();
+      if (offer != null) drive_group(offer);
+      drive_store(next_edge);
+      return;
+    end
+
+    // commit side
+    drive_flushes(next_edge, flush_id);
+    drive_release(next_edge, flush_id);
+    drive_commits(next_edge);
+    drive_writebacks(next_edge);
+    drive_error_storm();
+
+    // decode
+    if (store_phase && model.sf_busy == 0 && store_fill.size() == 0 && !store_command_sent) store_phase = 0;
+    if (store_phase || drive.cmt_flush_all) begin
+      if (store_phase) offer = null;
+    end
+    if (offer == null && !store_phase) begin
+      if (directed.size() > 0) offer = directed.pop_front();
+      else if (auto_offer && random.chance(offer_percent)) offer = random_group();
+    end
+    if (offer != null) drive_group(offer);
+
+    drive_store(next_edge);
+  endfunction
+
+  initial begin
+    edge_count = 0;
+    wait (clocks_on);
+    forever begin
+      @(posedge clk);
+      edge_count++;
+      edge_at = $realtime;
+      #(clk_period * 0.25);
+      sampled = drive;
+      offer_sampled = offer;
+      seen_before = seen;
+      seen = sample_outputs();
+      model.step(edge_count, edge_at, sampled, seen_before, seen, offer_sampled);
+      if (model.accepted_now) offer = null;
+      schedule_writebacks();
+      plan_checkpoints();
+      core_drive();
+      apply_drive();
+      if (model.errors > model.error_limit) finish();
+      -> stepped;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB master on pclk
+  // ---------------------------------------------------------------------------
+
+  int pclk_count;
+  real pclk_at;
+  event pstepped;
+  bit apb_go;
+  bit apb_request_write;
+  bit [11:0] apb_request_address;
+  bit [31:0] apb_request_data;
+  bit apb_done;
+  logic [31:0] apb_result;
+  logic apb_result_error;
+  int apb_phase;
+  int apb_setup_edge;
+  real apb_setup_time;
+  bit apb_setup_quiet;
+  int preset_low_cycles;
+  int preset_fall;
+  int preset_rise;
+  bit apb_first_after_preset;
+  int apb_limit_extra;
+  int apb_transfers;
+
+  // Time window in which the pclk side may see the clk domain in reset
+  function automatic bit clk_reset_overlaps(real start, real stop);
+    real begin_at;
+    real end_at;
+    foreach (model.reset_assert_time[i]) begin
+      begin_at = model.reset_assert_time[i] - 4.0 * clk_period;
+      end_at = i < model.reset_release_time.size() ? model.reset_release_time[i] + 4.0 * PCLK_PERIOD : FOREVER;
+      if (start <= end_at && stop >= begin_at) return 1;
+    end
+    if (model.reset_seen && stop >= model.edge_time - 4.0 * clk_period) return 1;
+    return 0;
+  endfunction
+
+  // Time from which the pclk side surely sees the clk domain in reset
+  function automatic bit clk_reset_surely(real at, output real since);
+    since = 0.0;
+    foreach (model.reset_assert_time[i]) begin
+      if (i < model.reset_release_time.size()) begin
+        if (at >= model.reset_assert_time[i] + 4.0 * PCLK_PERIOD && at <= model.reset_release_time[i]) begin
+          since = model.reset_assert_time[i] + 4.0 * PCLK_PERIOD;
+          return 1;
+        end
+      end else if (at >= model.reset_assert_time[i] + 4.0 * PCLK_PERIOD) begin
+        since = model.reset_assert_time[i] + 4.0 * PCLK_PERIOD;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void apb_check(real end_time, int end_edge);
+    int offset;
+    bit overlap;
+    real since;
+    bit surely;
+    bit [31:0] expected;
+    int margin;
+
+    offset = apb_request_address[11:2];
+    overlap = clk_reset_overlaps(apb_setup_time, end_time);
+    surely = clk_reset_surely(apb_setup_time, since);
+    apb_transfers++;
+    if ($isunknown(apb_pslverr) || $isunknown(apb_prdata)) begin
+      bench_fail($sformatf("APB %0s 0x%03h: unknown pslverr or prdata", apb_request_write ? "write" : "read", apb_request_address));
+      return;
+    end
+    if (surely && end_edge != apb_setup_edge + 1)
+      bench_fail($sformatf("APB 0x%03h set up with the clk domain in reset ended after %0d cycles", apb_request_address, end_edge - apb_setup_edge));
+    if (!overlap && end_edge - apb_setup_edge > APB_LIMIT + apb_limit_extra)
+      bench_fail($sformatf("APB 0x%03h took %0d pclk cycles", apb_request_address, end_edge - apb_setup_edge));
+    if (apb_pslverr === 1'b1) begin
+      if (apb_prdata !== 32'd0) bench_fail($sformatf("APB 0x%03h ended with an error and prdata 0x%08h", apb_request_address, apb_prdata));
+      if (offset <= 3 && !overlap)
+        bench_fail($sformatf("APB %0s 0x%03h ended with pslverr", apb_request_write ? "write" : "read", apb_request_address));
+      return;
+    end
+    if (offset > 3) begin
+      bench_fail($sformatf("APB access to unused offset 0x%03h ended without pslverr", apb_request_address));
+      return;
+    end
+    if (surely) bench_fail($sformatf("APB 0x%03h set up with the clk domain in reset ended without pslverr", apb_request_address));
+    if (apb_request_write) begin
+      if (apb_prdata !== 32'd0) bench_fail($sformatf("APB write 0x%03h returned prdata 0x%08h", apb_request_address, apb_prdata));
+      if (offset == 1 && apb_request_data[0]) model.clear_status(apb_setup_time, end_time);
+      return;
+    end
+    model.checks++;
+    case (offset)
+      0: begin
+        if (apb_prdata[31:8] !== 24'h5257_00 || apb_prdata[7:0] < 24 || apb_prdata[7:0] > 40)
+          bench_fail($sformatf("ID reads 0x%08h", apb_prdata));
+        else if (apb_prdata[7:0] != model.depth)
+          bench_fail($sformatf("ID reads depth %0d, expected %0d", apb_prdata[7:0], model.depth));
+      end
+      1: begin
+        if (apb_prdata[31:1] !== 31'd0) bench_fail($sformatf("STATUS reads 0x%08h, expected bits 31..1 zero", apb_prdata));
+        else if (!model.status.allows(apb_prdata[0], apb_setup_time, end_time))
+          bench_fail($sformatf("STATUS reads 0x%08h, expected one of%s", apb_prdata, model.status.describe(apb_setup_time, end_time)));
+      end
+      2: begin
+        if (apb_prdata[31:7] !== 25'd0 || !model.error_tag.allows(apb_prdata[6:0], apb_setup_time, end_time))
+          bench_fail($sformatf("ERROR_TAG reads 0x%08h, expected one of%s", apb_prdata, model.error_tag.describe(apb_setup_time, end_time)));
+      end
+      3: begin
+        margin = int'((end_time - apb_setup_time) / clk_period) + 20;
+        if (apb_setup_quiet && model.quiet(margin)) begin
+          expected = model.state_value();
+          if (apb_prdata !== expected && !(model.group_count == model.reset_group_count && apb_prdata === (expected & 32'h0000_ffff)))
+            bench_fail($sformatf("STATE reads 0x%08h, expected 0x%08h", apb_prdata, expected));
+        end else begin
+          model.unchecked_reads++;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void apb_step();
+    int next_edge;
+    next_edge = pclk_count + 1;
+
+    // pclk reset
+    if (preset_low_cycles > 0) begin
+      if (preset_n === 1'b1) preset_fall = next_edge;
+      preset_n = 0;
+      preset_low_cycles--;
+      if (apb_phase != 0) begin
+        if (apb_request_write && apb_request_address[11:2] == 1 && apb_request_data[0])
+          model.status.add(0, pclk_at);
+        apb_phase = 0;
+        apb_done = 1;
+        apb_result_error = 1'bx;
+      end
+      apb_psel = 0;
+      apb_penable = 0;
+      return;
+    end
+    if (preset_n !== 1'b1) begin
+      preset_n = 1;
+      preset_rise = next_edge;
+    end
+
+    // outputs held low while the pclk side is in reset
+    if (next_edge >= preset_fall + 3 && next_edge <= preset_rise + 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      bench_fail($sformatf("pready %b pslverr %b in pclk reset", apb_pready, apb_pslverr));
+
+    case (apb_phase)
+      0: begin
+        apb_psel = 0;
+        apb_penable = 0;
+        if (apb_go) begin
+          apb_go = 0;
+          apb_psel = 1;
+          apb_pwrite = apb_request_write;
+          apb_paddr = apb_request_address;
+          apb_pwdata = apb_request_data;
+          apb_setup_edge = next_edge;
+          apb_setup_time = pclk_at + PCLK_PERIOD;
+          apb_setup_quiet = model.quiet(20);
+          apb_limit_extra = preset_rise + 2 - next_edge > 0 ? preset_rise + 2 - next_edge : 0;
+          apb_phase = 1;
+        end
+      end
+      1: begin
+        apb_penable = 1;
+        apb_phase = 2;
+      end
+      default: ;
+    endcase
+    if (apb_phase == 2) begin
+      if (apb_pready === 1'b1) begin
+        if (next_edge <= preset_rise + 2) bench_fail("pready before the pclk reset ended");
+        apb_check(pclk_at + PCLK_PERIOD, next_edge);
+        apb_result = apb_prdata;
+        apb_result_error = apb_pslverr;
+        apb_phase = 3;
+      end else if (apb_pready !== 1'b0) begin
+        bench_fail("pready unknown in an access phase");
+      end else if (next_edge - apb_setup_edge > 200) begin
+        bench_fail($sformatf("APB transfer to 0x%03h never ended", apb_request_address));
+        apb_phase = 3;
+      end else begin
+        real since;
+        if (clk_reset_surely(pclk_at, since) && pclk_at > since + 2.0 * PCLK_PERIOD && apb_setup_time < since)
+          bench_fail($sformatf("APB 0x%03h pending in clk reset did not end", apb_request_address));
+      end
+    end else if (apb_phase == 3) begin
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_phase = 0;
+      apb_done = 1;
+    end
+  endfunction
+
+  initial begin
+    pclk_count = 0;
+    apb_phase = 0;
+    apb_go = 0;
+    preset_fall = 1;
+    preset_rise = -1000;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    wait (clocks_on);
+    forever begin
+      @(posedge pclk);
+      pclk_count++;
+      pclk_at = $realtime;
+      #(1.0);
+      apb_step();
+      -> pstepped;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequence helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic cycles(int count);
+    repeat (count) @(stepped);
+  endtask
+
+  task automatic apb_start(bit write, bit [11:0] address, bit [31:0] data);
+    while (apb_phase != 0 || apb_go) @(pstepped);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_done = 0;
+    apb_go = 1;
+  endtask
+
+  task automatic apb_wait(output logic [31:0] data, output logic error);
+    while (!apb_done) @(pstepped);
+    data = apb_result;
+    error = apb_result_error;
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_start(0, address, 0);
+    apb_wait(data, error);
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data);
+    logic [31:0] ignored;
+    logic error;
+    apb_start(1, address, data);
+    apb_wait(ignored, error);
+  endtask
+
+  task automatic wait_idle(int extra = 4);
+    int limit;
+    limit = 0;
+    while (offer != null || directed.size() > 0 || model.pending.size() > 0 || wb_ops.size() > 0 || raw_valid.size() > 0
+           || (auto_commit && model.live.size() > 0) || store_phase || model.sf_busy || flush_all_request || flush_request >= 0) begin
+      cycles(1);
+      if (++limit > 3000) begin
+        bench_fail("the block did not go idle");
+        finish();
+      end
+    end
+    cycles(extra);
+  endtask
+
+  task automatic wait_presented();
+    int limit;
+    limit = 0;
+    while (offer != null || directed.size() > 0 || model.pending.size() > 0) begin
+      cycles(1);
+      if (++limit > 3000) begin
+        bench_fail("groups were not presented");
+        finish();
+      end
+    end
+  endtask
+
+  task automatic full_flush(int window);
+    flush_all_window = window;
+    flush_all_request = 1;
+    cycles(1);
+  endtask
+
+  task automatic store_command(bit fill, int window);
+    store_fill.push_back(fill);
+    store_window.push_back(window);
+    store_command_sent = 0;
+    store_phase = 1;
+  endtask
+
+  task automatic wait_store();
+    int limit;
+    limit = 0;
+    while (store_phase || model.sf_busy) begin
+      cycles(1);
+      if (++limit > 3000) begin
+        bench_fail("spill/fill commands did not finish");
+        finish();
+      end
+    end
+    cycles(2);
+  endtask
+
+  task automatic clk_reset(int low_cycles);
+    rst_low_cycles = low_cycles;
+    rst_rise_edge = -1;
+    while (rst_low_cycles > 0 || model.reset_seen || rst_rise_edge < 0) cycles(1);
+  endtask
+
+  task automatic read_depth();
+    logic [31:0] id;
+    apb_read(12'h000, id);
+    if (id[7:0] >= 24 && id[7:0] <= 40) model.depth = id[7:0];
+    $display("ID 0x%08h, rename buffer depth %0d", id, model.depth);
+  endtask
+
+  function automatic rwf_group empty_group();
+    rwf_group group;
+    group = new();
+    group.op_valid = 2'b00;
+    group.src_valid = 4'b0000;
+    group.dst_valid = 2'b00;
+    for (int l = 0; l < 4; l++) group.src_name[l] = random.below(32);
+    for (int s = 0; s < 2; s++) group.dst_name[s] = random.below(32);
+    return group;
+  endfunction
+
+  // Operation in a slot: destination and two sources by name, -1 for none
+  function automatic void set_op(rwf_group group, int slot, int destination, int source_a, int source_b, int latency = 0);
+    group.op_valid[slot] = 1;
+    group.dst_valid[slot] = destination >= 0;
+    if (destination >= 0) group.dst_name[slot] = destination;
+    group.src_valid[2 * slot] = source_a >= 0;
+    if (source_a >= 0) group.src_name[2 * slot] = source_a;
+    group.src_valid[2 * slot + 1] = source_b >= 0;
+    if (source_b >= 0) group.src_name[2 * slot + 1] = source_b;
+    group.wb_latency[slot] = latency;
+  endfunction
+
+  function automatic rwf_group pair(int destination_0, int source_0a, int source_0b, int destination_1, int source_1a, int source_1b);
+    rwf_group group;
+    group = empty_group();
+    set_op(group, 0, destination_0, source_0a, source_0b);
+    set_op(group, 1, destination_1, source_1a, source_1b);
+    return group;
+  endfunction
+
+  // Reset, depth, and a known value in every register
+  task automatic bring_up(bit initialize);
+    rwf_group group;
+    rst_low_cycles = 8;
+    preset_low_cycles = 5;
+    cycles(20);
+    wait_until_ready();
+    read_depth();
+    if (!initialize) return;
+    $display("PHASE fill all windows");
+    full_flush(0);
+    for (int w = 0; w < 8; w++) store_command(1, w);
+    wait_store();
+    $display("PHASE write globals");
+    for (int g = 1; g < 8; g += 2) begin
+      group = pair(g, -1, -1, g + 1 < 8 ? g + 1 : -1, -1, -1);
+      directed.push_back(group);
+    end
+    wait_idle();
+  endtask
+
+  task automatic wait_until_ready();
+    int limit;
+    limit = 0;
+    while (seen.dec_ready !== 1'b1) begin
+      cycles(1);
+      if (++limit > 200) begin
+        bench_fail("dec_ready never rose");
+        finish();
+      end
+    end
+  endtask
+
+  function automatic void finish();
+    int total;
+    total = model.errors + bench_errors;
+    $display("checks %0d, operand lanes and reads; unchecked STATE reads %0d", model.checks, model.unchecked_reads);
+    if (total == 0 && model.checks > 0) $display("BENCH PASS");
+    else begin
+      if (model.checks == 0) $display("BENCH ERROR: no check ran");
+      $display("%0d errors", total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  function automatic rwf_operation find_live(int label, int slot);
+    foreach (model.live[i]) if (model.live[i].label == label && model.live[i].slot == slot) return model.live[i];
+    return null;
+  endfunction
+
+  function automatic rwf_checkpoint find_checkpoint_label(int label);
+    foreach (model.checkpoints[i]) if (model.checkpoints[i].label == label) return model.checkpoints[i];
+    return null;
+  endfunction
+
+  // Entry that no live operation holds, read while nothing is in flight
+  function automatic bit [5:0] free_entry();
+    bit taken;
+    for (int e = model.depth - 1; e >= 0; e--) begin
+      taken = 0;
+      foreach (model.live[i]) if (model.live[i].tag[5:0] == e) taken = 1;
+      if (!taken) return e;
+    end
+    return 0;
+  endfunction
+
+  function automatic void random_profile();
+    two_op_percent = 75;
+    dst_percent = 60;
+    src_percent = 70;
+    sr_percent = 25;
+    both_sr_percent = 15;
+    split_percent = 15;
+    raw_percent = 25;
+    waw_percent = 10;
+    branch_percent = 15;
+    hot_percent = 50;
+    wb_min = 1;
+    wb_max = 6;
+    release_min = 1;
+    release_max = 4;
+    mispredict_percent = 15;
+    flush_min = 1;
+    flush_max = 5;
+    commit_percent = 80;
+    offer_percent = 85;
+    full_flush_per_mille = 0;
+    store_after_flush_percent = 0;
+  endfunction
+
+  task automatic expect_status(bit [31:0] expected);
+    logic [31:0] data;
+    apb_read(12'h004, data);
+    if (data !== expected) bench_fail($sformatf("STATUS reads 0x%08h, expected 0x%08h", data, expected));
+  endtask
+
+  task automatic expect_error_tag(bit [6:0] expected);
+    logic [31:0] data;
+    apb_read(12'h008, data);
+    if (data !== {25'd0, expected}) bench_fail($sformatf("ERROR_TAG reads 0x%08h, expected 0x%02h", data, expected));
+  endtask
+
+  task automatic expect_state(int unsigned expected);
+    logic [31:0] data;
+    apb_read(12'h00c, data);
+    if (data !== expected) bench_fail($sformatf("STATE reads 0x%08h, expected 0x%08h", data, expected));
+  endtask
+
+  task automatic clear_error();
+    apb_write(12'h004, 32'h0000_0003);
+    cycles(4);
+    expect_status(0);
+  endtask
+
+  task automatic test_workload();
+    int measure;
+    int offered;
+    int accepted;
+    int stalls;
+    int tight;
+    int latency;
+    int checkpoint_stalls;
+    real ratio;
+
+    $display("PHASE bring-up");
+    bring_up(1);
+
+    // About half of the operations have no destination and commits follow writebacks at once, so fewer than about 16 entries are live and the rename buffer never runs out.
+    two_op_percent = 100;
+    dst_percent = 50;
+    src_percent = 80;
+    sr_percent = 30;
+    both_sr_percent = 0;
+    split_percent = 0;
+    raw_percent = 25;
+    waw_percent = 5;
+    branch_percent = 15;
+    hot_percent = 40;
+    wb_min = 1;
+    wb_max = 4;
+    release_min = 1;
+    release_max = 2;
+    mispredict_percent = 8;
+    flush_min = 1;
+    flush_max = 2;
+    commit_percent = 100;
+    offer_percent = 100;
+    model.clear_statistics();
+    auto_offer = 1;
+    measure = 0;
+    for (int segment = 0; segment < 6; segment++) begin
+      if (segment % 2 == 1) begin
+        $display("PHASE back-to-back SAVE/RESTORE groups, segment %0d", segment);
+        sr_percent = 100;
+        mispredict_percent = 0;
+        cycles(150);
+        measure += 150;
+      end else begin
+        $display("PHASE mixed groups with branches and checkpoint flushes, segment %0d", segment);
+        sr_percent = 30;
+        mispredict_percent = 8;
+        cycles(300);
+        measure += 300;
+      end
+    end
+    auto_offer = 0;
+    offered = model.offered_cycles;
+    accepted = model.accepted_operations;
+    stalls = model.stalled_cycles;
+    tight = model.offered_tight_cycles;
+    latency = model.latency_max;
+    checkpoint_stalls = model.checkpoint_stalls;
+    wait_idle(30);
+    $display("PHASE final register reads");
+    expect_status(0);
+    expect_state(model.state_value());
+
+    ratio = offered - tight > 0 ? real'(accepted) / real'(offered - tight) : 0.0;
+    $display("workload: %0d cycles, %0d operations accepted, %0d cycles offered, %0d of them with the rename buffer short",
+             measure, accepted, offered, tight);
+    $display("workload: %0d cycles with dec_valid high and dec_ready low, %0d cycles of checkpoint stall, latency %0d to %0d",
+             stalls, checkpoint_stalls, model.latency_min, latency);
+    $display("FIGURE ops_per_cycle %0.3f", ratio);
+    $display("FIGURE operand_latency_max %0d", latency);
+    $display("FIGURE decode_stall_cycles %0d", stalls);
+    $display("FIGURE checkpoint_stall_cycles %0d", checkpoint_stalls);
+  endtask
+
+  task automatic test_parked();
+    logic [31:0] data;
+    $display("PHASE reset");
+    bring_up(0);
+    $display("PHASE parked for 2000 cycles");
+    for (int i = 0; i < 4; i++) begin
+      cycles(500);
+      $display("parked %0d cycles", 500 * (i + 1));
+    end
+    $display("PHASE final register reads");
+    expect_state(model.state_value());
+    expect_status(0);
+  endtask
+
+  task automatic test_random();
+    $display("PHASE bring-up");
+    bring_up(1);
+    random_profile();
+    auto_offer = 1;
+
+    $display("PHASE mixed traffic");
+    cycles(500);
+
+    $display("PHASE rename-buffer exhaustion");
+    dst_percent = 100;
+    mispredict_percent = 0;
+    commit_not_before = edge_count + 120;
+    cycles(200);
+    random_profile();
+
+    $display("PHASE flushes, full flushes, spills and fills");
+    mispredict_percent = 40;
+    full_flush_per_mille = 10;
+    store_after_flush_percent = 60;
+    store_gap_percent = 30;
+    cycles(600);
+    random_profile();
+    store_gap_percent = 0;
+
+    $display("PHASE SAVE/RESTORE bursts with split groups");
+    sr_percent = 100;
+    both_sr_percent = 40;
+    split_percent = 40;
+    cycles(300);
+    random_profile();
+
+    $display("PHASE drain and final reads");
+    auto_offer = 0;
+    wait_idle(30);
+    expect_status(0);
+    expect_state(model.state_value());
+  endtask
+
+  // Offer wrong-path groups until the entry of a tag is allocated again
+  task automatic reuse_entry(bit [6:0] tag, int name, output bit [6:0] reused);
+    rwf_group group;
+    bit found;
+    int offered;
+    found = 0;
+    offered = 0;
+    reused = 0;
+    while (!found && offered < 3 * model.depth) begin
+      if (offer == null && directed.size() == 0) begin
+        group = pair(name, name, -1, pick_name(), name, random.below(32));
+        group.label = 200;
+        directed.push_back(group);
+        offered++;
+      end
+      cycles(1);
+      foreach (model.presented_now[i]) begin
+        if (model.presented_now[i].has_tag && model.presented_now[i].tag[5:0] == tag[5:0]) begin
+          found = 1;
+          reused = model.presented_now[i].tag;
+        end
+      end
+    end
+    if (!found) bench_fail($sformatf("entry of tag 0x%02h was not allocated again", tag));
+    else $display("entry %0d reused as tag 0x%02h (first tag 0x%02h)", tag[5:0], reused, tag);
+    wait_presented();
+    cycles(6);
+  endtask
+
+  task automatic test_checkpoints();
+    rwf_group group;
+    rwf_operation producer;
+    rwf_checkpoint outer;
+    rwf_checkpoint inner;
+    bit [6:0] first_tag;
+    bit [6:0] reused;
+    int stalls;
+    int name;
+
+    $display("PHASE bring-up");
+    bring_up(1);
+
+    for (int round = 0; round < 2; round++) begin
+      name = round == 0 ? 16 : 25;
+      $display("PHASE DR-01 round %0d: producer drains after a checkpoint, entry reused, checkpoint restored", round);
+      group = pair(name, 17, -1, -1, name, -1);
+      group.wb_latency[0] = 3;
+      group.label = 100;
+      directed.push_back(group);
+      group = pair(-1, name, -1, 9, name, -1);
+      group.checkpoint = 1;
+      group.hold_checkpoint = 1;
+      group.label = 101;
+      directed.push_back(group);
+      wait_presented();
+      producer = find_live(100, 0);
+      outer = find_checkpoint_label(101);
+      if (producer == null || outer == null) begin
+        bench_fail("DR-01 set-up groups not found");
+        return;
+      end
+      first_tag = producer.tag;
+      while (!producer.committed) cycles(1);
+      cycles(20);
+
+      // nested checkpoint on the wrong path, then a first reuse
+      group = pair(-1, name, -1, -1, -1, -1);
+      group.checkpoint = 1;
+      group.hold_checkpoint = 1;
+      group.label = 102;
+      directed.push_back(group);
+      wait_presented();
+      inner = find_checkpoint_label(102);
+      reuse_entry(first_tag, name, reused);
+      $display("flush to inner checkpoint %0d", inner.id);
+      flush_request = inner.id;
+      cycles(3);
+
+      // second reuse, then restore the outer checkpoint
+      reuse_entry(first_tag, name, reused);
+      if (round == 1) begin
+        group = pair(-1, name, -1, -1, -1, -1);
+        group.label = 103;
+        directed.push_back(group);
+        wait_presented();
+        cycles(2);
+      end
+      $display("flush to outer checkpoint %0d", outer.id);
+      flush_request = outer.id;
+      cycles(1);
+      for (int i = 0; i < 6; i++) begin
+        group = pair(-1, name, name, 8, name, 9);
+        directed.push_back(group);
+      end
+      wait_presented();
+      release_request = 1;
+      cycles(2);
+      wait_idle(10);
+    end
+
+    $display("PHASE DR-02: twelve consecutive flushes and full flushes");
+    for (int i = 0; i < 12; i++) begin
+      group = random_group();
+      group.op_valid = 2'b11;
+      group.save = 2'b00;
+      group.restore = 2'b00;
+      if (i % 2 == 0) group.checkpoint = 1;
+      else group.save[0] = 1;
+      group.src_valid[3:2] = 2'b00;
+      group.hold_checkpoint = 1;
+      group.label = 300 + i;
+      directed.push_back(group);
+      wait_presented();
+      cycles(1);
+      if (i % 3 == 2) begin
+        full_flush(random.below(8));
+      end else begin
+        outer = find_checkpoint_label(300 + i);
+        flush_request = outer.id;
+        cycles(1);
+      end
+      cycles(2);
+      wait_until_ready();
+    end
+    expect_state(model.state_value());
+
+    $display("PHASE DR-02: back-to-back SAVE/RESTORE groups");
+    two_op_percent = 100;
+    sr_percent = 100;
+    both_sr_percent = 0;
+    split_percent = 0;
+    release_min = 1;
+    release_max = 2;
+    mispredict_percent = 0;
+    stalls = model.stalled_cycles;
+    for (int i = 0; i < 48; i++) directed.push_back(random_group());
+    wait_presented();
+    if (model.stalled_cycles != stalls)
+      bench_fail($sformatf("%0d decode stall cycles in back-to-back SAVE/RESTORE groups", model.stalled_cycles - stalls));
+    wait_idle(20);
+    expect_status(0);
+    expect_state(model.state_value());
+  endtask
+
+  task automatic test_bypass();
+    rwf_group group;
+    int names[12];
+    int name;
+    int count;
+    names = '{16, 8, 25, 3, 20, 13, 30, 6, 18, 11, 27, 1};
+    $display("PHASE bring-up");
+    bring_up(1);
+    count = 0;
+    for (int latency = 1; latency <= 4; latency++) begin
+      $display("PHASE DR-03 writeback latency %0d, consumer 0 to 8 groups behind", latency);
+      for (int distance = 0; distance <= 8; distance++) begin
+        for (int producer_slot = 0; producer_slot < 2; producer_slot++) begin
+          name = names[count % 12];
+          count++;
+          if (distance == 0 && producer_slot == 1) continue;
+          group = empty_group();
+          if (distance == 0) begin
+            set_op(group, 0, name, 2, -1, latency);
+            set_op(group, 1, 10, name, name);
+          end else begin
+            set_op(group, producer_slot, name, 2, -1, latency);
+            set_op(group, 1 - producer_slot, 10, 4, -1);
+          end
+          directed.push_back(group);
+          for (int k = 1; k < distance; k++) begin
+            group = pair(12, 4, 5, 21, 5, -1);
+            directed.push_back(group);
+          end
+          if (distance > 0) begin
+            group = pair(-1, name, 4, 22, 5, name);
+            directed.push_back(group);
+          end
+          group = pair(-1, name, name, -1, name, name);
+          directed.push_back(group);
+          wait_presented();
+        end
+      end
+    end
+    wait_idle(10);
+    expect_status(0);
+  endtask
+
+  task automatic test_drain();
+    rwf_group group;
+    rwf_operation producer;
+    int name;
+    int even_names[12];
+    $display("PHASE bring-up");
+    bring_up(1);
+
+    for (int offset = 0; offset < 12; offset++) begin
+      $display("PHASE DR-05 commit %0d cycles into a stream of readers", offset);
+      name = 8 + (offset * 5) % 24;
+      auto_commit = 0;
+      group = pair(name, 4, -1, -1, name, -1);
+      group.wb_latency[0] = 1;
+      group.label = 400 + offset;
+      directed.push_back(group);
+      for (int k = 0; k < 20; k++) begin
+        group = pair(-1, name, name, -1, name, name);
+        directed.push_back(group);
+      end
+      while (model.pending.size() > 0 && find_live(400 + offset, 0) == null) cycles(1);
+      producer = find_live(400 + offset, 0);
+      while (producer != null && !producer.written) cycles(1);
+      cycles(offset);
+      commit_request = 1;
+      wait_presented();
+      auto_commit = 1;
+      wait_idle(4);
+    end
+
+    $display("PHASE DR-05 commit burst to one bank");
+    even_names = '{8, 10, 12, 14, 16, 18, 20, 22, 24, 26, 28, 30};
+    auto_commit = 0;
+    for (int k = 0; k < 6; k++) begin
+      group = pair(even_names[2 * k], -1, -1, even_names[2 * k + 1], -1, -1);
+      group.wb_latency[0] = 1;
+      group.wb_latency[1] = 1;
+      directed.push_back(group);
+    end
+    wait_presented();
+    cycles(6);
+    auto_commit = 1;
+    for (int k = 0; k < 24; k++) begin
+      group = pair(-1, even_names[k % 12], even_names[(k + 5) % 12], -1, even_names[(k + 7) % 12], even_names[(k + 11) % 12]);
+      directed.push_back(group);
+    end
+    wait_idle(4);
+
+    $display("PHASE DR-05 commit burst to the globals");
+    auto_commit = 0;
+    for (int k = 0; k < 4; k++) begin
+      group = pair(1 + (2 * k) % 7, -1, -1, 1 + (2 * k + 1) % 7, -1, -1);
+      group.wb_latency[0] = 1;
+      group.wb_latency[1] = 1;
+      directed.push_back(group);
+    end
+    wait_presented();
+    cycles(6);
+    auto_commit = 1;
+    for (int k = 0; k < 16; k++) begin
+      group = pair(-1, 1 + k % 7, 1 + (k + 3) % 7, -1, 1 + (k + 5) % 7, 1 + (k + 6) % 7);
+      directed.push_back(group);
+    end
+    wait_idle(4);
+
+    $display("PHASE DR-05 spill right after a commit burst");
+    auto_commit = 0;
+    for (int k = 0; k < 6; k++) begin
+      group = pair(even_names[2 * k], -1, -1, even_names[2 * k + 1], -1, -1);
+      group.wb_latency[0] = 1;
+      group.wb_latency[1] = 1;
+      directed.push_back(group);
+    end
+    wait_presented();
+    cycles(6);
+    auto_commit = 1;
+    while (model.live.size() > 0) cycles(1);
+    full_flush(model.rename_window);
+    store_command(0, model.rename_window);
+    store_command(0, (model.rename_window + 7) % 8);
+    wait_store();
+    wait_idle(4);
+    expect_status(0);
+  endtask
+
+  task automatic test_errors();
+    rwf_group group;
+    rwf_operation producer;
+    bit [6:0] tag;
+    bit [63:0] data;
+    int name;
+    $display("PHASE bring-up");
+    bring_up(1);
+
+    $display("PHASE DR-06 flushes with writebacks in flight");
+    random_profile();
+    dst_percent = 100;
+    wb_min = 2;
+    wb_max = 7;
+    mispredict_percent = 50;
+    flush_min = 1;
+    flush_max = 3;
+    full_flush_per_mille = 8;
+    auto_offer = 1;
+    cycles(400);
+    auto_offer = 0;
+    full_flush_per_mille = 0;
+    wait_idle(10);
+
+    $display("PHASE DR-06 writeback at the flush edge to a freed entry");
+    group = pair(-1, 3, -1, -1, -1, -1);
+    group.checkpoint = 1;
+    group.hold_checkpoint = 1;
+    group.label = 500;
+    directed.push_back(group);
+    group = pair(17, 3, -1, 18, -1, -1);
+    group.wb_latency[0] = -1;
+    group.wb_latency[1] = -1;
+    group.label = 501;
+    directed.push_back(group);
+    wait_presented();
+    producer = find_live(501, 0);
+    raw_valid.push_back(2'b11);
+    raw_tag.push_back({find_live(501, 1).tag, producer.tag});
+    raw_data.push_back({random.word(), random.word()});
+    flush_request = find_checkpoint_label(500).id;
+    cycles(1);
+    wait_idle(10);
+    if (model.error_edges.size() > 0) bench_fail("the bench itself sent a faulty writeback");
+    expect_status(0);
+
+    $display("PHASE fault: writeback to a free entry");
+    tag = {1'b1, free_entry()};
+    raw_valid.push_back(2'b01);
+    raw_tag.push_back({7'd0, tag});
+    raw_data.push_back({64'd0, random.word()});
+    cycles(8);
+    expect_status(1);
+    expect_error_tag(tag);
+    clear_error();
+    expect_error_tag(tag);
+
+    $display("PHASE fault: second writeback to a written entry");
+    name = 19;
+    auto_commit = 0;
+    group = pair(name, -1, -1, -1, -1, -1);
+    group.wb_latency[0] = 1;
+    group.label = 510;
+    directed.push_back(group);
+    wait_presented();
+    producer = find_live(510, 0);
+    while (!producer.written) cycles(1);
+    raw_valid.push_back(2'b10);
+    raw_tag.push_back({producer.tag, 7'd0});
+    raw_data.push_back({random.word(), 64'd0});
+    cycles(2);
+    directed.push_back(pair(-1, name, name, -1, name, -1));
+    wait_presented();
+    auto_commit = 1;
+    wait_idle(4);
+    directed.push_back(pair(-1, name, name, -1, name, -1));
+    wait_idle(4);
+    expect_status(1);
+    expect_error_tag(producer.tag);
+    clear_error();
+
+    $display("PHASE fault: stale generation");
+    name = 12;
+    group = pair(name, -1, -1, -1, -1, -1);
+    group.wb_latency[0] = -1;
+    group.label = 520;
+    directed.push_back(group);
+    wait_presented();
+    producer = find_live(520, 0);
+    tag = producer.tag ^ 7'h40;
+    raw_valid.push_back(2'b01);
+    raw_tag.push_back({7'd0, tag});
+    raw_data.push_back({64'd0, random.word()});
+    cycles(2);
+    directed.push_back(pair(-1, name, -1, -1, name, -1));
+    wait_presented();
+    raw_valid.push_back(2'b01);
+    raw_tag.push_back({7'd0, producer.tag});
+    raw_data.push_back({64'd0, random.word()});
+    cycles(2);
+    directed.push_back(pair(-1, name, -1, -1, name, -1));
+    wait_idle(4);
+    expect_status(1);
+    expect_error_tag(tag);
+    clear_error();
+
+    $display("PHASE fault: both pipes to one entry");
+    name = 5;
+    group = pair(name, -1, -1, -1, -1, -1);
+    group.wb_latency[0] = -1;
+    group.label = 530;
+    directed.push_back(group);
+    wait_presented();
+    producer = find_live(530, 0);
+    raw_valid.push_back(2'b11);
+    raw_tag.push_back({producer.tag, producer.tag});
+    raw_data.push_back({random.word(), random.word()});
+    cycles(2);
+    directed.push_back(pair(-1, name, -1, -1, name, -1));
+    wait_idle(4);
+    expect_status(1);
+    expect_error_tag(producer.tag);
+
+    $display("PHASE write of one to STATUS meets new errors");
+    error_storm = 150;
+    cycles(10);
+    apb_write(12'h004, 32'h1);
+    expect_status(1);
+    while (error_storm > 0) cycles(1);
+    cycles(10);
+    clear_error();
+
+    $display("PHASE read-only registers and unused offsets");
+    apb_write(12'h000, 32'hffff_ffff);
+    apb_write(12'h008, 32'hffff_ffff);
+    apb_write(12'h00c, 32'hffff_ffff);
+    apb_write(12'h010, 32'hffff_ffff);
+    begin
+      logic [31:0] value;
+      apb_read(12'h000, value);
+      apb_read(12'h007, value);
+      apb_read(12'h010, value);
+      apb_read(12'h3fc, value);
+      apb_read(12'hffc, value);
+    end
+    expect_error_tag(producer.tag);
+    expect_state(model.state_value());
+  endtask
+
+  task automatic test_spill_fill();
+    $display("PHASE reset");
+    bring_up(0);
+
+    $display("PHASE fill all windows, fill beats with gaps");
+    full_flush(0);
+    store_gap_percent = 40;
+    for (int w = 0; w < 8; w++) store_command(1, w);
+    wait_store();
+    directed.push_back(pair(1, -1, -1, 2, -1, -1));
+    directed.push_back(pair(3, -1, -1, 4, -1, -1));
+    directed.push_back(pair(5, -1, -1, 6, -1, -1));
+    directed.push_back(pair(7, -1, -1, -1, -1, -1));
+    wait_idle(4);
+
+    $display("PHASE spill all windows, spill beats with gaps");
+    full_flush(0);
+    for (int w = 0; w < 8; w++) store_command(0, (w + 3) % 8);
+    wait_store();
+
+    $display("PHASE traffic, then spill at once behind the drain");
+    random_profile();
+    full_flush_per_mille = 0;
+    store_gap_percent = 0;
+    auto_offer = 1;
+    cycles(300);
+    auto_offer = 0;
+    while (model.pending.size() > 0 || offer != null || model.live.size() > 0) cycles(1);
+    full_flush(model.rename_window);
+    for (int w = 0; w < 8; w++) store_command(0, w);
+    wait_store();
+
+    $display("PHASE fill with beats back to back and poisoned beats");
+    full_flush(2);
+    for (int w = 7; w >= 0; w--) store_command(1, w);
+    wait_store();
+
+    $display("PHASE traffic on the filled windows");
+    auto_offer = 1;
+    cycles(300);
+    auto_offer = 0;
+    wait_idle(20);
+
+    $display("PHASE fill and spill one window back to back");
+    full_flush(4);
+    store_command(1, 4);
+    store_command(0, 4);
+    store_command(0, 3);
+    wait_store();
+    expect_status(0);
+  endtask
+
+  task automatic test_reset_clk();
+    rwf_group group;
+    logic [31:0] data;
+    logic error;
+    bit [6:0] tag;
+    $display("PHASE bring-up");
+    bring_up(1);
+
+    $display("PHASE clk reset in mid-traffic with an APB read pending");
+    random_profile();
+    auto_offer = 1;
+    cycles(200);
+    reset_junk = 1;
+    apb_start(0, 12'h004, 0);
+    repeat (2) @(pstepped);
+    rst_low_cycles = 60;
+    rst_rise_edge = -1;
+    apb_wait(data, error);
+    $display("pending read ended with pslverr %b prdata 0x%08h", error, data);
+    cycles(30);
+    $display("PHASE APB accesses while the clk domain is in reset");
+    apb_start(0, 12'h000, 0);
+    apb_wait(data, error);
+    if (error !== 1'b1) bench_fail("APB read in clk reset ended without pslverr");
+    apb_start(1, 12'h004, 1);
+    apb_wait(data, error);
+    if (error !== 1'b1) bench_fail("APB write in clk reset ended without pslverr");
+    auto_offer = 0;
+    group = pair(9, 16, 24, 10, 9, 1);
+    group.label = 600;
+    offer = group;
+    tag = 7'h45;
+    raw_valid.push_back(2'b01);
+    raw_tag.push_back({7'd0, tag});
+    raw_data.push_back({64'd0, random.word()});
+    while (model.reset_seen || rst_low_cycles > 0) cycles(1);
+    $display("PHASE accesses in the first cycles after the clk reset");
+    apb_start(0, 12'h008, 0);
+    apb_wait(data, error);
+    $display("first read after the reset ended with pslverr %b prdata 0x%08h", error, data);
+    reset_junk = 0;
+    wait_idle(10);
+    if (model.group_count == 0) bench_fail("no group accepted after the reset");
+    expect_status(1);
+    expect_error_tag(tag);
+    expect_state(model.state_value());
+    clear_error();
+
+    $display("PHASE clk reset during fills with an APB write pending");
+    tag = {1'b0, free_entry()};
+    raw_valid.push_back(2'b01);
+    raw_tag.push_back({7'd0, tag});
+    raw_data.push_back({64'd0, random.word()});
+    cycles(6);
+    full_flush(0);
+    store_gap_percent = 50;
+    for (int w = 0; w < 8; w++) store_command(1, w);
+    while (!(model.sf_busy && model.sf_beat >= 3 && model.sf_window >= 1)) cycles(1);
+    apb_start(1, 12'h004, 1);
+    repeat (3) @(pstepped);
+    rst_low_cycles = 50;
+    rst_rise_edge = -1;
+    reset_junk = 1;
+    apb_wait(data, error);
+    $display("pending write ended with pslverr %b", error);
+    while (store_fill.size() > 0) void'(store_fill.pop_front());
+    while (store_window.size() > 0) void'(store_window.pop_front());
+    for (int w = 0; w < 8; w++) store_command(1, w);
+    while (model.reset_seen || rst_low_cycles > 0) cycles(1);
+    reset_junk = 0;
+    store_gap_percent = 0;
+    wait_store();
+    directed.push_back(pair(1, -1, -1, 2, -1, -1));
+    directed.push_back(pair(3, -1, -1, 4, -1, -1));
+    directed.push_back(pair(5, -1, -1, 6, -1, -1));
+    directed.push_back(pair(7, -1, -1, -1, -1, -1));
+    wait_idle(10);
+    expect_status(0);
+
+    $display("PHASE shortest clk reset, full flush in the first cycle after it");
+    random_profile();
+    auto_offer = 1;
+    cycles(100);
+    rst_low_cycles = 4;
+    rst_rise_edge = -1;
+    cycles(3);
+    auto_offer = 0;
+    flush_all_window = 3;
+    flush_all_request = 1;
+    directed.push_back(pair(16, 24, 8, 25, 16, 31));
+    while (model.reset_seen || rst_low_cycles > 0) cycles(1);
+    wait_idle(10);
+    expect_state(model.state_value());
+    for (int w = 0; w < 8; w++) store_command(1, w);
+    wait_store();
+    random_profile();
+    auto_offer = 1;
+    cycles(200);
+    auto_offer = 0;
+    wait_idle(10);
+    expect_status(0);
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic error;
+    bit [6:0] tag;
+    $display("PHASE bring-up");
+    bring_up(1);
+    random_profile();
+    full_flush_per_mille = 0;
+    auto_offer = 1;
+
+    for (int round = 0; round < 6; round++) begin
+      $display("PHASE pclk reset %0d pclk cycles into a pending read, clk traffic running", round);
+      apb_start(0, round % 2 == 0 ? 12'h000 : 12'h008, 0);
+      repeat (1 + round) @(pstepped);
+      preset_low_cycles = 5;
+      apb_wait(data, error);
+      while (preset_low_cycles > 0) @(pstepped);
+      apb_start(0, 12'h000, 0);
+      apb_wait(data, error);
+      if (error !== 1'b0 || data[31:16] !== 16'h5257) bench_fail($sformatf("read in the first cycle after the pclk reset: pslverr %b prdata 0x%08h", error, data));
+      cycles(20);
+    end
+
+    $display("PHASE pclk reset with a write of one to STATUS pending");
+    auto_offer = 0;
+    wait_idle(10);
+    tag = {1'b1, free_entry()};
+    raw_valid.push_back(2'b01);
+    raw_tag.push_back({7'd0, tag});
+    raw_data.push_back({64'd0, random.word()});
+    cycles(8);
+    auto_offer = 1;
+    apb_start(1, 12'h004, 1);
+    repeat (3) @(pstepped);
+    preset_low_cycles = 6;
+    apb_wait(data, error);
+    while (preset_low_cycles > 0) @(pstepped);
+    apb_read(12'h004, data);
+    $display("STATUS after the lost or finished write: 0x%08h", data);
+    expect_error_tag(tag);
+    clear_error();
+
+    $display("PHASE pclk reset between transfers");
+    preset_low_cycles = 4;
+    repeat (6) @(pstepped);
+    apb_read(12'h008, data);
+    auto_offer = 0;
+    wait_idle(20);
+    expect_status(0);
+    expect_state(model.state_value());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    real limit_ns;
+    bench_errors = 0;
+    clk_period = 1.111;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    model = new(clk_period);
+    random = new(seed);
+    default_profile();
+    drive = '{default: '0};
+    drive.rst_n = 0;
+    apply_drive();
+    preset_n = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = 16'd0;
+    seen = sample_outputs();
+    preset_low_cycles = 0;
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
+    clocks_on = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "parked": test_parked();
+      "random": test_random();
+      "checkpoints": test_checkpoints();
+      "bypass": test_bypass();
+      "drain": test_drain();
+      "errors": test_errors();
+      "spill_fill": test_spill_fill();
+      "reset_clk": test_reset_clk();
+      "reset_apb": test_reset_apb();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  // Watchdog
+  initial begin
+    real limit;
+    limit = 200000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    wait (clocks_on);
+    #(limit);
+    $display("BENCH ERROR: watchdog after %0.0f ns", limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
