@@ -1,0 +1,513 @@
+// Rename stage
+
+module rwf_rename
+    import rwf_pkg::*;
+(
+    input  logic                                  clk,
+    input  logic                                  reset,
+    input  logic                                  test_enable,
+
+    // Decode port
+    input  logic                                  dec_valid,
+    output logic                                  dec_ready,
+    // Slot 0 always holds an operation
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [1:0]                            dec_op_valid,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [1:0]                            dec_save,
+    input  logic [1:0]                            dec_restore,
+    input  logic                                  dec_checkpoint,
+    input  logic [3:0]                            dec_src_valid,
+    input  logic [19:0]                           dec_src_name,
+    input  logic [1:0]                            dec_dst_valid,
+    input  logic [9:0]                            dec_dst_name,
+
+    // Conditions that hold decode off
+    input  logic                                  full_flush_request,
+    input  logic                                  drain_empty,
+    input  logic                                  store_busy,
+
+    // Flush, applied one edge after it is sampled
+    input  logic                                  flush_apply,
+    input  logic                                  full_flush_apply,
+    input  logic [2:0]                            flush_window,
+    // Slot 128 stands for %g0 and is never restored
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [MapSlots-1:0]                   restore_valid,
+    input  logic [MapSlots-1:0][TagWidth-1:0]     restore_tag,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [2:0]                            restore_window,
+    input  logic [3:0]                            restore_sequence,
+
+    // Checkpoint allocation and capture
+    input  logic                                  checkpoint_available,
+    input  logic [2:0]                            checkpoint_next_id,
+    input  logic [3:0]                            checkpoint_next_sequence,
+    output logic                                  checkpoint_take,
+    output logic [MapSlots-1:0]                   map_valid_state,
+    output logic [MapSlots-1:0][TagWidth-1:0]     map_tag_state,
+    output logic [2:0]                            window,
+
+    // Tag allocation
+    input  logic [TagWidth-1:0]                   allocate_tag0,
+    input  logic [TagWidth-1:0]                   allocate_tag1,
+    input  logic                                  free_one,
+    input  logic                                  free_two,
+    output logic [1:0]                            allocate_count,
+    output logic [MapIndexWidth-1:0]              allocate_register0,
+    output logic [MapIndexWidth-1:0]              allocate_register1,
+
+    // Map clear at the drain write edge, per bank and for the globals
+    input  logic [1:0]                            clear_bank_valid,
+    input  logic [1:0][5:0]                       clear_bank_address,
+    input  logic [1:0][TagWidth-1:0]              clear_bank_tag,
+    input  logic                                  clear_global_valid,
+    input  logic [2:0]                            clear_global_number,
+    input  logic [TagWidth-1:0]                   clear_global_tag,
+
+    // Renamed group
+    output logic [1:0]                            result_slot_valid,
+    output logic [1:0]                            result_dst_valid,
+    output logic [1:0][TagWidth-1:0]              result_dst_tag,
+    output logic [3:0]                            result_src_valid,
+    output logic [3:0][1:0]                       result_kind,
+    output logic [3:0][6:0]                       result_location,
+    output logic                                  result_checkpoint,
+    output logic [2:0]                            result_checkpoint_id,
+    output logic [3:0]                            result_sequence,
+
+    // Rename-buffer readers in C1
+    output logic [3:0]                            reader_valid,
+    output logic [3:0][TagWidth-1:0]              reader_tag
+);
+
+    typedef struct packed {
+        logic            second_valid;
+        logic [1:0]      save;
+        logic [1:0]      restore;
+        logic            checkpoint;
+        logic [3:0]      src_valid;
+        logic [3:0][4:0] src_name;
+        logic [1:0]      dst_valid;
+        logic [1:0][4:0] dst_name;
+        logic            split;
+    } group_t;
+
+    function automatic logic [MapIndexWidth-1:0] translate(input logic [4:0] name, input logic [2:0] frame);
+        logic [2:0] target;
+        target = (name[4:3] == 2'b11) ? frame + 3'd1 : frame;
+        if (name[4:3] == 2'b00) begin
+            translate = {5'b10000, name[2:0]};
+        end else begin
+            translate = {1'b0, target, name[4:3] == 2'b10, name[2:0]};
+        end
+    endfunction
+
+    // Capture decode
+    group_t incoming;
+    logic   incoming_sr0;
+    logic   incoming_sr1;
+    logic   incoming_reads_dst;
+
+    always_comb begin
+        incoming.second_valid = dec_op_valid[1];
+        incoming.save = dec_save & {dec_op_valid[1], 1'b1};
+        incoming.restore = dec_restore & {dec_op_valid[1], 1'b1};
+        incoming.checkpoint = dec_checkpoint;
+        incoming.src_valid = dec_src_valid & {{2{dec_op_valid[1]}}, 2'b11};
+        incoming.src_name = dec_src_name;
+        incoming.dst_valid[0] = dec_dst_valid[0] && (dec_dst_name[4:0] != 5'd0);
+        incoming.dst_valid[1] = dec_dst_valid[1] && dec_op_valid[1] && (dec_dst_name[9:5] != 5'd0);
+        incoming.dst_name = dec_dst_name;
+        incoming_sr0 = incoming.save[0] || incoming.restore[0];
+        incoming_sr1 = incoming.save[1] || incoming.restore[1];
+        incoming_reads_dst = incoming.dst_valid[0]
+                             && ((incoming.src_valid[2] && (dec_src_name[14:10] == dec_dst_name[4:0]))
+                                 || (incoming.src_valid[3] && (dec_src_name[19:15] == dec_dst_name[4:0])));
+        incoming.split = dec_op_valid[1] && incoming_sr0 && (incoming_sr1 || incoming_reads_dst);
+    end
+
+    // Skid buffer, slot 0 is the head
+    logic [1:0] skid_valid;
+    group_t     skid0;
+    group_t     skid1;
+    group_t     head;
+    logic       second_part;
+
+    assign head = skid0;
+
+    // Decide what renames this cycle
+    logic head_sr0;
+    logic head_sr1;
+    logic active0;
+    logic active1;
+    logic need_checkpoint;
+    logic writes0;
+    logic writes1;
+    logic entries_ok;
+    logic fire;
+    logic dequeue;
+    logic flushing;
+
+    assign flushing = flush_apply || full_flush_apply;
+    assign head_sr0 = head.save[0] || head.restore[0];
+    assign head_sr1 = head.save[1] || head.restore[1];
+    assign active0 = !second_part;
+    assign active1 = head.second_valid && (!head.split || second_part);
+    assign need_checkpoint = second_part ? head_sr1 : (head.checkpoint || head_sr0 || head_sr1);
+    assign writes0 = active0 && head.dst_valid[0];
+    assign writes1 = active1 && head.dst_valid[1];
+
+    always_comb begin
+        if (writes0 && writes1) begin
+            entries_ok = free_two;
+        end else if (writes0 || writes1) begin
+            entries_ok = free_one;
+        end else begin
+            entries_ok = 1'b1;
+        end
+    end
+
+    assign fire = skid_valid[0] && entries_ok && (!need_checkpoint || checkpoint_available) && !flushing;
+    assign dequeue = fire && (!head.split || second_part);
+    assign checkpoint_take = fire && need_checkpoint;
+
+    // Move the window pointer
+    // Each slot is translated in the old and both neighbouring windows, so the
+    // SAVE or RESTORE only picks one of three indices late in the cycle.
+    logic [2:0] window_down;
+    logic [2:0] window_up;
+    logic       move0_down;
+    logic       move0_up;
+    logic       move1_down;
+    logic       move1_up;
+    logic [2:0] window_next;
+
+    assign window_down = window - 3'd1;
+    assign window_up = window + 3'd1;
+    assign move0_down = active0 && head.save[0];
+    assign move0_up = active0 && head.restore[0];
+    assign move1_down = active1 && head.save[1];
+    assign move1_up = active1 && head.restore[1];
+
+    always_comb begin
+        if (move0_down || move1_down) begin
+            window_next = window_down;
+        end else if (move0_up || move1_up) begin
+            window_next = window_up;
+        end else begin
+            window_next = window;
+        end
+    end
+
+    // Translate sources and destinations
+    logic [3:0][MapIndexWidth-1:0] source_index;
+    logic [MapIndexWidth-1:0]      dst_index0;
+    logic [MapIndexWidth-1:0]      dst_index1;
+
+    always_comb begin
+        for (int l = 0; l < 2; l++) begin
+            source_index[l] = translate(head.src_name[l], window);
+        end
+        for (int l = 2; l < 4; l++) begin
+            if (move0_down) begin
+                source_index[l] = translate(head.src_name[l], window_down);
+            end else if (move0_up) begin
+                source_index[l] = translate(head.src_name[l], window_up);
+            end else begin
+                source_index[l] = translate(head.src_name[l], window);
+            end
+        end
+        if (move0_down) begin
+            dst_index0 = translate(head.dst_name[0], window_down);
+        end else if (move0_up) begin
+            dst_index0 = translate(head.dst_name[0], window_up);
+        end else begin
+            dst_index0 = translate(head.dst_name[0], window);
+        end
+        if (move0_down || move1_down) begin
+            dst_index1 = translate(head.dst_name[1], window_down);
+        end else if (move0_up || move1_up) begin
+            dst_index1 = translate(head.dst_name[1], window_up);
+        end else begin
+            dst_index1 = translate(head.dst_name[1], window);
+        end
+    end
+
+    // Compare the slots by name
+    // Slot 1 reads in the window that slot 0 writes, so equal names are equal
+    // registers. Destinations differ in window only when slot 1 is the SAVE or
+    // RESTORE, where an in of one window is an out of the other.
+    logic [3:0] reads_slot0;
+    logic       same_dst_name;
+    logic       crossed_dst;
+    logic       both_write;
+
+    assign reads_slot0[1:0] = 2'b00;
+    assign reads_slot0[2] = head.src_valid[2] && (head.src_name[2] == head.dst_name[0]);
+    assign reads_slot0[3] = head.src_valid[3] && (head.src_name[3] == head.dst_name[0]);
+    assign same_dst_name = head.dst_name[0] == head.dst_name[1];
+
+    always_comb begin
+        if (head.dst_name[0][4:3] == 2'b00) begin
+            crossed_dst = same_dst_name;
+        end else if (head.save[1]) begin
+            crossed_dst = (head.dst_name[0][4:3] == 2'b01) && (head.dst_name[1][4:3] == 2'b11)
+                          && (head.dst_name[0][2:0] == head.dst_name[1][2:0]);
+        end else begin
+            crossed_dst = (head.dst_name[0][4:3] == 2'b11) && (head.dst_name[1][4:3] == 2'b01)
+                          && (head.dst_name[0][2:0] == head.dst_name[1][2:0]);
+        end
+    end
+
+    assign both_write = writes0 && writes1 && (head_sr1 ? crossed_dst : same_dst_name);
+
+    // Attach tags
+    logic [TagWidth-1:0] slot_tag0;
+    logic [TagWidth-1:0] slot_tag1;
+
+    assign slot_tag0 = allocate_tag0;
+    assign slot_tag1 = writes0 ? allocate_tag1 : allocate_tag0;
+    assign allocate_count = fire ? ({1'b0, writes0} + {1'b0, writes1}) : 2'd0;
+    assign allocate_register0 = writes0 ? dst_index0 : dst_index1;
+    assign allocate_register1 = dst_index1;
+
+    // Map
+    logic                map_valid [MapSlots];
+    logic [TagWidth-1:0] map_tag [MapSlots];
+    logic                map_write0;
+    logic                map_write1;
+
+    assign map_write0 = fire && writes0 && !both_write;
+    assign map_write1 = fire && writes1;
+
+    for (genvar e = 0; e < MapSlots; e++) begin : g_map
+        if (e == GlobalBase) begin : g_zero
+            assign map_valid[e] = 1'b0;
+            assign map_tag[e] = '0;
+        end else begin : g_entry
+            logic                entry_clock;
+            logic                valid_held;
+            logic [TagWidth-1:0] tag_held;
+            logic                hit0;
+            logic hit1;
+            logic cleared;
+            logic enable;
+
+            assign hit0 = map_write0 && (dst_index0 == MapIndexWidth'(e));
+            assign hit1 = map_write1 && (dst_index1 == MapIndexWidth'(e));
+
+            if (e < GlobalBase) begin : g_windowed
+                assign cleared = map_valid[e] && clear_bank_valid[e % 2]
+                                 && (clear_bank_address[e % 2] == 6'(e / 2))
+                                 && (map_tag[e] == clear_bank_tag[e % 2]);
+            end else begin : g_global
+                assign cleared = map_valid[e] && clear_global_valid
+                                 && (clear_global_number == 3'(e - GlobalBase))
+                                 && (map_tag[e] == clear_global_tag);
+            end
+
+            assign enable = reset || flushing || hit0 || hit1 || cleared;
+
+            rwf_clock_gate u_gate (
+                .clk        (clk),
+                .enable     (enable),
+                .test_enable(test_enable),
+                .gated_clk  (entry_clock)
+            );
+
+            always_ff @(posedge entry_clock) begin
+                if (reset || full_flush_apply) begin
+                    valid_held <= 1'b0;
+                end else if (flush_apply) begin
+                    valid_held <= restore_valid[e];
+                end else begin
+                    valid_held <= hit0 || hit1;
+                end
+            end
+
+            always_ff @(posedge entry_clock) begin
+                if (flush_apply) begin
+                    tag_held <= restore_tag[e];
+                end else if (hit1) begin
+                    tag_held <= slot_tag1;
+                end else begin
+                    tag_held <= slot_tag0;
+                end
+            end
+
+            assign map_valid[e] = valid_held;
+            assign map_tag[e] = tag_held;
+        end
+
+        assign map_valid_state[e] = map_valid[e];
+        assign map_tag_state[e] = map_tag[e];
+    end
+
+    // Locate sources
+    logic [3:0]                lane_on;
+    logic [3:0][1:0]           lane_kind;
+    logic [3:0][6:0]           lane_location;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            lane_on[l] = head.src_valid[l] && ((l < 2) ? active0 : active1);
+            if (head.src_name[l] == 5'd0) begin
+                lane_kind[l] = SourceZero;
+                lane_location[l] = '0;
+            end else if (active0 && writes0 && reads_slot0[l]) begin
+                lane_kind[l] = SourceBuffer;
+                lane_location[l] = slot_tag0;
+            end else if (map_valid[source_index[l]]) begin
+                lane_kind[l] = SourceBuffer;
+                lane_location[l] = map_tag[source_index[l]];
+            end else if (head.src_name[l][4:3] == 2'b00) begin
+                lane_kind[l] = SourceGlobal;
+                lane_location[l] = {4'd0, head.src_name[l][2:0]};
+            end else begin
+                lane_kind[l] = SourceStore;
+                lane_location[l] = source_index[l][6:0];
+            end
+        end
+    end
+
+    for (genvar l = 0; l < 4; l++) begin : g_reader
+        assign reader_valid[l] = fire && lane_on[l] && (lane_kind[l] == SourceBuffer);
+        assign reader_tag[l] = lane_location[l];
+    end
+
+    // Track the youngest checkpoint
+    logic [3:0] last_sequence;
+    logic [3:0] group_sequence;
+
+    assign group_sequence = checkpoint_take ? checkpoint_next_sequence : last_sequence;
+
+    always_ff @(posedge clk) begin
+        if (reset || full_flush_apply) begin
+            last_sequence <= 4'hf;
+        end else if (flush_apply) begin
+            last_sequence <= restore_sequence - 4'd1;
+        end else if (checkpoint_take) begin
+            last_sequence <= checkpoint_next_sequence;
+        end
+    end
+
+    // Window pointer and split progress
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            window <= 3'd0;
+            second_part <= 1'b0;
+        end else if (full_flush_apply) begin
+            window <= flush_window;
+            second_part <= 1'b0;
+        end else if (flush_apply) begin
+            window <= restore_window;
+            second_part <= 1'b0;
+        end else if (fire) begin
+            window <= window_next;
+            second_part <= head.split && !second_part;
+        end
+    end
+
+    // Step the skid buffer
+    logic       enqueue;
+    logic       keep0;
+    logic       shift;
+    logic [1:0] skid_valid_next;
+    logic       load0;
+    logic       load1;
+
+    assign enqueue = dec_valid && dec_ready;
+    assign keep0 = skid_valid[0] && !dequeue;
+    assign shift = dequeue && skid_valid[1];
+
+    always_comb begin
+        if (flushing) begin
+            skid_valid_next = {1'b0, enqueue};
+            load0 = enqueue;
+            load1 = 1'b0;
+        end else begin
+            skid_valid_next[0] = keep0 || shift || enqueue;
+            skid_valid_next[1] = (keep0 && skid_valid[1]) || (enqueue && (keep0 || shift));
+            load0 = shift || (enqueue && !keep0);
+            load1 = enqueue && (keep0 || shift);
+        end
+    end
+
+    logic skid_clock0;
+    logic skid_clock1;
+
+    rwf_clock_gate u_skid_gate0 (
+        .clk        (clk),
+        .enable     (load0 || reset),
+        .test_enable(test_enable),
+        .gated_clk  (skid_clock0)
+    );
+
+    rwf_clock_gate u_skid_gate1 (
+        .clk        (clk),
+        .enable     (load1 || reset),
+        .test_enable(test_enable),
+        .gated_clk  (skid_clock1)
+    );
+
+    always_ff @(posedge skid_clock0) begin
+        if (shift && !flushing) begin
+            skid0 <= skid1;
+        end else begin
+            skid0 <= incoming;
+        end
+    end
+
+    always_ff @(posedge skid_clock1) begin
+        skid1 <= incoming;
+    end
+
+    // Ready one group ahead
+    logic recovering;
+    logic recovering_next;
+
+    assign recovering_next = full_flush_apply || (recovering && !drain_empty);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            skid_valid <= 2'b00;
+            recovering <= 1'b0;
+            dec_ready <= 1'b0;
+        end else begin
+            skid_valid <= skid_valid_next;
+            recovering <= recovering_next;
+            dec_ready <= !skid_valid_next[1] && !full_flush_request && !recovering_next && !store_busy;
+        end
+    end
+
+    // Register the renamed group
+    logic result_clock;
+
+    rwf_clock_gate u_result_gate (
+        .clk        (clk),
+        .enable     (fire || reset),
+        .test_enable(test_enable),
+        .gated_clk  (result_clock)
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            result_slot_valid <= 2'b00;
+        end else begin
+            result_slot_valid <= {fire && active1, fire && active0};
+        end
+    end
+
+    always_ff @(posedge result_clock) begin
+        result_dst_valid <= {writes1, writes0};
+        result_dst_tag <= {slot_tag1, slot_tag0};
+        result_src_valid <= lane_on;
+        result_kind <= lane_kind;
+        result_location <= lane_location;
+        result_checkpoint <= checkpoint_take;
+        result_checkpoint_id <= checkpoint_next_id;
+        result_sequence <= group_sequence;
+    end
+
+endmodule

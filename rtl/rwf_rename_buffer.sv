@@ -1,0 +1,387 @@
+// Rename buffer
+
+module rwf_rename_buffer
+    import rwf_pkg::*;
+#(
+    parameter int RB_DEPTH = 32
+) (
+    input  logic                                clk,
+    input  logic                                reset,
+    input  logic                                test_enable,
+
+    // Writeback port
+    input  logic [1:0]                          wb_valid,
+    input  logic [13:0]                         wb_tag,
+    input  logic [127:0]                        wb_data,
+    output logic [1:0]                          writeback_valid,
+    output logic [1:0][TagWidth-1:0]            writeback_tag,
+    output logic [1:0][63:0]                    writeback_data,
+
+    // Commit port
+    input  logic [1:0]                          cmt_valid,
+
+    // Allocation
+    output logic [TagWidth-1:0]                 allocate_tag0,
+    output logic [TagWidth-1:0]                 allocate_tag1,
+    output logic                                free_one,
+    output logic                                free_two,
+    output logic [5:0]                          free_entries,
+    output logic [TagWidth-1:0]                 tail,
+    input  logic [1:0]                          allocate_count,
+    input  logic [MapIndexWidth-1:0]            allocate_register0,
+    input  logic [MapIndexWidth-1:0]            allocate_register1,
+
+    // Flush, one edge after it is sampled
+    input  logic                                flush_apply,
+    input  logic                                full_flush_apply,
+    input  logic [TagWidth-1:0]                 restore_tail,
+
+    // Drain
+    output logic [TagWidth-1:0]                 drain_point,
+    output logic [1:0]                          drain_available,
+    output logic [1:0][TagWidth-1:0]            drain_tag,
+    output logic [1:0][MapIndexWidth-1:0]       drain_register,
+    output logic [1:0][63:0]                    drain_data,
+    input  logic [1:0]                          drain_count,
+
+    // Operand reads in C3
+    input  logic [3:0][EntryWidth-1:0]          read_entry,
+    output logic [3:0][63:0]                    read_data,
+    output logic [3:0]                          read_written,
+
+    // Sticky error source
+    output logic                                rb_error_event,
+    output logic [TagWidth-1:0]                 rb_error_tag,
+
+    // Readers in C1 to C3
+    input  logic [11:0]                         reader_valid,
+    input  logic [11:0][TagWidth-1:0]           reader_tag
+);
+
+    localparam int Depth = RB_DEPTH;
+    localparam int IndexWidth = $clog2(RB_DEPTH);
+
+    // Pointers carry a wrap bit above the entry number, which is also the
+    // generation of the entry that they point at.
+    function automatic logic [TagWidth-1:0] advance(input logic [TagWidth-1:0] pointer, input logic [1:0] amount);
+        logic [EntryWidth:0] sum;
+        sum = {1'b0, pointer[EntryWidth-1:0]} + {{(EntryWidth - 1){1'b0}}, amount};
+        if (sum >= (EntryWidth + 1)'(Depth)) begin
+            advance = {!pointer[TagWidth-1], EntryWidth'(sum - (EntryWidth + 1)'(Depth))};
+        end else begin
+            advance = {pointer[TagWidth-1], sum[EntryWidth-1:0]};
+        end
+    endfunction
+
+    function automatic logic [EntryWidth:0] distance(input logic [TagWidth-1:0] from, input logic [TagWidth-1:0] to);
+        if (from[TagWidth-1] == to[TagWidth-1]) begin
+            distance = {1'b0, to[EntryWidth-1:0]} - {1'b0, from[EntryWidth-1:0]};
+        end else begin
+            distance = {1'b0, to[EntryWidth-1:0]} + (EntryWidth + 1)'(Depth) - {1'b0, from[EntryWidth-1:0]};
+        end
+    endfunction
+
+    // Register the writeback port
+    logic [1:0] writeback_clock;
+
+    for (genvar i = 0; i < 2; i++) begin : g_writeback
+        logic [TagWidth-1:0] tag_held;
+        logic [63:0]         data_held;
+
+        rwf_clock_gate u_gate (
+            .clk        (clk),
+            .enable     (wb_valid[i] || reset),
+            .test_enable(test_enable),
+            .gated_clk  (writeback_clock[i])
+        );
+
+        always_ff @(posedge writeback_clock[i]) begin
+            tag_held <= wb_tag[7*i +: 7];
+            data_held <= wb_data[64*i +: 64];
+        end
+
+        assign writeback_tag[i] = tag_held;
+        assign writeback_data[i] = data_held;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            writeback_valid <= 2'b00;
+        end else begin
+            writeback_valid <= wb_valid;
+        end
+    end
+
+    // Register the commit port
+    logic [1:0] commit_request;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            commit_request <= 2'b00;
+        end else begin
+            commit_request <= cmt_valid;
+        end
+    end
+
+    // Pointers: free, drain, commit and tail in allocation order
+    logic [TagWidth-1:0] free_point;
+    logic [TagWidth-1:0] commit_point;
+    logic [TagWidth-1:0] tail_plus_one;
+    logic [TagWidth-1:0] commit_plus_one;
+    logic [TagWidth-1:0] drain_plus_one;
+    logic [EntryWidth-1:0] free_second;
+    logic [1:0]          commit_count;
+    logic [1:0]          free_count;
+    logic [3:0][1:0]     release_delay;
+
+    assign commit_plus_one = advance(commit_point, 2'd1);
+    assign drain_plus_one = advance(drain_point, 2'd1);
+    assign free_second = EntryWidth'(advance(free_point, 2'd1));
+
+    // Commit no further than the tail
+    always_comb begin
+        if ((commit_request == 2'b00) || (commit_point == tail)) begin
+            commit_count = 2'd0;
+        end else if ((commit_request == 2'b11) && (commit_plus_one != tail)) begin
+            commit_count = 2'd2;
+        end else begin
+            commit_count = 2'd1;
+        end
+    end
+
+    assign allocate_tag0 = tail;
+    assign allocate_tag1 = tail_plus_one;
+
+    // Entry state
+    logic [Depth-1:0] live;
+    logic [Depth-1:0] written;
+    logic [Depth-1:0] committed;
+    logic [Depth-1:0] generation;
+    logic [63:0]                     data [Depth];
+    logic [MapIndexWidth-1:0]        destination [Depth];
+
+    // Mark events per entry
+    logic [EntryWidth:0] flush_span;
+    logic [Depth-1:0]    allocate0;
+    logic [Depth-1:0]    allocate1;
+    logic [Depth-1:0]    commit_mark;
+    logic [Depth-1:0]    free_mark;
+    logic [Depth-1:0]    flush_kill;
+    logic [Depth-1:0]    write0;
+    logic [Depth-1:0]    write1;
+    logic [Depth-1:0]    hit0;
+    logic [Depth-1:0]    hit1;
+    logic [Depth-1:0]    open_entry;
+
+    assign flush_span = distance(restore_tail, tail);
+
+    for (genvar p = 0; p < Depth; p++) begin : g_mark
+        logic [EntryWidth:0] offset;
+
+        assign allocate0[p] = (allocate_count != 2'd0) && (tail[EntryWidth-1:0] == EntryWidth'(p));
+        assign allocate1[p] = (allocate_count == 2'd2) && (tail_plus_one[EntryWidth-1:0] == EntryWidth'(p));
+        assign commit_mark[p] = ((commit_count != 2'd0) && (commit_point[EntryWidth-1:0] == EntryWidth'(p)))
+                                || ((commit_count == 2'd2) && (commit_plus_one[EntryWidth-1:0] == EntryWidth'(p)));
+        assign free_mark[p] = ((free_count != 2'd0) && (free_point[EntryWidth-1:0] == EntryWidth'(p)))
+                              || ((free_count == 2'd2) && (free_second == EntryWidth'(p)));
+
+        always_comb begin
+            if (EntryWidth'(p) >= restore_tail[EntryWidth-1:0]) begin
+                offset = (EntryWidth + 1)'(p) - {1'b0, restore_tail[EntryWidth-1:0]};
+            end else begin
+                offset = (EntryWidth + 1)'(p) + (EntryWidth + 1)'(Depth) - {1'b0, restore_tail[EntryWidth-1:0]};
+            end
+        end
+
+        // Commit is applied ahead of a flush at the same edge
+        assign flush_kill[p] = live[p]
+                               && ((flush_apply && (offset < flush_span))
+                                   || (full_flush_apply && !committed[p] && !commit_mark[p]));
+
+        // Check writebacks, pipe 0 first
+        assign open_entry[p] = live[p] && !written[p] && !committed[p];
+        assign hit0[p] = writeback_valid[0] && (writeback_tag[0][EntryWidth-1:0] == EntryWidth'(p));
+        assign hit1[p] = writeback_valid[1] && (writeback_tag[1][EntryWidth-1:0] == EntryWidth'(p));
+        assign write0[p] = hit0[p] && open_entry[p] && (generation[p] == writeback_tag[0][TagWidth-1])
+                           && !flush_kill[p];
+        assign write1[p] = hit1[p] && open_entry[p] && (generation[p] == writeback_tag[1][TagWidth-1])
+                           && !flush_kill[p] && !write0[p];
+    end
+
+    // Update entry state
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            live <= '0;
+            written <= '0;
+            committed <= '0;
+            generation <= '0;
+        end else begin
+            for (int p = 0; p < Depth; p++) begin
+                if (allocate0[p]) begin
+                    live[p] <= 1'b1;
+                    written[p] <= 1'b0;
+                    committed[p] <= 1'b0;
+                    generation[p] <= tail[TagWidth-1];
+                end else if (allocate1[p]) begin
+                    live[p] <= 1'b1;
+                    written[p] <= 1'b0;
+                    committed[p] <= 1'b0;
+                    generation[p] <= tail_plus_one[TagWidth-1];
+                end else begin
+                    if (free_mark[p] || flush_kill[p]) begin
+                        live[p] <= 1'b0;
+                    end
+                    if (write0[p] || write1[p]) begin
+                        written[p] <= 1'b1;
+                    end
+                    if (commit_mark[p]) begin
+                        committed[p] <= 1'b1;
+                    end else if (free_mark[p]) begin
+                        committed[p] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // Entry data and destination
+    for (genvar p = 0; p < Depth; p++) begin : g_entry
+        logic                     data_clock;
+        logic                     destination_clock;
+        logic [63:0]              data_held;
+        logic [MapIndexWidth-1:0] destination_held;
+
+        rwf_clock_gate u_data_gate (
+            .clk        (clk),
+            .enable     (write0[p] || write1[p] || reset),
+            .test_enable(test_enable),
+            .gated_clk  (data_clock)
+        );
+
+        rwf_clock_gate u_destination_gate (
+            .clk        (clk),
+            .enable     (allocate0[p] || allocate1[p] || reset),
+            .test_enable(test_enable),
+            .gated_clk  (destination_clock)
+        );
+
+        always_ff @(posedge data_clock) begin
+            if (write1[p]) begin
+                data_held <= writeback_data[1];
+            end else begin
+                data_held <= writeback_data[0];
+            end
+        end
+
+        always_ff @(posedge destination_clock) begin
+            if (allocate1[p]) begin
+                destination_held <= allocate_register1;
+            end else begin
+                destination_held <= allocate_register0;
+            end
+        end
+
+        assign data[p] = data_held;
+        assign destination[p] = destination_held;
+    end
+
+    // Report erroneous writebacks
+    logic [1:0] exempt;
+    logic [1:0] error;
+
+    assign exempt[0] = |(hit0 & flush_kill);
+    assign exempt[1] = |(hit1 & flush_kill);
+    assign error[0] = writeback_valid[0] && !(|write0) && !exempt[0];
+    assign error[1] = writeback_valid[1] && !(|write1) && !exempt[1];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            rb_error_event <= 1'b0;
+            rb_error_tag <= '0;
+        end else begin
+            rb_error_event <= |error;
+            if (error[1]) begin
+                rb_error_tag <= writeback_tag[1];
+            end else if (error[0]) begin
+                rb_error_tag <= writeback_tag[0];
+            end
+        end
+    end
+
+    // Step the pointers
+    logic [TagWidth-1:0] commit_next;
+    logic [TagWidth-1:0] tail_next;
+    logic [TagWidth-1:0] free_next;
+
+    assign commit_next = advance(commit_point, commit_count);
+    assign free_next = advance(free_point, free_count);
+    assign free_count = release_delay[3];
+
+    always_comb begin
+        if (full_flush_apply) begin
+            tail_next = commit_next;
+        end else if (flush_apply) begin
+            tail_next = restore_tail;
+        end else begin
+            tail_next = advance(tail, allocate_count);
+        end
+    end
+
+    // An entry is freed four edges after the drain takes it, one edge after
+    // the last reader that can hold its tag has read it in C3.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            tail <= '0;
+            tail_plus_one <= TagWidth'(1);
+            commit_point <= '0;
+            drain_point <= '0;
+            free_point <= '0;
+            release_delay <= '0;
+            free_entries <= 6'(Depth);
+        end else begin
+            tail <= tail_next;
+            tail_plus_one <= advance(tail_next, 2'd1);
+            commit_point <= commit_next;
+            drain_point <= advance(drain_point, drain_count);
+            free_point <= free_next;
+            release_delay <= {release_delay[2:0], drain_count};
+            free_entries <= 6'((EntryWidth + 1)'(Depth) - distance(free_next, tail_next));
+        end
+    end
+
+    assign free_one = free_entries != 6'd0;
+    assign free_two = free_entries > 6'd1;
+
+    // Offer the two oldest committed entries to the drain
+    assign drain_available[0] = drain_point != commit_point;
+    assign drain_available[1] = (drain_point != commit_point) && (drain_plus_one != commit_point);
+    assign drain_tag[0] = drain_point;
+    assign drain_tag[1] = drain_plus_one;
+    assign drain_register[0] = destination[drain_point[IndexWidth-1:0]];
+    assign drain_register[1] = destination[drain_plus_one[IndexWidth-1:0]];
+    assign drain_data[0] = data[drain_point[IndexWidth-1:0]];
+    assign drain_data[1] = data[drain_plus_one[IndexWidth-1:0]];
+
+    // Read for the operand lanes
+    for (genvar l = 0; l < 4; l++) begin : g_read
+        assign read_data[l] = data[read_entry[l][IndexWidth-1:0]];
+        assign read_written[l] = written[read_entry[l][IndexWidth-1:0]] || committed[read_entry[l][IndexWidth-1:0]];
+    end
+
+    // Check the handover
+    logic [Depth-1:0] held;
+
+    always_comb begin
+        held = '0;
+        for (int r = 0; r < 12; r++) begin
+            for (int p = 0; p < Depth; p++) begin
+                if (reader_valid[r] && (reader_tag[r] == {generation[p], EntryWidth'(p)})) begin
+                    held[p] = 1'b1;
+                end
+            end
+        end
+    end
+
+    no_free_while_held: assert property (@(posedge clk) disable iff (reset) (free_mark & held) == '0);
+
+endmodule
