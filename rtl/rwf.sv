@@ -166,9 +166,10 @@ module rwf
     logic [3:0][63:0]                   store_read_data;
     logic [3:0][2:0]                    global_read_number;
     logic [3:0][63:0]                   global_read_data;
+    logic [3:0][EntryWidth-1:0]         buffer_state_entry;
+    logic [3:0]                         buffer_state_written;
     logic [3:0][EntryWidth-1:0]         buffer_read_entry;
     logic [3:0][63:0]                   buffer_read_data;
-    logic [3:0]                         buffer_read_written;
 
     logic                               rb_error_event;
     logic [TagWidth-1:0]                rb_error_tag;
@@ -305,9 +306,10 @@ module rwf
         .drain_register    (drain_register),
         .drain_data        (drain_data),
         .drain_count       (drain_count),
+        .state_entry       (buffer_state_entry),
+        .state_written     (buffer_state_written),
         .read_entry        (buffer_read_entry),
         .read_data         (buffer_read_data),
-        .read_written      (buffer_read_written),
         .rb_error_event    (rb_error_event),
         .rb_error_tag      (rb_error_tag),
         .reader_valid      (reader_valid),
@@ -390,9 +392,10 @@ module rwf
         .store_read_data    (store_read_data),
         .global_read_number (global_read_number),
         .global_read_data   (global_read_data),
+        .buffer_state_entry (buffer_state_entry),
+        .buffer_state_written(buffer_state_written),
         .buffer_read_entry  (buffer_read_entry),
         .buffer_read_data   (buffer_read_data),
-        .buffer_read_written(buffer_read_written),
         .wb_valid           (wb_valid),
         .wb_tag             (wb_tag),
         .wb_data            (wb_data),

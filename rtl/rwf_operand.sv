@@ -33,9 +33,10 @@ module rwf_operand
     input  logic [3:0][63:0]                    store_read_data,
     output logic [3:0][2:0]                     global_read_number,
     input  logic [3:0][63:0]                    global_read_data,
+    output logic [3:0][EntryWidth-1:0]          buffer_state_entry,
+    input  logic [3:0]                          buffer_state_written,
     output logic [3:0][EntryWidth-1:0]          buffer_read_entry,
     input  logic [3:0][63:0]                    buffer_read_data,
-    input  logic [3:0]                          buffer_read_written,
 
     // Writeback port and registers
     input  logic [1:0]                          wb_valid,
@@ -124,8 +125,43 @@ module rwf_operand
         assign store_read_register[l] = stage1.location[l];
     end
 
+    // Decide the C3 selects in C2
+    // A value written to the rename buffer at the end of C2 is read from it in
+    // C3, and one arriving on wb_ in C2 sits in a writeback register in C3.
+    logic [3:0]        select_global2_next;
+    logic [3:0]        select_store2_next;
+    logic [3:0]        select_buffer2_next;
+    logic [3:0][1:0]   select_register2_next;
+    logic [3:0]        waiting2_next;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            logic is_buffer;
+            logic applying;
+            logic arriving0;
+            logic arriving1;
+            is_buffer = stage1.kind[l] == SourceBuffer;
+            buffer_state_entry[l] = stage1.location[l][EntryWidth-1:0];
+            applying = (writeback_valid[0] && (writeback_tag[0] == stage1.location[l]))
+                       || (writeback_valid[1] && (writeback_tag[1] == stage1.location[l]));
+            arriving0 = wb_valid[0] && (wb_tag[6:0] == stage1.location[l]);
+            arriving1 = wb_valid[1] && (wb_tag[13:7] == stage1.location[l]);
+            select_global2_next[l] = stage1.kind[l] == SourceGlobal;
+            select_store2_next[l] = stage1.kind[l] == SourceStore;
+            select_buffer2_next[l] = is_buffer && (buffer_state_written[l] || applying);
+            select_register2_next[l][0] = is_buffer && !buffer_state_written[l] && !applying && arriving0;
+            select_register2_next[l][1] = is_buffer && !buffer_state_written[l] && !applying && !arriving0 && arriving1;
+            waiting2_next[l] = is_buffer && !buffer_state_written[l] && !applying && !arriving0 && !arriving1;
+        end
+    end
+
     // Stage 2
-    logic stage2_clock;
+    logic              stage2_clock;
+    logic [3:0]        select_global2;
+    logic [3:0]        select_store2;
+    logic [3:0]        select_buffer2;
+    logic [3:0][1:0]   select_register2;
+    logic [3:0]        waiting2;
 
     rwf_clock_gate u_stage2_gate (
         .clk        (clk),
@@ -136,45 +172,38 @@ module rwf_operand
 
     always_ff @(posedge stage2_clock) begin
         stage2 <= stage1;
+        select_global2 <= select_global2_next;
+        select_store2 <= select_store2_next;
+        select_buffer2 <= select_buffer2_next;
+        select_register2 <= select_register2_next;
+        waiting2 <= waiting2_next;
     end
 
-    // Select sources and bypass in C3
+    // Select sources and bypass the wb_ port in C3
     logic [3:0]        ready3_next;
     logic [3:0][63:0]  data3_next;
 
+    // Both pipes are compared side by side and pipe 0 wins the data select,
+    // so no port compare waits for the other.
     always_comb begin
         for (int l = 0; l < 4; l++) begin
+            logic        arriving0;
+            logic        arriving1;
+            logic        arriving;
+            logic [63:0] arriving_data;
             global_read_number[l] = stage2.location[l][2:0];
             buffer_read_entry[l] = stage2.location[l][EntryWidth-1:0];
-            ready3_next[l] = 1'b1;
-            data3_next[l] = '0;
-            case (stage2.kind[l])
-                SourceGlobal: begin
-                    data3_next[l] = global_read_data[l];
-                end
-                SourceStore: begin
-                    data3_next[l] = store_read_data[l];
-                end
-                SourceBuffer: begin
-                    if (buffer_read_written[l]) begin
-                        data3_next[l] = buffer_read_data[l];
-                    end else if (writeback_valid[0] && (writeback_tag[0] == stage2.location[l])) begin
-                        data3_next[l] = writeback_data[0];
-                    end else if (writeback_valid[1] && (writeback_tag[1] == stage2.location[l])) begin
-                        data3_next[l] = writeback_data[1];
-                    end else if (wb_valid[0] && (wb_tag[6:0] == stage2.location[l])) begin
-                        data3_next[l] = wb_data[63:0];
-                    end else if (wb_valid[1] && (wb_tag[13:7] == stage2.location[l])) begin
-                        data3_next[l] = wb_data[127:64];
-                    end else begin
-                        ready3_next[l] = 1'b0;
-                        data3_next[l] = buffer_read_data[l];
-                    end
-                end
-                default: begin
-                    data3_next[l] = '0;
-                end
-            endcase
+            arriving0 = wb_valid[0] && (wb_tag[6:0] == stage2.location[l]);
+            arriving1 = wb_valid[1] && (wb_tag[13:7] == stage2.location[l]);
+            arriving = waiting2[l] && (arriving0 || arriving1);
+            arriving_data = arriving0 ? wb_data[63:0] : wb_data[127:64];
+            ready3_next[l] = !waiting2[l] || arriving;
+            data3_next[l] = ({64{select_global2[l]}} & global_read_data[l])
+                            | ({64{select_store2[l]}} & store_read_data[l])
+                            | ({64{select_buffer2[l]}} & buffer_read_data[l])
+                            | ({64{select_register2[l][0]}} & writeback_data[0])
+                            | ({64{select_register2[l][1]}} & writeback_data[1])
+                            | ({64{arriving}} & arriving_data);
         end
     end
 
@@ -203,16 +232,19 @@ module rwf_operand
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            ready4_next[l] = ready3[l];
-            data4_next[l] = data3[l];
-            if (!ready3[l]) begin
-                if (wb_valid[0] && (wb_tag[6:0] == stage3.location[l])) begin
-                    ready4_next[l] = 1'b1;
-                    data4_next[l] = wb_data[63:0];
-                end else if (wb_valid[1] && (wb_tag[13:7] == stage3.location[l])) begin
-                    ready4_next[l] = 1'b1;
-                    data4_next[l] = wb_data[127:64];
-                end
+            logic        arriving0;
+            logic        arriving1;
+            logic        arriving;
+            arriving0 = wb_valid[0] && (wb_tag[6:0] == stage3.location[l]);
+            arriving1 = wb_valid[1] && (wb_tag[13:7] == stage3.location[l]);
+            arriving = !ready3[l] && (arriving0 || arriving1);
+            ready4_next[l] = ready3[l] || arriving;
+            if (!arriving) begin
+                data4_next[l] = data3[l];
+            end else if (arriving0) begin
+                data4_next[l] = wb_data[63:0];
+            end else begin
+                data4_next[l] = wb_data[127:64];
             end
         end
     end

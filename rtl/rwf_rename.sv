@@ -103,6 +103,16 @@ module rwf_rename
         end
     endfunction
 
+    // Select the register group of a name
+    // Groups are 8 map entries: outs and ins of window w are group 2w and
+    // locals group 2w+1. The window comes as a one-hot word, so a move is a rotation.
+    function automatic logic [15:0] group_select(input logic [1:0] class_bits, input logic [7:0] frame);
+        for (int w = 0; w < 8; w++) begin
+            group_select[2*w] = ((class_bits == 2'b01) && frame[w]) || ((class_bits == 2'b11) && frame[(w + 7) % 8]);
+            group_select[2*w + 1] = (class_bits == 2'b10) && frame[w];
+        end
+    endfunction
+
     // Capture decode
     group_t incoming;
     logic   incoming_sr0;
@@ -200,6 +210,22 @@ module rwf_rename
         end
     end
 
+    // Rotate the one-hot window
+    logic [7:0] window_onehot;
+    logic [7:0] onehot_down;
+    logic [7:0] onehot_up;
+    logic [7:0] frame_slot1;
+    logic [7:0] frame_dst0;
+    logic [7:0] frame_dst1;
+    logic [7:0] window_onehot_next;
+
+    assign onehot_down = {window_onehot[0], window_onehot[7:1]};
+    assign onehot_up = {window_onehot[6:0], window_onehot[7]};
+    assign frame_slot1 = move0_down ? onehot_down : (move0_up ? onehot_up : window_onehot);
+    assign frame_dst0 = frame_slot1;
+    assign frame_dst1 = (move0_down || move1_down) ? onehot_down : ((move0_up || move1_up) ? onehot_up : window_onehot);
+    assign window_onehot_next = frame_dst1;
+
     // Translate sources and destinations
     logic [3:0][MapIndexWidth-1:0] source_index;
     logic [MapIndexWidth-1:0]      dst_index0;
@@ -277,6 +303,11 @@ module rwf_rename
     logic [TagWidth-1:0] map_tag [MapSlots];
     logic                map_write0;
     logic                map_write1;
+    logic [15:0]         dst_group0;
+    logic [15:0]         dst_group1;
+
+    assign dst_group0 = group_select(head.dst_name[0][4:3], frame_dst0);
+    assign dst_group1 = group_select(head.dst_name[1][4:3], frame_dst1);
 
     assign map_write0 = fire && writes0 && !both_write;
     assign map_write1 = fire && writes1;
@@ -294,8 +325,13 @@ module rwf_rename
             logic cleared;
             logic enable;
 
-            assign hit0 = map_write0 && (dst_index0 == MapIndexWidth'(e));
-            assign hit1 = map_write1 && (dst_index1 == MapIndexWidth'(e));
+            if (e < GlobalBase) begin : g_windowed_hit
+                assign hit0 = map_write0 && dst_group0[e / 8] && (head.dst_name[0][2:0] == 3'(e % 8));
+                assign hit1 = map_write1 && dst_group1[e / 8] && (head.dst_name[1][2:0] == 3'(e % 8));
+            end else begin : g_global_hit
+                assign hit0 = map_write0 && (head.dst_name[0][4:3] == 2'b00) && (head.dst_name[0][2:0] == 3'(e % 8));
+                assign hit1 = map_write1 && (head.dst_name[1][4:3] == 2'b00) && (head.dst_name[1][2:0] == 3'(e % 8));
+            end
 
             if (e < GlobalBase) begin : g_windowed
                 assign cleared = map_valid[e] && clear_bank_valid[e % 2]
@@ -344,6 +380,27 @@ module rwf_rename
         assign map_tag_state[e] = map_tag[e];
     end
 
+    // Read the map for each source
+    // The low three bits of the name pick an entry within every group early,
+    // and the window only drives the final group select.
+    logic [3:0]                read_valid;
+    logic [3:0][TagWidth-1:0]  read_tag;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            logic [15:0] select;
+            logic [2:0]  low;
+            select = group_select(head.src_name[l][4:3], (l < 2) ? window_onehot : frame_slot1);
+            low = head.src_name[l][2:0];
+            read_valid[l] = (head.src_name[l][4:3] == 2'b00) && map_valid[GlobalBase + 32'(low)];
+            read_tag[l] = (head.src_name[l][4:3] == 2'b00) ? map_tag[GlobalBase + 32'(low)] : '0;
+            for (int g = 0; g < 16; g++) begin
+                read_valid[l] = read_valid[l] || (select[g] && map_valid[8*g + 32'(low)]);
+                read_tag[l] = read_tag[l] | ({TagWidth{select[g]}} & map_tag[8*g + 32'(low)]);
+            end
+        end
+    end
+
     // Locate sources
     logic [3:0]                lane_on;
     logic [3:0][1:0]           lane_kind;
@@ -358,9 +415,9 @@ module rwf_rename
             end else if (active0 && writes0 && reads_slot0[l]) begin
                 lane_kind[l] = SourceBuffer;
                 lane_location[l] = slot_tag0;
-            end else if (map_valid[source_index[l]]) begin
+            end else if (read_valid[l]) begin
                 lane_kind[l] = SourceBuffer;
-                lane_location[l] = map_tag[source_index[l]];
+                lane_location[l] = read_tag[l];
             end else if (head.src_name[l][4:3] == 2'b00) begin
                 lane_kind[l] = SourceGlobal;
                 lane_location[l] = {4'd0, head.src_name[l][2:0]};
@@ -396,15 +453,19 @@ module rwf_rename
     always_ff @(posedge clk) begin
         if (reset) begin
             window <= 3'd0;
+            window_onehot <= 8'b0000_0001;
             second_part <= 1'b0;
         end else if (full_flush_apply) begin
             window <= flush_window;
+            window_onehot <= 8'b0000_0001 << flush_window;
             second_part <= 1'b0;
         end else if (flush_apply) begin
             window <= restore_window;
+            window_onehot <= 8'b0000_0001 << restore_window;
             second_part <= 1'b0;
         end else if (fire) begin
             window <= window_next;
+            window_onehot <= window_onehot_next;
             second_part <= head.split && !second_part;
         end
     end

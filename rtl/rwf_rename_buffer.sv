@@ -44,10 +44,11 @@ module rwf_rename_buffer
     output logic [1:0][63:0]                    drain_data,
     input  logic [1:0]                          drain_count,
 
-    // Operand reads in C3
+    // Operand reads, state in C2 and data in C3
+    input  logic [3:0][EntryWidth-1:0]          state_entry,
+    output logic [3:0]                          state_written,
     input  logic [3:0][EntryWidth-1:0]          read_entry,
     output logic [3:0][63:0]                    read_data,
-    output logic [3:0]                          read_written,
 
     // Sticky error source
     output logic                                rb_error_event,
@@ -365,7 +366,7 @@ module rwf_rename_buffer
     // Read for the operand lanes
     for (genvar l = 0; l < 4; l++) begin : g_read
         assign read_data[l] = data[read_entry[l][IndexWidth-1:0]];
-        assign read_written[l] = written[read_entry[l][IndexWidth-1:0]] || committed[read_entry[l][IndexWidth-1:0]];
+        assign state_written[l] = written[state_entry[l][IndexWidth-1:0]] || committed[state_entry[l][IndexWidth-1:0]];
     end
 
     // Check the handover
