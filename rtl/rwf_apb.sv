@@ -27,6 +27,14 @@ module rwf_apb #(
 
     localparam logic [15:0] IDENTIFIER = 16'h5257;
 
+    // Refuse requests for this many clk cycles after the clk reset ends. pclk can raise a
+    // request up to three of its edges after that reset began without having seen it, and
+    // then ends the transfer with an error once it does, so such a request must not reach
+    // the registers. pclk treats the clk domain as in reset for three of its edges after
+    // the reset ends, and 14 cycles at 900 MHz end before a request raised at the fourth
+    // edge arrives.
+    localparam logic [3:0] HOLDOFF_CYCLES = 4'd14;
+
     localparam logic [9:0] WORD_ID = 10'd0;
     localparam logic [9:0] WORD_STATUS = 10'd1;
     localparam logic [9:0] WORD_ERROR_TAG = 10'd2;
@@ -52,6 +60,8 @@ module rwf_apb #(
     logic [1:0]    transfer_wdata;
     logic          acknowledge_pclk;
     logic          clk_reset_pclk;
+    logic          clk_reset_previous;
+    logic          clk_in_reset;
     logic          stale_pclk;
 
     // clk side
@@ -59,6 +69,7 @@ module rwf_apb #(
     logic          armed;
     logic          acknowledge;
     logic          stale;
+    logic [3:0]    holdoff;
     logic          access;
     logic [31:0]   read_hold;
     logic          error_hold;
@@ -108,6 +119,13 @@ module rwf_apb #(
         .q  (stale_pclk)
     );
 
+    // Stretch the crossed clk reset by one pclk edge
+    always_ff @(posedge pclk) begin
+        clk_reset_previous <= clk_reset_pclk;
+    end
+
+    assign clk_in_reset = clk_reset_pclk || clk_reset_previous;
+
     // Start a transfer on pclk
     // A setup phase that falls inside preset is missed, so a transfer also starts from an
     // access phase.
@@ -131,16 +149,16 @@ module rwf_apb #(
         raise_request = 1'b0;
         case (bridge_state)
             IDLE: begin
-                error_end = transfer_start && clk_reset_pclk;
-                raise_request = transfer_start && !clk_reset_pclk && handshake_clear;
+                error_end = transfer_start && clk_in_reset;
+                raise_request = transfer_start && !clk_in_reset && handshake_clear;
             end
             WAIT: begin
-                error_end = clk_reset_pclk;
-                raise_request = !clk_reset_pclk && handshake_clear;
+                error_end = clk_in_reset;
+                raise_request = !clk_in_reset && handshake_clear;
             end
             REQUEST: begin
-                error_end = clk_reset_pclk || stale_pclk;
-                normal_end = !clk_reset_pclk && !stale_pclk && acknowledge_pclk;
+                error_end = clk_in_reset || stale_pclk;
+                normal_end = !clk_in_reset && !stale_pclk && acknowledge_pclk;
             end
             default: begin
             end
@@ -193,8 +211,8 @@ module rwf_apb #(
     end
 
     // Step the clk side of the handshake
-    // After its own reset the clk side ignores a request until it has seen the request
-    // low, and flags a request left over from before the reset so that pclk ends it.
+    // After its own reset the clk side serves no request until it has seen the request low,
+    // and flags a request that it refuses so that pclk ends it with an error.
     assign access = armed && request_clk && !acknowledge;
 
     always_ff @(posedge clk) begin
@@ -202,8 +220,12 @@ module rwf_apb #(
             armed <= 1'b0;
             acknowledge <= 1'b0;
             stale <= 1'b0;
+            holdoff <= HOLDOFF_CYCLES;
         end else begin
-            if (!request_clk) begin
+            if (holdoff != 4'd0) begin
+                holdoff <= holdoff - 4'd1;
+            end
+            if (!request_clk && (holdoff == 4'd0)) begin
                 armed <= 1'b1;
             end
             if (access) begin
