@@ -215,9 +215,9 @@ package rwf_model_pkg;
       return text;
     endfunction
 
-    function void trim(real older_than);
+    function void trim(real limit);
       for (int i = values.size() - 1; i >= 0; i--) begin
-        if (ends[i] < older_than) begin
+        if (ends[i] < limit) begin
           values.delete(i);
           starts.delete(i);
           ends.delete(i);
@@ -230,6 +230,9 @@ package rwf_model_pkg;
     int depth;
     int errors;
     int error_limit;
+    bit trace;
+    int trace_from;
+    int trace_to;
     int checks;
     int unchecked_reads;
     real clk_period;
@@ -254,6 +257,7 @@ package rwf_model_pkg;
     int drain_done_edge;
     int full_flush_edge;
     int full_flush_until;
+    bit short_before;
     int last_activity_edge;
     int reset_group_count;
 
@@ -318,6 +322,10 @@ package rwf_model_pkg;
     function void fail(string text);
       errors++;
       if (errors <= error_limit) $display("BENCH ERROR edge %0d: %s", edge_index, text);
+    endfunction
+
+    function void note(string text);
+      if (trace && edge_index >= trace_from && edge_index <= trace_to) $display("TRACE %0d: %s", edge_index, text);
     endfunction
 
     function void clear_statistics();
@@ -724,7 +732,7 @@ package rwf_model_pkg;
           foreach (live[j]) if (live[j].tag[5:0] == tag[5:0])
             fail($sformatf("group %0d slot %0d: tag 0x%0h already held by live group %0d", op.group, slot, tag, live[j].group));
           if (entry_commit_edge[tag[5:0]] >= cycle - 4)
-            fail($sformatf("group %0d slot %0d: entry of tag 0x%0h reused older_than its drain", op.group, slot, tag));
+            fail($sformatf("group %0d slot %0d: entry of tag 0x%0h reused before its drain", op.group, slot, tag));
           op.tag = tag;
           live.push_back(op);
         end
@@ -866,7 +874,7 @@ package rwf_model_pkg;
       end else if (now.sf_wdata_valid !== 1'b0) begin
         fail("sf_wdata_valid unknown");
       end else if (sf_busy && !sf_fill && sf_beat < 8) begin
-        if (previous.sf_wdata_valid === 1'b1 && !taken) fail($sformatf("spill beat %0d withdrawn older_than it was taken", sf_beat));
+        if (previous.sf_wdata_valid === 1'b1 && !taken) fail($sformatf("spill beat %0d withdrawn before it was taken", sf_beat));
         if (sf_held && taken && sf_beat > 0) fail($sformatf("spill beat %0d late with sf_wdata_ready held high", sf_beat));
       end
 
@@ -902,7 +910,10 @@ package rwf_model_pkg;
 
       must_low = (cycle == full_flush_edge + 1) || (sf_busy && cycle > sf_accept_edge) || (cycle == sf_done_cycle);
       may_low = must_low || cycle <= full_flush_until || cycle == sf_done_cycle + 1 || cycle <= recovery_until;
-      if (spare_entries(at_edge) < 4 || spare_checkpoints(at_edge) < 2) may_low = 1;
+
+      // dec_ready is a register, so a shortage seen before the last edge may still hold it low for a cycle
+      if (short_before) may_low = 1;
+      short_before = spare_entries(at_edge) < 4 || spare_checkpoints(at_edge) < 2;
       unrenamed = 0;
       expected = last_present_cycle;
       foreach (pending[i]) begin
@@ -912,7 +923,8 @@ package rwf_model_pkg;
         expected = part_cycle;
         if (part_cycle - 4 > at_edge || pending[i].late_reported) unrenamed++;
       end
-      if (unrenamed >= 2) may_low = 1;
+      if (unrenamed >= 2) short_before = 1;
+      if (short_before) may_low = 1;
 
       if (must_low && now.dec_ready !== 1'b0)
         fail($sformatf("dec_ready %b in cycle %0d, expected low", now.dec_ready, cycle));
@@ -972,8 +984,14 @@ package rwf_model_pkg;
         if (previous.dec_ready !== 1'b1) stalled_cycles++;
       end
       if (in.dec_valid === 1'b1 && previous.dec_ready === 1'b1) accept(in, offered, at_edge);
+      if (trace && edge_index >= trace_from && edge_index <= trace_to)
+        note($sformatf("dec_valid %b ready %b op %b sr %b/%b cp %b src %b dst %b | cmt %b flush %b/%0d all %b/%0d rel %b | wb %b %h | pend %0d live %0d ckpt %0d spare %0d/%0d | seen ready %b opd %b cp %b/%0d",
+                       in.dec_valid, previous.dec_ready, in.dec_op_valid, in.dec_save, in.dec_restore, in.dec_checkpoint, in.dec_src_valid, in.dec_dst_valid,
+                       in.cmt_valid, in.cmt_flush, in.cmt_flush_id, in.cmt_flush_all, in.cmt_window, in.cmt_release, in.wb_valid, in.wb_tag,
+                       pending.size(), live.size(), checkpoints.size(), spare_entries(at_edge), spare_checkpoints(at_edge),
+                       now.dec_ready, now.opd_valid, now.opd_checkpoint, now.opd_checkpoint_id));
 
-      // commit older_than flush
+      // commit before flush
       commits = in.cmt_valid == 2'b11 ? 2 : (in.cmt_valid == 2'b01 ? 1 : 0);
       for (int i = 0; i < commits; i++) commit_oldest(at_edge);
 

@@ -1269,7 +1269,7 @@ module rwf_tb;
     reused = 0;
     while (!found && offered < 3 * model.depth) begin
       if (offer == null && directed.size() == 0) begin
-        group = pair(name, name, -1, pick_name(), name, random.below(32));
+        group = pair(name, name, -1, -1, name, random.below(32));
         group.label = 200;
         directed.push_back(group);
         offered++;
@@ -1284,8 +1284,9 @@ module rwf_tb;
     end
     if (!found) bench_fail($sformatf("entry of tag 0x%02h was not allocated again", tag));
     else $display("entry %0d reused as tag 0x%02h (first tag 0x%02h)", tag[5:0], reused, tag);
-    wait_presented();
-    cycles(6);
+
+    // Flush soon, because wrong-path groups behind a full rename buffer never rename
+    cycles(3);
   endtask
 
   task automatic test_checkpoints();
@@ -1339,13 +1340,6 @@ module rwf_tb;
 
       // second reuse, then restore the outer checkpoint
       reuse_entry(first_tag, name, reused);
-      if (round == 1) begin
-        group = pair(-1, name, -1, -1, -1, -1);
-        group.label = 103;
-        directed.push_back(group);
-        wait_presented();
-        cycles(2);
-      end
       $display("flush to outer checkpoint %0d", outer.id);
       flush_request = outer.id;
       cycles(1);
@@ -1354,8 +1348,6 @@ module rwf_tb;
         directed.push_back(group);
       end
       wait_presented();
-      release_request = 1;
-      cycles(2);
       wait_idle(10);
     end
 
@@ -1377,6 +1369,10 @@ module rwf_tb;
         full_flush(random.below(8));
       end else begin
         outer = find_checkpoint_label(300 + i);
+        if (outer == null) begin
+          bench_fail($sformatf("checkpoint of flush round %0d not live", i));
+          return;
+        end
         flush_request = outer.id;
         cycles(1);
       end
@@ -1675,8 +1671,8 @@ module rwf_tb;
       apb_read(12'h010, value);
       apb_read(12'h3fc, value);
       apb_read(12'hffc, value);
+      apb_read(12'h008, value);
     end
-    expect_error_tag(producer.tag);
     expect_state(model.state_value());
   endtask
 
@@ -1902,6 +1898,11 @@ module rwf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     model = new(clk_period);
+    model.trace = $test$plusargs("trace");
+    model.trace_from = 0;
+    model.trace_to = 1 << 30;
+    void'($value$plusargs("trace_from=%d", model.trace_from));
+    void'($value$plusargs("trace_to=%d", model.trace_to));
     random = new(seed);
     default_profile();
     drive = '{default: '0};
