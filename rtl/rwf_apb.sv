@@ -8,7 +8,7 @@ module rwf_apb #(
     input  logic        pclk,
     input  logic        preset,
     input  logic        apb_psel,
-    // A transfer starts from apb_psel alone, and the address bits below the word are ignored
+    // Only apb_psel starts a transfer, and only the word address and write-data bits 1..0 are used
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic        apb_penable,
     input  logic        apb_pwrite,
@@ -86,8 +86,9 @@ module rwf_apb #(
     logic [6:0]    error_tag;
     logic [31:0]   read_data;
 
-    // Reserved fill-error bit: its select, clear strobe and read term are kept as nets so
-    // that a spare flop can be wired to them by a metal-only change.
+    // Keep the select and clear strobe of the reserved fill-error bit as named nets for the
+    // metal-only change that adds its sticky flop. The read term is a constant in this
+    // stepping, so synthesis folds it into bit 1 of the read word.
     (* keep *) logic fill_error_select;
     /* verilator lint_off UNUSEDSIGNAL */
     (* keep *) logic fill_error_clear;

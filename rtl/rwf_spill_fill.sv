@@ -74,9 +74,9 @@ module rwf_spill_fill (
     assign fill_last_taken = fill_take && (beats_taken == 4'd7);
 
     // Choose the next spill read
-    // The macro output cannot be stalled, so a beat that the data cache refuses is read
-    // again: the read runs one beat ahead only while the beat in flight is the one the
-    // output register takes next.
+    // A beat that the data cache refuses is read again, because the macro output cannot be
+    // stalled. The read runs one beat ahead only while the beat in flight is the next one
+    // for the output register.
     always_comb begin
         if (store_read_enable && (read_beat == beats_loaded_next)) begin
             read_beat_next = beats_loaded_next + 4'd1;
@@ -118,7 +118,7 @@ module rwf_spill_fill (
         endcase
     end
 
-    // Control state
+    // Step the control flops
     always_ff @(posedge clk) begin
         if (reset) begin
             state <= IDLE;
@@ -187,7 +187,7 @@ module rwf_spill_fill (
     end
 
     // Map beats to store addresses
-    // Beats 0 to 3 carry the locals of the window, beats 4 to 7 the ins, which are the
+    // Beats 0 to 3 carry the locals of the window and beats 4 to 7 its ins, which are the
     // outs of the next window up.
     always_ff @(posedge clk) begin
         if (drain_done) begin
