@@ -120,6 +120,7 @@ module rwf
     logic [MapSlots-1:0]                map_valid_state;
     logic [MapSlots-1:0][TagWidth-1:0]  map_tag_state;
     logic [2:0]                         window;
+    logic                               rename_busy;
 
     logic [TagWidth-1:0]                allocate_tag0;
     logic [TagWidth-1:0]                allocate_tag1;
@@ -216,6 +217,7 @@ module rwf
         .map_valid_state         (map_valid_state),
         .map_tag_state           (map_tag_state),
         .window                  (window),
+        .busy                    (rename_busy),
         .allocate_tag0           (allocate_tag0),
         .allocate_tag1           (allocate_tag1),
         .free_one                (free_one),
@@ -252,6 +254,7 @@ module rwf
         .cmt_flush_all     (cmt_flush_all),
         .cmt_window        (cmt_window),
         .cmt_release       (cmt_release),
+        .rename_busy       (rename_busy),
         .take              (checkpoint_take),
         .map_valid_state   (map_valid_state),
         .map_tag_state     (map_tag_state),
@@ -288,6 +291,7 @@ module rwf
         .writeback_tag     (writeback_tag),
         .writeback_data    (writeback_data),
         .cmt_valid         (cmt_valid),
+        .rename_busy       (rename_busy),
         .allocate_tag0     (allocate_tag0),
         .allocate_tag1     (allocate_tag1),
         .free_one          (free_one),

@@ -15,6 +15,7 @@ module rwf_checkpoint
     input  logic                              cmt_release,
 
     // Capture from the rename stage
+    input  logic                              rename_busy,
     input  logic                              take,
     // Slot 128 stands for %g0 and is never held
     /* verilator lint_off UNUSEDSIGNAL */
@@ -127,7 +128,16 @@ module rwf_checkpoint
         end
     end
 
-    // Copies
+    // Copies, behind a gate opened while the rename stage holds a group
+    logic copies_clock;
+
+    rwf_clock_gate u_copies_gate (
+        .clk        (clk),
+        .enable     (rename_busy || reset),
+        .test_enable(test_enable),
+        .gated_clk  (copies_clock)
+    );
+
     logic                              copy_valid [Checkpoints][MapSlots];
     logic [TagWidth-1:0]               copy_tag [Checkpoints][MapSlots];
     logic [2:0]                        copy_window [Checkpoints];
@@ -139,7 +149,7 @@ module rwf_checkpoint
         logic [TagWidth-1:0] tail_held;
 
         rwf_clock_gate u_gate (
-            .clk        (clk),
+            .clk        (copies_clock),
             .enable     ((take && (next_id == 3'(k))) || reset),
             .test_enable(test_enable),
             .gated_clk  (copy_clock)

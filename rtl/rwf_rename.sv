@@ -47,6 +47,7 @@ module rwf_rename
     output logic [MapSlots-1:0]                   map_valid_state,
     output logic [MapSlots-1:0][TagWidth-1:0]     map_tag_state,
     output logic [2:0]                            window,
+    output logic                                  busy,
 
     // Tag allocation
     input  logic [TagWidth-1:0]                   allocate_tag0,
@@ -145,6 +146,7 @@ module rwf_rename
     logic       second_part;
 
     assign head = skid0;
+    assign busy = skid_valid[0];
 
     // Decide what renames this cycle
     logic head_sr0;
@@ -309,6 +311,19 @@ module rwf_rename
     assign dst_group0 = group_select(head.dst_name[0][4:3], frame_dst0);
     assign dst_group1 = group_select(head.dst_name[1][4:3], frame_dst1);
 
+    // Gate the whole map from registered causes of a write
+    logic map_clock;
+    logic map_busy;
+
+    assign map_busy = skid_valid[0] || flushing || (|clear_bank_valid) || clear_global_valid;
+
+    rwf_clock_gate u_map_gate (
+        .clk        (clk),
+        .enable     (map_busy || reset),
+        .test_enable(test_enable),
+        .gated_clk  (map_clock)
+    );
+
     assign map_write0 = fire && writes0 && !both_write;
     assign map_write1 = fire && writes1;
 
@@ -346,7 +361,7 @@ module rwf_rename
             assign enable = reset || flushing || hit0 || hit1 || cleared;
 
             rwf_clock_gate u_gate (
-                .clk        (clk),
+                .clk        (map_clock),
                 .enable     (enable),
                 .test_enable(test_enable),
                 .gated_clk  (entry_clock)

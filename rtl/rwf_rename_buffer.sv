@@ -20,6 +20,9 @@ module rwf_rename_buffer
     // Commit port
     input  logic [1:0]                          cmt_valid,
 
+    // The rename stage holds a group and may allocate
+    input  logic                                rename_busy,
+
     // Allocation
     output logic [TagWidth-1:0]                 allocate_tag0,
     output logic [TagWidth-1:0]                 allocate_tag1,
@@ -209,8 +212,38 @@ module rwf_rename_buffer
                            && !flush_kill[p] && !write0[p];
     end
 
+    // Gate the entry state from registered causes of a change
+    logic state_clock;
+    logic data_clock;
+    logic destination_clock;
+    logic state_busy;
+
+    assign state_busy = rename_busy || (|writeback_valid) || (|commit_request) || (release_delay[3] != 2'd0)
+                        || flush_apply || full_flush_apply;
+
+    rwf_clock_gate u_state_gate (
+        .clk        (clk),
+        .enable     (state_busy || reset),
+        .test_enable(test_enable),
+        .gated_clk  (state_clock)
+    );
+
+    rwf_clock_gate u_data_gate (
+        .clk        (clk),
+        .enable     ((|writeback_valid) || reset),
+        .test_enable(test_enable),
+        .gated_clk  (data_clock)
+    );
+
+    rwf_clock_gate u_destination_gate (
+        .clk        (clk),
+        .enable     (rename_busy || reset),
+        .test_enable(test_enable),
+        .gated_clk  (destination_clock)
+    );
+
     // Update entry state
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clock) begin
         if (reset) begin
             live <= '0;
             written <= '0;
@@ -247,26 +280,26 @@ module rwf_rename_buffer
 
     // Entry data and destination
     for (genvar p = 0; p < Depth; p++) begin : g_entry
-        logic                     data_clock;
-        logic                     destination_clock;
+        logic                     entry_data_clock;
+        logic                     entry_destination_clock;
         logic [63:0]              data_held;
         logic [MapIndexWidth-1:0] destination_held;
 
         rwf_clock_gate u_data_gate (
-            .clk        (clk),
+            .clk        (data_clock),
             .enable     (write0[p] || write1[p] || reset),
             .test_enable(test_enable),
-            .gated_clk  (data_clock)
+            .gated_clk  (entry_data_clock)
         );
 
         rwf_clock_gate u_destination_gate (
-            .clk        (clk),
+            .clk        (destination_clock),
             .enable     (allocate0[p] || allocate1[p] || reset),
             .test_enable(test_enable),
-            .gated_clk  (destination_clock)
+            .gated_clk  (entry_destination_clock)
         );
 
-        always_ff @(posedge data_clock) begin
+        always_ff @(posedge entry_data_clock) begin
             if (write1[p]) begin
                 data_held <= writeback_data[1];
             end else begin
@@ -274,7 +307,7 @@ module rwf_rename_buffer
             end
         end
 
-        always_ff @(posedge destination_clock) begin
+        always_ff @(posedge entry_destination_clock) begin
             if (allocate1[p]) begin
                 destination_held <= allocate_register1;
             end else begin
