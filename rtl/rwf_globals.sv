@@ -15,7 +15,10 @@ module rwf_globals (
 
     logic [63:0] value [8];
 
+    // Read %g0 as zero
     assign value[0] = '0;
+
+    // Hold g1 to g7
 
     for (genvar g = 1; g < 8; g++) begin : g_register
         logic        register_clock;
@@ -35,6 +38,7 @@ module rwf_globals (
         assign value[g] = value_held;
     end
 
+    // Read one global per lane
     for (genvar l = 0; l < 4; l++) begin : g_read
         assign read_data[l] = value[read_number[l]];
     end

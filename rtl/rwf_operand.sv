@@ -226,7 +226,7 @@ module rwf_operand
     end
 
     // Bypass the writeback port into the operand registers
-    // The wb_ inputs are used unregistered here, so this select stays two levels deep.
+    // The wb_ inputs are used unregistered here, so the compare drives one select level.
     logic [3:0]        ready4_next;
     logic [3:0][63:0]  data4_next;
 

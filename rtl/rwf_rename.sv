@@ -185,8 +185,6 @@ module rwf_rename
     assign checkpoint_take = fire && need_checkpoint;
 
     // Move the window pointer
-    // Each slot is translated in the old and both neighbouring windows, so the
-    // SAVE or RESTORE only picks one of three indices late in the cycle.
     logic [2:0] window_down;
     logic [2:0] window_up;
     logic       move0_down;
@@ -228,7 +226,7 @@ module rwf_rename
     assign frame_dst1 = (move0_down || move1_down) ? onehot_down : ((move0_up || move1_up) ? onehot_up : window_onehot);
     assign window_onehot_next = frame_dst1;
 
-    // Translate sources and destinations
+    // Translate to register numbers for the store and the drain
     logic [3:0][MapIndexWidth-1:0] source_index;
     logic [MapIndexWidth-1:0]      dst_index0;
     logic [MapIndexWidth-1:0]      dst_index1;
