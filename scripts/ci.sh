@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+# Count one finished step
+count() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed at $(date +%T)"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED (exit $status) at $(date +%T); last lines of build/ci/$name.log:"
+        tail -n 40 "build/ci/$name.log"
+    fi
+}
+
+# Run one step in the foreground
+step() {
+    local name=$1
+    shift
+    echo "ci: $name started at $(date +%T)"
+    "$@" >"build/ci/$name.log" 2>&1
+    count "$name" $?
+}
+
+# Start the function checks beside the flow
+function_checks=${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,mutants}
+echo "ci: function ($function_checks) started at $(date +%T)"
+signoff run signoff/rwf.toml --only "$function_checks" -j 6 --out build/signoff/ci-function >build/ci/function.log 2>&1 &
+function_job=$!
+
+# Run the flow through global placement and hold it to the floorplan
+step flow make ci-flow
+step eqcheck make eqcheck
+step early make early
+step floorplan make check-floorplan
+step floorplan_bad_input make check-floorplan-bad
+
+# Collect the function checks
+wait "$function_job"
+count function $?
+tail -n 5 build/ci/function.log
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
