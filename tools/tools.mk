@@ -1,0 +1,68 @@
+# Tool commands and recipes
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+EQUIVALENCE := eqcheck
+THREADS ?= 8
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+SLOW_LIBS := $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeregfile_64x64.lib
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# Cells kept out of synthesis and repair: the platform's congested sizes, scan flops and clock
+# gates (placed by hand or by the scan swap), and every sequential cell without a scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Synthesis
+# run_synth OUT_DIR
+define run_synth
+	@mkdir -p $(1)
+	@RWF_TOP=rwf RWF_RTL="$(RTL_FILES)" RWF_PARAMETERS="$(RTL_PARAMETERS)" \
+	RWF_LIBS="$(SLOW_LIBS)" RWF_LEFS="$(LEFS)" RWF_DONT_USE="$(DONT_USE)" \
+	RWF_SDC=$(CURDIR)/constraints/rwf_func.sdc RWF_THREADS=$(THREADS) RWF_OUT=$(1) \
+	$(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|self-check)" $(1)/synth.log
+endef
+
+# Layout through the stock flow, run by the router
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))/orfs \
+  OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD))/synth/rwf.v DONT_USE_CELLS="$(DONT_USE)"
+ORFS_RESULTS = $(abspath $(BUILD))/orfs/results/asap7/rwf/base
+ORFS_LOGS = $(abspath $(BUILD))/orfs/logs/asap7/rwf/base
+
+# run_layout SCRIPT: a script of the router's, with the design's settings in the environment
+define run_layout
+	RWF_SLOW_LIBS="$(SLOW_LIBS)" RWF_LEFS="$(LEFS)" RWF_SDC=$(CURDIR)/constraints/rwf_func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) -exit -threads $(THREADS) $(1)
+endef
+
+comma := ,
+space := $(subst x, ,x)
+LIB_YAML = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))
+
+# Equivalence of the last netlist of the CI flow with the RTL
+# run_eqcheck DIR NETLIST
+define run_eqcheck
+	rm -rf $(1) && mkdir -p $(1)/in
+	@$(SYNTHESIS) ref --top rwf $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  $(foreach pair,$(RTL_PARAMETERS),-G $(pair)) -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(2) $(1)/in/net.v
+	cp -r $(abspath $(BUILD))/synth/stages $(1)/in/stages
+	sed -e "s|@LIBS@|$(LIB_YAML)|" tools/eqcheck.yaml.in > $(1)/job.yaml
+	cd -P $(1) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -15 eqcheck.log; exit $$status
+endef
