@@ -1,0 +1,144 @@
+# Scan chain stitching
+
+# The flops are cut into balanced chains along a serpentine through the placement: bands of about
+# 10 um from south to north, west to east and back. The pclk flops come first, so that at most one
+# chain passes from pclk to clk; in shift both clocks come from one tester source, in phase.
+
+global block dbu band
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(RWF_SCAN_CHAINS)
+
+# Trace a clock pin back to its port through clock gates
+proc clock_root { iterm } {
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } { set driver $other }
+    }
+    if { $driver eq "" } { return "" }
+    set iterm [[$driver getInst] findITerm CLK]
+    if { $iterm eq "NULL" } { set iterm [[$driver getInst] findITerm A] }
+    if { $iterm eq "NULL" } { return "" }
+  }
+  return ""
+}
+
+# Tell whether a flop is the first stage of a synchronizer
+proc synchronizer_head { inst domain } {
+  set net [[$inst findITerm D] getNet]
+  if { $net eq "NULL" } { return 0 }
+  if { [llength [$net getBTerms]] } { return 1 }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      set clock [[$other getInst] findITerm CLK]
+      if { $clock ne "NULL" && [clock_root $clock] ne $domain } { return 1 }
+    }
+  }
+  return 0
+}
+
+# Collect the scan flops by domain
+set flops [dict create pclk {} clk {}]
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    set domain [clock_root [$inst findITerm CLK]]
+    if { $domain ni { clk pclk } } {
+      utl::error FLW 931 "scan flop [$inst getName] is clocked from '$domain'"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend flops $domain [list $x $y $inst $domain]
+  }
+}
+
+# Order each domain along the serpentine
+set band [expr { round(10.0 * $dbu) }]
+proc serpentine { a b } {
+  set band_a [expr { [lindex $a 1] / $::band }]
+  set band_b [expr { [lindex $b 1] / $::band }]
+  if { $band_a != $band_b } { return [expr { $band_a - $band_b }] }
+  set order [expr { [lindex $a 0] - [lindex $b 0] }]
+  return [expr { $band_a % 2 ? -$order : $order }]
+}
+set ordered [concat [lsort -command serpentine [dict get $flops pclk]] [lsort -command serpentine [dict get $flops clk]]]
+set total [llength $ordered]
+
+# Cut the order into balanced chains
+set chains {}
+set start 0
+for { set c 0 } { $c < $chain_count } { incr c } {
+  set length [expr { $total / $chain_count + ($c < $total % $chain_count) }]
+  set chain [lrange $ordered $start [expr { $start + $length - 1 }]]
+  # End no chain on a synchronizer's first stage, which the crossing check refuses
+  set last [lindex $chain end]
+  if { [synchronizer_head [lindex $last 2] [lindex $last 3]] } {
+    for { set k [expr { [llength $chain] - 2 }] } { $k >= 0 } { incr k -1 } {
+      set other [lindex $chain $k]
+      if { ![synchronizer_head [lindex $other 2] [lindex $other 3]] } {
+        set chain [lreplace [lreplace $chain $k $k $last] end end $other]
+        break
+      }
+    }
+  }
+  lappend chains $chain
+  incr start $length
+}
+
+# Give a pin's net, making one if the pin has none
+proc net_of { iterm name } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $::block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch each chain from scan_in to scan_out
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for { set c 0 } { $c < $chain_count } { incr c } {
+  set input [$block findBTerm "scan_in\[$c\]"]
+  set output [$block findBTerm "scan_out\[$c\]"]
+  if { $input eq "NULL" || $output eq "NULL" } { utl::error FLW 932 "scan port $c is missing" }
+  set previous [$input getNet]
+  if { $previous eq "NULL" } {
+    set previous [odb::dbNet_create $block "scan_in_$c"]
+    $input connect $previous
+  }
+  set names {}
+  foreach entry [lindex $chains $c] {
+    set inst [lindex $entry 2]
+    set scan_input [$inst findITerm SI]
+    if { [$scan_input getNet] ne "NULL" } { $scan_input disconnect }
+    $scan_input connect $previous
+    set previous [net_of [$inst findITerm QN] "scan_chain_${c}_[llength $names]"]
+    lappend names [$inst getName]
+  }
+
+  # Take scan_out off its tie cell
+  set old [$output getNet]
+  if { $old ne "NULL" } {
+    $output disconnect
+    set loads 0
+    set drivers {}
+    foreach iterm [$old getITerms] {
+      if { [$iterm isOutputSignal] } { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if { $loads == 0 && [llength [$old getBTerms]] == 0 } {
+      foreach driver $drivers {
+        if { [llength [$driver getITerms]] <= 3 } { odb::dbInst_destroy $driver }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $output connect $previous
+  puts $report "chain $c length [llength $names] in scan_in\[$c\] out scan_out\[$c\]"
+  foreach name $names { puts $report "  $name" }
+}
+close $report
+
+set lengths [lmap chain $chains { llength $chain }]
+puts "Scan chains: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $total in all"
