@@ -187,23 +187,24 @@ module rwf_operand
     // so no port compare waits for the other.
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            logic        arriving0;
-            logic        arriving1;
-            logic        arriving;
-            logic [63:0] arriving_data;
+            logic arriving0;
+            logic arriving1;
+            logic select_port0;
+            logic select_port1;
             global_read_number[l] = stage2.location[l][2:0];
             buffer_read_entry[l] = stage2.location[l][EntryWidth-1:0];
             arriving0 = wb_valid[0] && (wb_tag[6:0] == stage2.location[l]);
             arriving1 = wb_valid[1] && (wb_tag[13:7] == stage2.location[l]);
-            arriving = waiting2[l] && (arriving0 || arriving1);
-            arriving_data = arriving0 ? wb_data[63:0] : wb_data[127:64];
-            ready3_next[l] = !waiting2[l] || arriving;
+            select_port0 = waiting2[l] && arriving0;
+            select_port1 = waiting2[l] && arriving1 && !arriving0;
+            ready3_next[l] = !waiting2[l] || arriving0 || arriving1;
             data3_next[l] = ({64{select_global2[l]}} & global_read_data[l])
                             | ({64{select_store2[l]}} & store_read_data[l])
                             | ({64{select_buffer2[l]}} & buffer_read_data[l])
                             | ({64{select_register2[l][0]}} & writeback_data[0])
                             | ({64{select_register2[l][1]}} & writeback_data[1])
-                            | ({64{arriving}} & arriving_data);
+                            | ({64{select_port0}} & wb_data[63:0])
+                            | ({64{select_port1}} & wb_data[127:64]);
         end
     end
 
@@ -232,20 +233,20 @@ module rwf_operand
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            logic        arriving0;
-            logic        arriving1;
-            logic        arriving;
+            logic arriving0;
+            logic arriving1;
+            logic select_port0;
+            logic select_port1;
+            logic select_held;
             arriving0 = wb_valid[0] && (wb_tag[6:0] == stage3.location[l]);
             arriving1 = wb_valid[1] && (wb_tag[13:7] == stage3.location[l]);
-            arriving = !ready3[l] && (arriving0 || arriving1);
-            ready4_next[l] = ready3[l] || arriving;
-            if (!arriving) begin
-                data4_next[l] = data3[l];
-            end else if (arriving0) begin
-                data4_next[l] = wb_data[63:0];
-            end else begin
-                data4_next[l] = wb_data[127:64];
-            end
+            select_port0 = !ready3[l] && arriving0;
+            select_port1 = !ready3[l] && arriving1 && !arriving0;
+            select_held = ready3[l] || !(arriving0 || arriving1);
+            ready4_next[l] = ready3[l] || arriving0 || arriving1;
+            data4_next[l] = ({64{select_held}} & data3[l])
+                            | ({64{select_port0}} & wb_data[63:0])
+                            | ({64{select_port1}} & wb_data[127:64]);
         end
     end
 
