@@ -260,6 +260,7 @@ package rwf_model_pkg;
     bit short_before;
     int last_activity_edge;
     int reset_group_count;
+    int group_of_last_part;
 
     // what the last step saw
     rwf_operation presented_now[$];
@@ -302,7 +303,28 @@ package rwf_model_pkg;
     int latency_max;
     int latency_min;
     int presented_parts;
+    int presented_parts_total;
     int checkpoint_stalls;
+
+    // what the runs reached
+    int seen_split;
+    int seen_checkpoint_parts;
+    int seen_lane_zero;
+    int seen_lane_store;
+    int seen_lane_value;
+    int seen_lane_at_load;
+    int seen_lane_tag;
+    int seen_writebacks;
+    int seen_dropped_at_flush;
+    int seen_errors;
+    int seen_commits;
+    int seen_flushes;
+    int seen_full_flushes;
+    int seen_releases;
+    int seen_late_parts;
+    int seen_spill_beats;
+    int seen_fill_beats;
+    int seen_resets;
 
     function new(real period);
       clk_period = period;
@@ -326,6 +348,16 @@ package rwf_model_pkg;
 
     function void note(string text);
       if (trace && edge_index >= trace_from && edge_index <= trace_to) $display("TRACE %0d: %s", edge_index, text);
+    endfunction
+
+    function void report();
+      $display("reached: %0d parts (%0d split parts, %0d with a checkpoint, %0d later than at once)",
+               presented_parts_total, seen_split, seen_checkpoint_parts, seen_late_parts);
+      $display("reached: lanes %0d zero, %0d committed value, %0d producer value (%0d written at the load edge), %0d producer tag",
+               seen_lane_zero, seen_lane_store, seen_lane_value, seen_lane_at_load, seen_lane_tag);
+      $display("reached: %0d writebacks (%0d dropped at a flush, %0d errors), %0d commits, %0d releases, %0d flushes, %0d full flushes",
+               seen_writebacks, seen_dropped_at_flush, seen_errors, seen_commits, seen_releases, seen_flushes, seen_full_flushes);
+      $display("reached: %0d spill beats, %0d fill beats, %0d clk resets, %0d clk edges", seen_spill_beats, seen_fill_beats, seen_resets, edge_index);
     endfunction
 
     function void clear_statistics();
@@ -530,6 +562,7 @@ package rwf_model_pkg;
         return;
       end
       op = live.pop_front();
+      seen_commits++;
       if (!op.written) fail($sformatf("bench committed unwritten tag 0x%0h", op.tag));
       op.committed = 1;
       set_value(op.dst_register, op.data);
@@ -549,6 +582,7 @@ package rwf_model_pkg;
       end
       void'(checkpoints.pop_front());
       checkpoint_freed_edge.push_back(at_edge);
+      seen_releases++;
       last_activity_edge = at_edge;
     endfunction
 
@@ -566,6 +600,7 @@ package rwf_model_pkg;
     function void flush_to(int index, int at_edge);
       rwf_checkpoint target;
       target = checkpoints[index];
+      seen_flushes++;
       kill_pending();
       for (int i = live.size() - 1; i >= 0; i--) begin
         if (live[i].order >= target.kill_order) begin
@@ -597,6 +632,7 @@ package rwf_model_pkg;
       next_checkpoint = 0;
       rename_window = window;
       full_flush_edge = at_edge;
+      seen_full_flushes++;
       full_flush_until = (drain_done_edge > at_edge + 2 ? drain_done_edge : at_edge + 2) + 4;
       last_activity_edge = at_edge;
     endfunction
@@ -609,13 +645,16 @@ package rwf_model_pkg;
       else error_tag.set(tag, edge_time, settle);
       last_error_edge = at_edge;
       error_edges.push_back(at_edge);
+      seen_errors++;
     endfunction
 
     function void writeback(bit [6:0] tag, bit [63:0] data, int at_edge, rwf_operation dying[$]);
+      seen_writebacks++;
       foreach (dying[i]) begin
         if (dying[i].presented && dying[i].has_tag && dying[i].tag[5:0] == tag[5:0]) begin
           // A stale generation on an entry freed at this edge has no stated outcome
           if (dying[i].tag != tag) status.add(1, edge_time);
+          seen_dropped_at_flush++;
           return;
         end
       end
@@ -666,6 +705,7 @@ package rwf_model_pkg;
                         op.group, op.slot, lane, op.src_name[i], register_text(index), op.label);
       checks++;
       if (index == NO_REGISTER) begin
+        seen_lane_zero++;
         if (ready !== 1'b1 || data !== 64'd0)
           fail($sformatf("%s: expected ready 1 data 0, saw ready %b data 0x%0h", where, ready, data));
         return;
@@ -679,15 +719,19 @@ package rwf_model_pkg;
       end
       if (producer != null) begin
         if (producer.written && producer.written_edge <= load_edge) begin
+          seen_lane_value++;
+          if (producer.written_edge == load_edge) seen_lane_at_load++;
           if (ready !== 1'b1 || data !== producer.data)
             fail($sformatf("%s: expected value 0x%0h of tag 0x%0h (written at edge %0d, load edge %0d), saw ready %b data 0x%0h tag 0x%0h",
                            where, producer.data, producer.tag, producer.written_edge, load_edge, ready, data, tag));
         end else begin
+          seen_lane_tag++;
           if (ready !== 1'b0 || tag !== producer.tag)
             fail($sformatf("%s: expected tag 0x%0h not ready (load edge %0d), saw ready %b tag 0x%0h data 0x%0h",
                            where, producer.tag, load_edge, ready, tag, data));
         end
       end else begin
+        seen_lane_store++;
         if (ready !== 1'b1)
           fail($sformatf("%s: expected the committed value, saw ready %b tag 0x%0h", where, ready, tag));
         else if (known[index] && data !== value[index])
@@ -707,6 +751,11 @@ package rwf_model_pkg;
       if (latency > latency_max) latency_max = latency;
       if (latency < latency_min) latency_min = latency;
       presented_parts++;
+      presented_parts_total++;
+      if (part.slots != 2'b11 && part.ops[0].group == group_of_last_part) seen_split++;
+      group_of_last_part = part.ops[0].group;
+      if (part.takes_checkpoint) seen_checkpoint_parts++;
+      if (cycle > part.accept_edge + 5) seen_late_parts++;
       if (now.opd_valid !== part.slots)
         fail($sformatf("group %0d: opd_valid %b, expected %b", part.group, now.opd_valid, part.slots));
       foreach (part.ops[k]) begin
@@ -767,6 +816,10 @@ package rwf_model_pkg;
       rwf_part head;
 
       cycle = at_edge + 1;
+
+      // opd_checkpoint says that the presented group took a checkpoint, so it is low with none presented
+      if (now.opd_valid === 2'b00 && now.opd_checkpoint !== 1'b0)
+        fail($sformatf("opd_checkpoint %b with no group presented", now.opd_checkpoint));
       if (pending.size() == 0) begin
         if (now.opd_valid !== 2'b00) fail($sformatf("opd_valid %b with no group due", now.opd_valid));
         return;
@@ -831,6 +884,7 @@ package rwf_model_pkg;
         if (previous.sf_wdata_valid === 1'b1 && in.sf_wdata_ready === 1'b1) begin
           taken = 1;
           sf_beat++;
+          seen_spill_beats++;
           if (sf_beat == 8) sf_last_edge = at_edge;
         end
       end
@@ -841,6 +895,7 @@ package rwf_model_pkg;
           set_value(register_of(16 + 2 * sf_beat, sf_window), in.sf_rdata[63:0]);
           set_value(register_of(17 + 2 * sf_beat, sf_window), in.sf_rdata[127:64]);
           sf_beat++;
+          seen_fill_beats++;
           if (sf_beat == 8) sf_last_edge = at_edge;
         end
       end
@@ -960,6 +1015,7 @@ package rwf_model_pkg;
         if (at_edge == reset_fall + 2) begin
           hard_reset(at_time);
           reset_assert_time.push_back(at_time);
+          seen_resets++;
         end
         if (at_edge >= reset_fall + 3) begin
           if (now.dec_ready !== 1'b0 || now.sf_cmd_ready !== 1'b0 || now.sf_rdata_ready !== 1'b0 ||

@@ -1049,7 +1049,8 @@ module rwf_tb;
   function automatic void finish();
     int total;
     total = model.errors + bench_errors;
-    $display("checks %0d, operand lanes and reads; unchecked STATE reads %0d", model.checks, model.unchecked_reads);
+    model.report();
+    $display("checks %0d, %0d APB transfers, %0d STATE reads left unchecked", model.checks, apb_transfers, model.unchecked_reads);
     if (total == 0 && model.checks > 0) $display("BENCH PASS");
     else begin
       if (model.checks == 0) $display("BENCH ERROR: no check ran");
