@@ -41,24 +41,44 @@ signal layers                                  M1 to M7; M8 and M9 carry the cor
 Pipeline
 --------
 
-An operation enters at the edge at which ``dec_valid`` and ``dec_ready`` are
-both high (cycle 0). Its operands leave on ``opd_*`` at most five cycles
-later.
+An operation enters at the edge a at which ``dec_valid`` and ``dec_ready``
+are both high. Its operands are loaded into the operand registers at edge
+a + 4 when it renames at once, and leave on ``opd_*`` in the cycle after.
 
 =====  ===========================================================================
 Stage  Work
 =====  ===========================================================================
-C0     The decode pair is captured at the west edge into a two-group skid buffer.
-       Names are checked for the split cases.
+C0     The decode pair is captured at the west edge into a two-slot skid buffer.
+       The split cases (two SAVE or RESTORE operations, or slot 1 reading the
+       destination of a SAVE or RESTORE in slot 0) are decided here from the
+       names, off the rename loop.
 C1     Rename loop: window-pointer update, name translation, map read, group
-       compare, map write. Tags chosen in the cycle before are attached, and a
-       checkpoint is captured when the group needs one.
-C2     Each source is located (store, global, rename buffer, zero or waiting),
-       and the store read addresses are registered at the macros.
-C3     The macros, the rename buffer and the globals are read, and both
-       writeback pipes are bypassed.
-C4     The operand registers at the east edge are loaded and drive ``opd_*``.
+       compare and map write. The two tags chosen in the cycle before are
+       attached, and a checkpoint is captured when the group needs one. The
+       results are registered at edge a + 1.
+C2     The store read addresses go from the rename registers straight to the
+       macros, which register them at edge a + 2. Each source is located
+       (store, global, rename buffer, zero or waiting), and its C3 select is
+       decided from the rename-buffer state, a match on a writeback register
+       or a match on a ``wb_`` port.
+C3     The macros, the rename buffer and the globals are read through one-hot
+       AND-OR selects, with a bypass of both ``wb_`` ports.
+C4     The operand registers at the east edge are loaded at edge a + 4, with a
+       bypass of both ``wb_`` ports, and drive ``opd_*``.
 =====  ===========================================================================
+
+The writeback registers are compared in C2 only. A later stage would find
+nothing new there: the rename-buffer state is read once in C2, and every
+writeback after that is caught on a ``wb_`` port in C3 or C4. So every
+writeback that arrives up to the operand-register load is inside ``opd_*``
+(finding DR-03).
+
+The ``cmt_*`` inputs are registered at the west edge. The restore, the
+freeing of entries and the checkpoint update take effect one edge after the
+flush is sampled. Only the ``dec_ready`` flop and the operand-register valid
+bits use ``cmt_flush`` directly, the latter through a kill vector that is
+precomputed for each checkpoint and selected by ``cmt_flush_id``, so the
+behaviour at the ports is that of the flush edge.
 
 Rename loop
 ~~~~~~~~~~~
@@ -68,14 +88,15 @@ destinations, the map read, the group compare and the map write form a
 single-cycle loop, since the next group's translation needs this group's
 window pointer and map. It must close in every cycle so that back-to-back
 SAVE and RESTORE groups rename without bubbles. Tag allocation is kept off
-the loop: the tags for the next group are taken from the free list one cycle
-ahead. As in *Two-Stage, Pipelined Register Renaming*, section III
+the loop: the tags for the next group are held in registers, chosen one
+cycle ahead. As in *Two-Stage, Pipelined Register Renaming*, section III
 (Pipelined Renaming), the dependence check uses the architectural names, so
 it runs in parallel with the map read.
 
-A group holds at most one SAVE or RESTORE. The pointer after the group is
-known from the two decode bits, and each slot is translated in both the old
-and the new window in parallel, so the move costs one mux level.
+The window pointer is held both one-hot and binary. The map is read in two
+steps: the low three bits of a name pick one entry in each of 17 groups of
+eight, and the window then picks the group. A SAVE or RESTORE is a rotation
+of the one-hot word, so it costs one mux level on the loop.
 
 Only the youngest writer of a register updates the map. Slot 1's sources are
 compared with slot 0's destination by name. When slot 0 is a SAVE or RESTORE
@@ -84,54 +105,70 @@ in the next cycle. In B0 this cross-window match is added to the group
 compare, which costs about 20 gates on the loop. A0 keeps setup slack on the
 compare path for it, as derived under Margins.
 
-``dec_ready`` comes straight from a flop. It is computed one group ahead
-from the free-entry and free-checkpoint counts, and the skid buffer holds a
-group that was accepted when resources ran out. Only a group that needs a
-checkpoint while none is free waits.
+``dec_ready`` comes straight from a flop. It is high when the skid buffer
+will hold at most one group, the clk domain is out of reset and out of
+full-flush recovery, and the spill and fill engine does not hold the store.
+The skid buffer holds a group that was accepted when resources ran out, so
+only a group that needs a checkpoint while none is free, or entries while
+none are free, waits. A split group fills both slots, so a decoder that
+offers a split group every cycle sees ``dec_ready`` low one cycle in two.
 
 Rename buffer
 ~~~~~~~~~~~~~
 
 The rename buffer holds ``RB_DEPTH`` entries (32 planned, 24 to 40 allowed).
 Each holds 64 bits of data, its destination register and one of the states
-free, allocated, written and committed. Tags carry a generation bit, so a
-stale tag is told from a reused entry. A writeback is written one cycle after
-it arrives on ``wb_``. A writeback to a free or already-written entry, or
-with a stale generation, sets a sticky error and its data is dropped, which
-is the writeback state check of *Coverage of a Microarchitecture-level Fault
-Check Regimen in a Superscalar Processor*, section 2.
+free, allocated, written and committed. Entries are allocated in order from
+a circular buffer with tail, commit, drain and free pointers. A tag is the
+entry index with the wrap bit of the pointer as its generation, so a stale
+tag is told from a reused entry and any depth in the range works. A
+writeback is written one cycle after it arrives on ``wb_``. A writeback to a
+free or already-written entry, or with a stale generation, sets a sticky
+error and its data is dropped, which is the writeback state check of
+*Coverage of a Microarchitecture-level Fault Check Regimen in a Superscalar
+Processor*, section 2. A writeback at the flush edge to an entry that the
+flush frees is exempt by entry position, whatever its generation. When both
+pipes fail at one edge, ``ERROR_TAG`` takes pipe 1's tag.
 
 Commit marks up to two of the oldest entries per cycle.
 
 Drain and handover
 ~~~~~~~~~~~~~~~~~~
 
-The drain writes committed entries to the window store, at most one per bank
-per cycle and in commit order within a bank, so two per cycle are sustained
-while both banks hold committed entries. Globals drain to their own flops.
+The drain writes committed entries to the window store in commit order,
+taking the oldest two at once when they go to different targets (bank 0,
+bank 1 or the globals). Globals drain to their own flops. On random banks
+this sustains about 1.5 entries per cycle, which is below the two per cycle
+of the plan while both banks hold committed entries. The workload still
+renames two operations per cycle, but a short reorder window per bank would
+be needed for two drains per cycle under every bank pattern.
 
 The handover is fixed against the edge W at which the macro write takes
-effect. The live map entry that still points at the entry is cleared at W,
-so a reader renamed after W reads the store at W+1 or later. A reader that
-took the tag before W reads the rename buffer in C3, so the entry is freed
-only when no reader in C1 to C3 holds its tag. An assertion in the rename
-buffer checks this.
+effect. The live map entry that still points at the entry (same register and
+tag) is cleared at W, so a reader renamed after W reads the store at W + 1 or
+later. A reader that took the tag before W reads the rename buffer in C3, so
+the entry is freed at W + 3, when no reader in C1 to C3 can hold its tag. An
+assertion in ``rwf_rename_buffer`` checks this (finding DR-05).
 
 Checkpoints and flush
 ~~~~~~~~~~~~~~~~~~~~~
 
 Eight checkpoints, one per window level, each hold a copy of the map, the
-window pointer, the set of tags allocated after it and the set of tags
-drained after it. They are allocated in order, and a group that needs a
-ninth waits. The core releases a checkpoint as soon as no flush can name it,
-which is earlier than commit.
+window pointer, the tail pointer at the time it was taken (which stands for
+the set of tags allocated after it) and a 4-bit order number that the
+pipeline uses to kill younger groups. They are allocated in order, and a
+group that needs a ninth waits. The core releases a checkpoint as soon as no
+flush can name it, which is earlier than commit.
 
-A flush restores the named checkpoint in one cycle. Map entries whose tag
-drained after the checkpoint point at the store, every tag allocated after it
-is freed, the checkpoint and every younger one are freed, and younger
-operations in C0 to C4 are killed. A full flush squashes every uncommitted
-entry and frees all eight checkpoints. The committed entries then drain, the
-map points at the store, and ``dec_ready`` stays low until then.
+A flush restores the named checkpoint. A restored map entry stays valid only
+if its tag lies at or after the drain pointer, so an entry whose producer
+drained after the checkpoint was taken points at the store (finding DR-01).
+Every tag allocated after the checkpoint is freed by moving the tail back,
+the checkpoint and every younger one are freed (finding DR-02), and younger
+operations in C0 to C4 are killed. A full flush clears every map valid bit,
+squashes every uncommitted entry and frees all eight checkpoints. The
+committed entries then drain, and ``dec_ready`` stays low until the drain is
+empty.
 
 Window store
 ~~~~~~~~~~~~
@@ -140,35 +177,27 @@ The 128 windowed registers map to a bank by their lowest bit. Each bank has
 four copies of a 64 x 64 one-read, one-write macro (``fakeregfile_64x64``
 behind the wrapper ``rwf_sram_64x64``), one copy per operand lane, written
 together. The store is written by the drain and by fills, and read by the
-lanes and by spills.
-
-Operand network
-~~~~~~~~~~~~~~~
-
-Each of the four lanes selects the store, the globals, the rename buffer, zero,
-or either writeback pipe. A writeback is written into the rename buffer one
-cycle after it arrives, so every stage from the source-location decision to
-the operand register compares the waiting tag, generation included, with both
-``wb_`` ports and both writeback registers. Every writeback that arrives up to
-the edge at which the operand register loads is inside ``opd_*``. A source
-whose producer writes back later leaves with ``opd_ready`` low and its tag.
+lanes and by spills, which use lane 0's copies.
 
 Spill and fill
 ~~~~~~~~~~~~~~
 
 On a window trap the core flushes and sends a spill or fill command. The
 engine waits for the drain to empty, then moves the 16 registers of the window
-as eight 128-bit beats, two registers per cycle, one per bank. While it owns
-the store, ``dec_ready`` is low. The poison flag of a fill beat is not read in
-A0. In B0 it sets a sticky fill-error bit.
+as eight 128-bit beats, two registers per cycle, one per bank. Both registers
+of a beat have the same store address. While the engine owns the store,
+``dec_ready`` is low. The poison flag of a fill beat is not read in A0. In B0
+it sets a sticky fill-error bit.
 
 APB and registers
 ~~~~~~~~~~~~~~~~~
 
 Every APB-visible register lives in the clk domain behind a four-phase
-bridge. The fill-error bit of B0 is reserved in the same status register as
-the rename-buffer error bit, so its register select, write strobe and
-read-data term already exist in A0.
+bridge. The request and acknowledge each cross through a two-flop
+synchronizer, and the transfer and its answer are held stable while they
+are sampled. The fill-error bit of B0 is reserved in the same status register
+as the rename-buffer error bit, so its register select, write strobe and
+read-data term already exist in A0 as kept nets.
 
 Clocks, resets and modes
 ------------------------
@@ -195,11 +224,27 @@ also synchronized into pclk for the APB bridge.
 Clock gating
 ~~~~~~~~~~~~
 
-Only valid, ready and control flops and the spare flops run free. The data
-bits of each input register sit behind a leaf gate enabled by that port's own
-valid. Large arrays (rename-buffer data, checkpoints, map, globals and operand
-stages) get per-entry or per-stage gates, and each unit's tree gets a gate
-high up, enabled from a registered busy flag one cycle ahead.
+Only valid, ready and control flops and the spare flops run free. Every gate
+is an ``rwf_clock_gate`` (the kit's ICG cell), its enable ORed with the
+synchronized reset and its test enable driven by ``scan_en``.
+
+=====================================  ========================================
+Gate                                   Enable
+=====================================  ========================================
+each skid slot                         its load
+each writeback pipe register           that pipe's ``wb_valid``
+commit input data                      ``cmt_*`` activity
+each drain write port                  its write
+each global                            its drain write
+operand stages C2, C3, C4 and the      the stage's valid
+rename result
+each map entry (135)                   its write or restore
+rename-buffer data and destination,    the entry's write
+each entry
+each checkpoint copy (8)               its capture
+map, checkpoints, rename-buffer data,  a registered busy flag one cycle ahead
+destinations and entry state (unit)
+=====================================  ========================================
 
 Floorplan
 ---------
