@@ -426,7 +426,11 @@ Resets
 
 Each reset is active low, is synchronized inside the block by two flip-flops
 in its own domain, and must be held low for at least four cycles of its
-clock. The internal reset ends two edges after the input rises.
+clock. The internal reset starts two edges after the input is sampled low
+and ends two edges after it is sampled high. Every output comes from a flop,
+so the outputs follow the internal reset one edge later. At the edge at which
+``sf_rdata_ready`` is still high but the internal reset has begun, a fill beat
+taken by the data cache is discarded.
 
 ========================================  ====================================
 Event                                     Outcome
@@ -475,6 +479,12 @@ first cycles after preset_n ends          A transfer started in the first
 A transfer in flight in the clk domain when either reset asserts never
 creates a second request: the bridge is a four-phase handshake, and the clk
 side acts on a request only after it has seen the request low since its own
+reset. A clk reset of four clk cycles is shorter than one pclk period, so
+pclk can miss it. The clk side therefore refuses every request for 14 clk
+cycles after its reset ends and flags the refusal back to pclk, so a transfer
+that overlaps such a short reset ends with ``apb_pslverr`` high and no
+effect. The 14 cycles follow from the 900 MHz and 200 MHz clocks: they cover
+the three pclk edges during which pclk still treats the clk domain as in
 reset.
 
 Scan
