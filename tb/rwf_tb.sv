@@ -141,7 +141,7 @@ module rwf_tb;
   rwf_model model;
   rwf_random random;
   real clk_period;
-  bit clocks_on;
+  bit clocks_on = 1'b0;
   string test_name;
   int bench_errors;
 
@@ -262,7 +262,33 @@ module rwf_tb;
     reset_junk = 0;
     flush_request = -1;
     flush_all_request = 0;
+    flush_all_window = 0;
     flush_with_full = 0;
+    store_command_sent = 0;
+    store_fill.delete();
+    store_window.delete();
+    directed.delete();
+    raw_valid.delete();
+    raw_tag.delete();
+    raw_data.delete();
+    wb_ops.delete();
+    wb_due.delete();
+    for (int k = 0; k < 8; k++) fill_beats[k] = '0;
+    offer = null;
+    offer_sampled = null;
+    edge_at = 0.0;
+    apb_transfers = 0;
+    apb_done = 0;
+    apb_request_write = 0;
+    apb_request_address = 0;
+    apb_request_data = 0;
+    apb_result = 0;
+    apb_result_error = 0;
+    apb_setup_edge = 0;
+    apb_setup_time = 0.0;
+    apb_setup_quiet = 0;
+    apb_limit_extra = 0;
+    pclk_at = 0.0;
     release_request = 0;
     commit_request = 0;
     rst_low_cycles = 0;
@@ -791,7 +817,7 @@ module rwf_tb;
       if (preset_n === 1'b1) preset_fall = next_edge;
       preset_n = 0;
       preset_low_cycles--;
-      if (apb_phase != 0) begin
+      if (apb_phase == 1 || apb_phase == 2) begin
         if (apb_request_write && apb_request_address[11:2] == 1 && apb_request_data[0])
           model.status.add(0, pclk_at);
         apb_phase = 0;
@@ -811,6 +837,8 @@ module rwf_tb;
     if (next_edge >= preset_fall + 3 && next_edge <= preset_rise + 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       bench_fail($sformatf("pready %b pslverr %b in pclk reset", apb_pready, apb_pslverr));
 
+    // A queued request follows the access phase at once, as APB allows
+    if (apb_phase == 3) apb_phase = 0;
     case (apb_phase)
       0: begin
         apb_psel = 0;
@@ -840,22 +868,24 @@ module rwf_tb;
         apb_check(pclk_at + PCLK_PERIOD, next_edge);
         apb_result = apb_prdata;
         apb_result_error = apb_pslverr;
+        apb_done = 1;
         apb_phase = 3;
       end else if (apb_pready !== 1'b0) begin
         bench_fail("pready unknown in an access phase");
       end else if (next_edge - apb_setup_edge > 200) begin
         bench_fail($sformatf("APB transfer to 0x%03h never ended", apb_request_address));
+        apb_result_error = 1'bx;
+        apb_done = 1;
         apb_phase = 3;
       end else begin
         real since;
-        if (clk_reset_surely(pclk_at, since) && pclk_at > since + 2.0 * PCLK_PERIOD && apb_setup_time < since)
+        if (clk_reset_surely(pclk_at, since) && pclk_at > since + 2.0 * PCLK_PERIOD && apb_setup_time < since) begin
           bench_fail($sformatf("APB 0x%03h pending in clk reset did not end", apb_request_address));
+          apb_result_error = 1'bx;
+          apb_done = 1;
+          apb_phase = 3;
+        end
       end
-    end else if (apb_phase == 3) begin
-      apb_psel = 0;
-      apb_penable = 0;
-      apb_phase = 0;
-      apb_done = 1;
     end
   endfunction
 
@@ -890,7 +920,7 @@ module rwf_tb;
   endtask
 
   task automatic apb_start(bit write, bit [11:0] address, bit [31:0] data);
-    while (apb_phase != 0 || apb_go) @(pstepped);
+    while (apb_phase == 1 || apb_phase == 2 || apb_go) @(pstepped);
     apb_request_write = write;
     apb_request_address = address;
     apb_request_data = data;
@@ -1832,6 +1862,87 @@ module rwf_tb;
     expect_status(0);
   endtask
 
+
+  task automatic test_stalls();
+    rwf_group group;
+    int stalls;
+    int checkpoint_stalls;
+    int accepted;
+    int offered;
+    $display("PHASE bring-up");
+    bring_up(1);
+
+    for (int latency = 1; latency <= 3; latency++) begin
+      $display("PHASE DR-04 back-to-back SAVE/RESTORE groups, release %0d cycles after presentation", latency);
+      two_op_percent = 100;
+      dst_percent = 50;
+      sr_percent = 100;
+      both_sr_percent = 0;
+      split_percent = 0;
+      branch_percent = 0;
+      mispredict_percent = 0;
+      release_min = latency;
+      release_max = latency;
+      wait_idle(4);
+      stalls = model.stalled_cycles;
+      checkpoint_stalls = model.checkpoint_stalls;
+      accepted = model.accepted_operations;
+      offered = model.offered_cycles;
+      for (int i = 0; i < 60; i++) directed.push_back(random_group());
+      wait_presented();
+      $display("release after %0d cycles: %0d operations in %0d offered cycles, %0d decode stall cycles, %0d checkpoint stall cycles",
+               latency, model.accepted_operations - accepted, model.offered_cycles - offered,
+               model.stalled_cycles - stalls, model.checkpoint_stalls - checkpoint_stalls);
+      $display("FIGURE checkpoint_stall_cycles_release_%0d %0d", latency, model.checkpoint_stalls - checkpoint_stalls);
+      if (latency <= 2 && model.stalled_cycles != stalls)
+        bench_fail($sformatf("decode stalled %0d cycles with releases %0d cycles after presentation", model.stalled_cycles - stalls, latency));
+    end
+    wait_idle(10);
+
+    $display("PHASE all eight checkpoints held, then released one at a time");
+    auto_release = 0;
+    sr_percent = 0;
+    for (int i = 0; i < 12; i++) begin
+      group = random_group();
+      group.checkpoint = 1;
+      directed.push_back(group);
+    end
+    cycles(40);
+    if (model.checkpoints.size() != 8) bench_fail($sformatf("%0d checkpoints live, expected 8", model.checkpoints.size()));
+    expect_state(model.state_value());
+    while (model.checkpoints.size() > 0) begin
+      release_request = 1;
+      cycles(7);
+    end
+    auto_release = 1;
+    wait_idle(10);
+
+    $display("PHASE back-to-back split groups");
+    sr_percent = 100;
+    both_sr_percent = 50;
+    split_percent = 100;
+    release_min = 1;
+    release_max = 2;
+    for (int i = 0; i < 40; i++) directed.push_back(random_group());
+    wait_presented();
+    wait_idle(10);
+
+    $display("PHASE rename buffer full, freed one commit at a time");
+    sr_percent = 0;
+    dst_percent = 100;
+    auto_commit = 0;
+    for (int i = 0; i < model.depth; i++) directed.push_back(random_group());
+    cycles(60);
+    while (directed.size() > 0 || offer != null || model.pending.size() > 0) begin
+      commit_request = 1;
+      cycles(4);
+    end
+    auto_commit = 1;
+    wait_idle(10);
+    expect_state(model.state_value());
+    expect_status(0);
+  endtask
+
   task automatic test_reset_apb();
     logic [31:0] data;
     logic error;
@@ -1929,6 +2040,7 @@ module rwf_tb;
       "spill_fill": test_spill_fill();
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
+      "stalls": test_stalls();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
