@@ -255,6 +255,7 @@ package rwf_model_pkg;
     int entry_commit_edge[64];
     int bank_next[3];
     int drain_done_edge;
+    int last_free_from;
     int full_flush_edge;
     int full_flush_until;
     bit short_before;
@@ -436,6 +437,7 @@ package rwf_model_pkg;
       resource_wait_edge = -1000;
       short_before = 0;
       drain_done_edge = 0;
+      last_free_from = 0;
       full_flush_edge = -1000;
       full_flush_until = -1000;
       sf_busy = 0;
@@ -604,6 +606,7 @@ package rwf_model_pkg;
       rwf_operation op;
       int bank;
       int slot;
+      int free_from;
       if (live.size() == 0) begin
         fail("bench committed with no live entry");
         return;
@@ -617,8 +620,12 @@ package rwf_model_pkg;
       bank = op.dst_register >= 128 ? 2 : op.dst_register % 2;
       slot = at_edge + 1 > bank_next[bank] ? at_edge + 1 : bank_next[bank];
       bank_next[bank] = slot + 1;
-      entry_free_from.push_back(slot + 8);
-      if (slot + 8 > drain_done_edge) drain_done_edge = slot + 8;
+
+      // Entries may be freed in allocation order, so a drained entry can wait for an older one
+      free_from = slot + 8 > last_free_from ? slot + 8 : last_free_from;
+      last_free_from = free_from;
+      entry_free_from.push_back(free_from);
+      if (free_from > drain_done_edge) drain_done_edge = free_from;
       last_activity_edge = at_edge;
     endfunction
 
@@ -879,8 +886,9 @@ package rwf_model_pkg;
       if (last_present_cycle + 1 > expected) expected = last_present_cycle + 1;
       if (now.opd_valid === 2'b00) begin
         if (cycle >= expected && !could_stall(head, cycle - 4) && !head.late_reported) begin
-          fail($sformatf("group %0d (label %0d) accepted at edge %0d not presented in cycle %0d",
-                         head.group, head.label, head.accept_edge, cycle));
+          fail($sformatf("group %0d (label %0d) accepted at edge %0d not presented in cycle %0d (entries in use %0d, needs %0d, checkpoints in use %0d, needs %0d)",
+                         head.group, head.label, head.accept_edge, cycle, entries_in_use(cycle - 4), part_entries(head),
+                         checkpoints_in_use(cycle - 4), head.takes_checkpoint));
           head.late_reported = 1;
         end
         if (cycle >= expected && head.takes_checkpoint && checkpoints_in_use(cycle - 4) >= 8) checkpoint_stalls++;
@@ -1068,7 +1076,7 @@ package rwf_model_pkg;
           reset_assert_time.push_back(at_time);
           seen_resets++;
         end
-        if (at_edge >= reset_fall + 3) begin
+        if (at_edge >= reset_fall + 2) begin
           if (now.dec_ready !== 1'b0 || now.sf_cmd_ready !== 1'b0 || now.sf_rdata_ready !== 1'b0 ||
               now.opd_valid !== 2'b00 || now.sf_wdata_valid !== 1'b0 || now.sf_done !== 1'b0)
             fail($sformatf("ports not idle in reset: dec_ready %b sf_cmd_ready %b sf_rdata_ready %b opd_valid %b sf_wdata_valid %b sf_done %b",

@@ -742,6 +742,16 @@ module rwf_tb;
     return 0;
   endfunction
 
+  // Transfer that was pending after the pclk side had surely seen a clk reset
+  function automatic bit clk_reset_spans(real start, real stop);
+    foreach (model.reset_assert_time[i]) begin
+      real release_at;
+      release_at = i < model.reset_release_time.size() ? model.reset_release_time[i] : FOREVER;
+      if (start <= release_at && stop >= model.reset_assert_time[i] + 4.0 * PCLK_PERIOD) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void apb_check(real end_time, int end_edge);
     int offset;
     bit overlap;
@@ -772,7 +782,8 @@ module rwf_tb;
       bench_fail($sformatf("APB access to unused offset 0x%03h ended without pslverr", apb_request_address));
       return;
     end
-    if (surely) bench_fail($sformatf("APB 0x%03h set up with the clk domain in reset ended without pslverr", apb_request_address));
+    if (surely || clk_reset_spans(apb_setup_time, end_time))
+      bench_fail($sformatf("APB 0x%03h pending in a clk reset ended without pslverr", apb_request_address));
     if (apb_request_write) begin
       if (apb_prdata !== 32'd0) bench_fail($sformatf("APB write 0x%03h returned prdata 0x%08h", apb_request_address, apb_prdata));
       if (offset == 1 && apb_request_data[0]) model.clear_status(apb_setup_time, end_time);
@@ -1477,6 +1488,7 @@ module rwf_tb;
     rwf_group group;
     rwf_operation producer;
     int name;
+    int stalls;
     int even_names[12];
     $display("PHASE bring-up");
     bring_up(1);
@@ -1536,6 +1548,20 @@ module rwf_tb;
       group = pair(-1, 1 + k % 7, 1 + (k + 3) % 7, -1, 1 + (k + 5) % 7, 1 + (k + 6) % 7);
       directed.push_back(group);
     end
+    wait_idle(4);
+
+    $display("PHASE DR-05 commit stream with destinations in runs of four per bank");
+    stalls = model.stalled_cycles;
+    for (int k = 0; k < 96; k++) begin
+      int base;
+      base = (k / 2) % 2 == 0 ? 8 : 9;
+      group = pair(base + 2 * (k % 4), 16, -1, base + 2 * ((k + 1) % 4) + 8, 17, -1);
+      group.wb_latency[0] = 1;
+      group.wb_latency[1] = 1;
+      directed.push_back(group);
+    end
+    wait_presented();
+    $display("commit stream: %0d decode stall cycles", model.stalled_cycles - stalls);
     wait_idle(4);
 
     $display("PHASE DR-05 spill right after a commit burst");
@@ -1852,6 +1878,19 @@ module rwf_tb;
     while (model.reset_seen || rst_low_cycles > 0) cycles(1);
     wait_idle(10);
     expect_state(model.state_value());
+
+    $display("PHASE APB transfers across short clk resets");
+    for (int lead = 0; lead < 6; lead++) begin
+      apb_start(0, lead % 2 == 0 ? 12'h008 : 12'h00c, 0);
+      repeat (lead) @(pstepped);
+      rst_low_cycles = 4;
+      rst_rise_edge = -1;
+      apb_wait(data, error);
+      $display("read started %0d pclk cycles before a short clk reset ended with pslverr %b prdata 0x%08h", lead, error, data);
+      while (model.reset_seen || rst_low_cycles > 0) cycles(1);
+      cycles(3);
+    end
+    full_flush(0);
     for (int w = 0; w < 8; w++) store_command(1, w);
     wait_store();
     random_profile();
