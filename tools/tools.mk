@@ -23,6 +23,8 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Cells kept out of synthesis and repair: the platform's congested sizes, scan flops and clock
 # gates (placed by hand or by the scan swap), and every sequential cell without a scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# After the swap, repair may size the rising-edge scan flops.
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE)) SDFL*
 
 # Synthesis
 # run_synth OUT_DIR
@@ -39,7 +41,7 @@ endef
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))/orfs \
   OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(THREADS) \
-  SYNTH_NETLIST_FILES=$(abspath $(BUILD))/synth/rwf.v DONT_USE_CELLS="$(DONT_USE)"
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD))/synth/rwf.v DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 ORFS_RESULTS = $(abspath $(BUILD))/orfs/results/asap7/rwf/base
 ORFS_LOGS = $(abspath $(BUILD))/orfs/logs/asap7/rwf/base
 
