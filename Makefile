@@ -13,11 +13,11 @@ SDC := constraints/rwf_func.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/config.mk flow/spares_and_chains.tcl flow/scan_chains.tcl
 REPAIR_SCRIPTS := flow/config.mk flow/place_repair.tcl flow/report_place.tcl
-RECIPES := Makefile tools/tools.mk
+RECIPES := tools/tools.mk
 EARLY_DEF ?= $(BUILD)/global_place.def
 CHECK_DEF ?= $(BUILD)/global_place.def
 
-.PHONY: all synth floorplan global-place place ci-flow eqcheck early check-floorplan check-floorplan-bad
+.PHONY: all synth floorplan global-place place picture ci-flow eqcheck early check-floorplan check-floorplan-bad
 all: place
 
 # Stages, each redone only when the content of its inputs changes
@@ -70,6 +70,11 @@ run-place:
 	RWF_IN=$(BUILD)/placed.odb RWF_OUT=$(BUILD)/placed.def $(call run_layout,flow/write_def.tcl)
 	RWF_IN=$(BUILD)/placed.odb RWF_REPORTS=$(BUILD)/reports $(call run_layout,flow/report_place.tcl) \
 	  > $(BUILD)/reports/place_timing.txt
+
+# Picture of the placed design
+picture:
+	RWF_LEFS="$(LEFS)" RWF_IN=$(BUILD)/placed.def RWF_OUT=$(BUILD)/reports/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 2 -exit flow/picture.tcl
 
 # CI: synthesis through global placement, then the flow's own checks
 ci-flow: global-place

@@ -1,7 +1,8 @@
 # Netlist for the equivalence check
 
 # The scan outputs are taken off, as they are off the reference: they stay tied low in the RTL and
-# carry the chains here.
+# carry the chains here. The spare cells go too, since the RTL has no twin for them, and each spare
+# flop's place in its chain is bridged from its SI net to the readers of its QN.
 read_db $::env(RWF_IN)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -9,4 +10,36 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
+foreach inst [$block getInsts] {
+  if { [string match spare_*_flop_* [$inst getName]] } {
+    set input [[$inst findITerm SI] getNet]
+    set output [[$inst findITerm QN] getNet]
+    if { $output eq "NULL" } continue
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [string match spare_* [$net getName]] } { $net setDoNotTouch 0 }
+}
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+}
 write_verilog -remove_cells {TAPCELL*} $::env(RWF_OUT)
+
+# Give the register names back their plain brackets
+# The database keeps a bracket inside a name escaped (a\[3\]), which the writer passes on, while
+# synthesis and the reference name the same register a[3].
+set stream [open $::env(RWF_OUT)]
+set text [read $stream]
+close $stream
+set stream [open $::env(RWF_OUT) w]
+puts -nonewline $stream [string map [list "\\\[" "\[" "\\\]" "\]"] $text]
+close $stream

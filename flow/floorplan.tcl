@@ -7,6 +7,11 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Bar the cells that synthesis left out
+# The stock floorplan step resizes before any step sets the flow's dont-use list, and so picked the
+# platform's barred xp sizes.
+set_dont_use $::env(DONT_USE_CELLS)
 set dbu [$block getDbUnitsPerMicron]
 
 # Sum the cell and macro area

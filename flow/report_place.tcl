@@ -57,7 +57,9 @@ puts [format "  taps and macros     %d and %d" [dict get $counts tap] [dict get 
 puts [format "  cell area           %.1f um2" $area]
 puts [format "  Vt mix              LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" [dict get $vt L] [dict get $vt R] \
   [dict get $vt SL] [expr { 100.0 * [dict get $vt SL] / max(1, [dict get $vt L] + [dict get $vt R] + [dict get $vt SL]) }]]
-puts [format "  setup WNS           %.1f ps" [expr { min(0, [sta::worst_slack_cmd max]) }]]
-puts [format "  setup TNS           %.1f ps" [sta::total_negative_slack_cmd max]]
-puts [format "  worst setup slack   %.1f ps" [sta::worst_slack_cmd max]]
-puts [format "  failing endpoints   %d" [llength [sta::endpoint_violation_count max]]]
+# The timer answers in seconds
+set worst [expr { 1e12 * [sta::worst_slack_cmd max] }]
+puts [format "  setup WNS           %.1f ps" [expr { min(0, $worst) }]]
+puts [format "  setup TNS           %.1f ps" [expr { 1e12 * [sta::total_negative_slack_cmd max] }]]
+puts [format "  worst setup slack   %.1f ps" $worst]
+puts [format "  failing endpoints   %d" [sta::endpoint_violation_count max]]

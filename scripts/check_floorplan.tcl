@@ -175,7 +175,7 @@ need { $plain == 0 && [llength $scan] > 0 } "[llength $scan] scan flops, $plain 
 # the tree of buffers and inverters behind a net for the next SI pin or the chain's output port.
 proc next_link { net } {
   set front [list $net]
-  for { set depth 0 } { $depth < 6 && [llength $front] } { incr depth } {
+  for { set depth 0 } { $depth < 16 && [llength $front] } { incr depth } {
     set later {}
     foreach net $front {
       foreach iterm [$net getITerms] {

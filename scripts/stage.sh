@@ -20,6 +20,14 @@ hash=$( {
   printf '%s\n' "$*"
 } | sha256sum | cut -c1-64 )
 
+# Take the build folder's lock, so that two runs never share one stage
+mkdir -p "$(dirname "$stamp")"
+exec 9> "$(dirname "$stamp")/.stage.lock"
+if ! flock -n 9; then
+  echo "$name: another run holds $(dirname "$stamp"), waiting"
+  flock 9
+fi
+
 # Skip the stage when nothing changed
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   complete=yes
