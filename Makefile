@@ -17,7 +17,7 @@ RECIPES := tools/tools.mk
 EARLY_DEF ?= $(BUILD)/global_place.def
 CHECK_DEF ?= $(BUILD)/global_place.def
 
-.PHONY: all synth floorplan global-place place picture ci-flow eqcheck early check-floorplan check-floorplan-bad
+.PHONY: all synth floorplan global-place place picture congestion ci-flow eqcheck early check-floorplan check-floorplan-bad
 all: place
 
 # Stages, each redone only when the content of its inputs changes
@@ -75,6 +75,11 @@ run-place:
 picture:
 	RWF_LEFS="$(LEFS)" RWF_IN=$(BUILD)/placed.def RWF_OUT=$(BUILD)/reports/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 2 -exit flow/picture.tcl
+
+# Global routing of the placed design, for its congestion
+congestion:
+	RWF_IN=$(BUILD)/placed.odb RWF_REPORTS=$(BUILD)/reports $(call run_layout,flow/congestion.tcl) \
+	  > $(BUILD)/reports/place_global_route.txt
 
 # CI: synthesis through global placement, then the flow's own checks
 ci-flow: global-place
