@@ -53,7 +53,7 @@ package rwf_model_pkg;
     logic sf_done;
   } rwf_outputs;
 
-  // Register reached by a name in a window
+  // Translate a name in a window
   function automatic int register_of(int name, int window);
     if (name == 0) return NO_REGISTER;
     if (name < 8) return 128 + name;
@@ -67,7 +67,7 @@ package rwf_model_pkg;
     return $sformatf("w%0d", index);
   endfunction
 
-  // Xorshift generator, so that both simulators draw the same stimulus
+  // Own generator, so that every simulator draws the same stimulus
   class rwf_random;
     longint unsigned state;
 
@@ -178,6 +178,23 @@ package rwf_model_pkg;
     int label;
   endclass
 
+  // Test handles apart from other terms. Verilator 5.046 gets a null comparison
+  // wrong inside && and ||, so conditions call these instead.
+  function automatic bit no_group(rwf_group group);
+    if (group == null) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit no_operation(rwf_operation op);
+    if (op == null) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit no_checkpoint(rwf_checkpoint checkpoint);
+    if (checkpoint == null) return 1;
+    return 0;
+  endfunction
+
   // Values a register may hold over time, for reads across clock domains
   class rwf_history;
     int unsigned values[$];
@@ -237,7 +254,7 @@ package rwf_model_pkg;
     int unchecked_reads;
     real clk_period;
 
-    // register contents
+    // register values
     bit [63:0] value[REGISTERS];
     bit known[REGISTERS];
 
@@ -264,14 +281,14 @@ package rwf_model_pkg;
     int group_of_last_part;
     int resource_wait_edge;
 
-    // what the last step saw
+    // last step
     rwf_operation presented_now[$];
     rwf_checkpoint new_checkpoints[$];
     bit accepted_now;
     int edge_index;
     real edge_time;
 
-    // clk reset tracking
+    // clk reset
     bit reset_seen;
     int reset_fall;
     int reset_rise;
@@ -291,7 +308,7 @@ package rwf_model_pkg;
     bit sf_held;
     bit sf_taken_now;
 
-    // registers behind APB
+    // APB registers
     rwf_history status;
     rwf_history error_tag;
     int error_edges[$];
@@ -308,7 +325,7 @@ package rwf_model_pkg;
     int presented_parts_total;
     int checkpoint_stalls;
 
-    // what the runs reached
+    // reached cases
     int seen_split;
     int seen_checkpoint_parts;
     int seen_lane_zero;
@@ -417,7 +434,7 @@ package rwf_model_pkg;
       checkpoint_stalls = 0;
     endfunction
 
-    // Reset of the clk domain as the model sees it
+    // Reset the clk domain
     function void hard_reset(real at);
       foreach (pending[i]) foreach (pending[i].ops[j]) pending[i].ops[j].killed = 1;
       foreach (live[i]) live[i].killed = 1;
@@ -447,7 +464,7 @@ package rwf_model_pkg;
       error_tag.set(0, at, 0.0);
     endfunction
 
-    // Committed value known to the bench
+    // Record a committed value
     function void set_value(int index, bit [63:0] data);
       value[index] = data;
       known[index] = 1;
@@ -466,7 +483,7 @@ package rwf_model_pkg;
       return result;
     endfunction
 
-    // Entries that a rename at edge R cannot allocate
+    // Count entries a rename cannot take
     function int entries_in_use(int rename_edge);
       int count;
       count = live.size();
@@ -494,7 +511,7 @@ package rwf_model_pkg;
       return 0;
     endfunction
 
-    // Free entries and checkpoints left after the accepted groups
+    // Count what the accepted groups leave
     function int spare_entries(int at_edge);
       int count;
       count = depth - entries_in_use(at_edge + 1);
@@ -519,7 +536,7 @@ package rwf_model_pkg;
       error_tag.trim(edge_time - 20000.0);
     endfunction
 
-    // Decode side
+    // Accept a group
     function void accept(rwf_inputs in, rwf_group offered, int at_edge);
       rwf_operation ops[$];
       rwf_operation op;
@@ -601,7 +618,7 @@ package rwf_model_pkg;
       last_activity_edge = at_edge;
     endfunction
 
-    // Commit side
+    // Commit, release and flush
     function void commit_oldest(int at_edge);
       rwf_operation op;
       int bank;
@@ -621,7 +638,7 @@ package rwf_model_pkg;
       slot = at_edge + 1 > bank_next[bank] ? at_edge + 1 : bank_next[bank];
       bank_next[bank] = slot + 1;
 
-      // Entries may be freed in allocation order, so a drained entry can wait for an older one
+      // Let entries free in allocation order. A drained entry may wait for an older one.
       free_from = slot + 8 > last_free_from ? slot + 8 : last_free_from;
       last_free_from = free_from;
       entry_free_from.push_back(free_from);
@@ -706,7 +723,7 @@ package rwf_model_pkg;
       seen_writebacks++;
       foreach (dying[i]) begin
         if (dying[i].presented && dying[i].has_tag && dying[i].tag[5:0] == tag[5:0]) begin
-          // A stale generation on an entry freed at this edge has no stated outcome
+          // Accept either outcome for a stale generation here, because none is specified.
           if (dying[i].tag != tag) status.add(1, edge_time);
           seen_dropped_at_flush++;
           return;
@@ -726,7 +743,7 @@ package rwf_model_pkg;
       error_event(tag, at_edge);
     endfunction
 
-    // Bit 0 of STATUS after a write of one, given the errors that met it
+    // Clear RB_ERROR unless errors met the write
     function void clear_status(real start, real stop);
       int first;
       int last;
@@ -742,7 +759,7 @@ package rwf_model_pkg;
       end
     endfunction
 
-    // Operand lane check against the value rule
+    // Check one operand lane
     function void check_lane(rwf_operation op, int i, int lane, rwf_outputs now, int load_edge);
       int index;
       rwf_operation producer;
@@ -874,7 +891,7 @@ package rwf_model_pkg;
 
       cycle = at_edge + 1;
 
-      // opd_checkpoint says that the presented group took a checkpoint, so it is low with none presented
+      // Expect opd_checkpoint low with no group presented, because it describes the presented group.
       if (now.opd_valid === 2'b00 && now.opd_checkpoint !== 1'b0)
         fail($sformatf("opd_checkpoint %b with no group presented", now.opd_checkpoint));
       if (pending.size() == 0) begin
@@ -906,7 +923,7 @@ package rwf_model_pkg;
       present(head, now, cycle);
     endfunction
 
-    // Spill beat expected starts the committed values
+    // Check a spill beat
     function void check_spill_beat(logic [127:0] beat);
       int low;
       int high;
@@ -960,7 +977,7 @@ package rwf_model_pkg;
       end
       sf_taken_now = taken;
 
-      // sf_done window
+      // check sf_done
       if (now.sf_done === 1'b1) begin
         if (!(sf_busy && sf_beat == 8 && cycle >= sf_last_edge + 1 && cycle <= sf_last_edge + 2))
           fail($sformatf("sf_done in cycle %0d out of place (beats %0d, last beat at edge %0d)", cycle, sf_beat, sf_last_edge));
@@ -978,7 +995,7 @@ package rwf_model_pkg;
       end
       if (now.sf_done === 1'b1 && previous.sf_done === 1'b1) fail("sf_done longer than one cycle");
 
-      // spill beats
+      // check spill beats
       if (now.sf_wdata_valid === 1'b1) begin
         if (!(sf_busy && !sf_fill && sf_beat < 8)) fail($sformatf("sf_wdata_valid with no spill beat due (beats %0d)", sf_beat));
         else begin
@@ -992,7 +1009,7 @@ package rwf_model_pkg;
         if (sf_held && taken && sf_beat > 0) fail($sformatf("spill beat %0d late with sf_wdata_ready held high", sf_beat));
       end
 
-      // fill beats
+      // check fill beats
       if (now.sf_rdata_ready === 1'b1) begin
         if (!(sf_busy && sf_fill && sf_beat < 8)) fail($sformatf("sf_rdata_ready with no fill beat due (beats %0d)", sf_beat));
       end else if (now.sf_rdata_ready !== 1'b0) begin
@@ -1001,7 +1018,7 @@ package rwf_model_pkg;
         fail($sformatf("fill beat %0d not taken in the next cycle with sf_rdata_valid held high", sf_beat));
       end
 
-      // sf_cmd_ready
+      // check sf_cmd_ready
       if (sf_busy && cycle > sf_accept_edge) begin
         if (now.sf_cmd_ready !== 1'b0) fail("sf_cmd_ready high while the engine is busy");
       end else if (!sf_busy && cycle >= sf_done_cycle + 2 && cycle > recovery_until) begin
@@ -1025,7 +1042,7 @@ package rwf_model_pkg;
       must_low = (cycle == full_flush_edge + 1) || (sf_busy && cycle > sf_accept_edge) || (cycle == sf_done_cycle);
       may_low = must_low || cycle <= full_flush_until || cycle == sf_done_cycle + 1 || cycle <= recovery_until;
 
-      // dec_ready is a register, so a shortage seen before the last edge may still hold it low for a cycle
+      // Allow a shortage from before the last edge, because dec_ready is a register.
       if (short_before) may_low = 1;
       short_before = spare_entries(at_edge) < 4 || spare_checkpoints(at_edge) < 2;
       unrenamed = 0;
@@ -1047,7 +1064,7 @@ package rwf_model_pkg;
                        now.dec_ready, cycle, spare_entries(at_edge), spare_checkpoints(at_edge)));
     endfunction
 
-    // One clk edge: apply what was sampled at edge e, then check the outputs of cycle e + 1
+    // Apply what edge e sampled, then check the outputs of cycle e + 1
     function void step(int at_edge, real at_time, rwf_inputs in, rwf_outputs previous, rwf_outputs now, rwf_group offered);
       int commits;
       int index;
@@ -1063,7 +1080,7 @@ package rwf_model_pkg;
       accepted_now = 0;
       trim(at_edge);
 
-      // clk reset order
+      // follow the clk reset
       if (in.rst_n !== 1'b1 && !reset_seen) begin
         reset_seen = 1;
         reset_fall = at_edge;
@@ -1092,7 +1109,7 @@ package rwf_model_pkg;
       end
       checking = !reset_seen;
 
-      // decode
+      // accept
       if (in.dec_valid === 1'b1) begin
         offered_cycles++;
         if (spare_entries(at_edge) < (offered != null ? 2 * offered.operations() : 2)) offered_tight_cycles++;
@@ -1106,7 +1123,7 @@ package rwf_model_pkg;
                        pending.size(), live.size(), checkpoints.size(), spare_entries(at_edge), spare_checkpoints(at_edge),
                        now.dec_ready, now.opd_valid, now.opd_checkpoint, now.opd_checkpoint_id));
 
-      // commit before flush
+      // commit before the flush
       commits = in.cmt_valid == 2'b11 ? 2 : (in.cmt_valid == 2'b01 ? 1 : 0);
       for (int i = 0; i < commits; i++) commit_oldest(at_edge);
 
@@ -1124,14 +1141,14 @@ package rwf_model_pkg;
       if (full) foreach (live[i]) dying.push_back(live[i]);
       if (flush) foreach (live[i]) if (live[i].order >= checkpoints[index].kill_order) dying.push_back(live[i]);
 
-      // writebacks, pipe 0 first
+      // apply writebacks, pipe 0 first
       for (int p = 0; p < 2; p++)
         if (in.wb_valid[p] === 1'b1) writeback(in.wb_tag[7 * p +: 7], in.wb_data[64 * p +: 64], at_edge, dying);
 
       if (full) flush_all(in.cmt_window, at_edge);
       else if (flush) flush_to(index, at_edge);
 
-      // outputs of the next cycle
+      // check the next cycle
       if (checking) begin
         step_spill_fill(in, previous, now, at_edge);
         check_operands(now, at_edge);

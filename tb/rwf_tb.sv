@@ -145,13 +145,13 @@ module rwf_tb;
   string test_name;
   int bench_errors;
 
-  // Report a bench-side failure
+  // Report a bench failure
   function automatic void bench_fail(string text);
     bench_errors++;
     $display("BENCH ERROR: %s", text);
   endfunction
 
-  // Clocks
+  // Run the clocks
   initial begin
     clk = 0;
     wait (clocks_on);
@@ -165,9 +165,7 @@ module rwf_tb;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
-  // ---------------------------------------------------------------------------
-  // Core side on clk: decode, writeback, commit, flush, release, spill and fill
-  // ---------------------------------------------------------------------------
+  // Core side on clk
 
   int edge_count;
   real edge_at;
@@ -354,7 +352,7 @@ module rwf_tb;
         end
       end
     end else begin
-      // Fill the empty slot with noise, which the block must ignore
+      // Fill the empty slot with noise
       group.save[1] = random.chance(50);
       group.restore[1] = random.chance(50);
       group.src_valid[3:2] = random.below(4);
@@ -424,7 +422,7 @@ module rwf_tb;
     for (int s = 0; s < 2; s++) drive.dec_dst_name[5 * s +: 5] = group.dst_name[s];
   endfunction
 
-  // Noise on every clk-domain port while the domain is in reset
+  // Drive noise during clk reset
   function automatic void drive_reset_noise();
     drive_group(random_group());
     drive.cmt_valid = random.chance(50) ? 2'b11 : 2'b01;
@@ -568,7 +566,7 @@ module rwf_tb;
     end
   endfunction
 
-  // Faulty writeback in every cycle, to a free entry
+  // Write back to a free entry
   function automatic void drive_error_storm();
     bit [5:0] entry;
     bit taken;
@@ -626,7 +624,7 @@ module rwf_tb;
     drive.wb_tag = {random.word()}[13:0];
     drive.wb_data = {random.word(), random.word()};
 
-    // clk reset
+    // drive the clk reset
     drive.rst_n = 1;
     if (rst_low_cycles > 0) begin
       drive.rst_n = 0;
@@ -643,19 +641,19 @@ module rwf_tb;
       return;
     end
 
-    // commit side
+    // drive commit and writeback
     drive_flushes(next_edge, flush_id);
     drive_release(next_edge, flush_id);
     drive_commits(next_edge);
     drive_writebacks(next_edge);
     drive_error_storm();
 
-    // decode
+    // drive decode
     if (store_phase && model.sf_busy == 0 && store_fill.size() == 0 && !store_command_sent) store_phase = 0;
     if (store_phase || drive.cmt_flush_all) begin
       if (store_phase) offer = null;
     end
-    if (offer == null && !store_phase) begin
+    if (no_group(offer) && !store_phase) begin
       if (directed.size() > 0) offer = directed.pop_front();
       else if (auto_offer && random.chance(offer_percent)) offer = random_group();
     end
@@ -687,9 +685,7 @@ module rwf_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // APB master on pclk
-  // ---------------------------------------------------------------------------
 
   int pclk_count;
   real pclk_at;
@@ -712,7 +708,7 @@ module rwf_tb;
   int apb_limit_extra;
   int apb_transfers;
 
-  // Time window in which the pclk side may see the clk domain in reset
+  // Find a clk reset the pclk side may see
   function automatic bit clk_reset_overlaps(real start, real stop);
     real begin_at;
     real end_at;
@@ -725,7 +721,7 @@ module rwf_tb;
     return 0;
   endfunction
 
-  // Time from which the pclk side surely sees the clk domain in reset
+  // Find a clk reset the pclk side surely sees
   function automatic bit clk_reset_surely(real at, output real since);
     since = 0.0;
     foreach (model.reset_assert_time[i]) begin
@@ -742,7 +738,7 @@ module rwf_tb;
     return 0;
   endfunction
 
-  // Transfer that was pending after the pclk side had surely seen a clk reset
+  // Find a clk reset a transfer spans
   function automatic bit clk_reset_spans(real start, real stop);
     foreach (model.reset_assert_time[i]) begin
       real release_at;
@@ -823,7 +819,7 @@ module rwf_tb;
     int next_edge;
     next_edge = pclk_count + 1;
 
-    // pclk reset
+    // drive the pclk reset
     if (preset_low_cycles > 0) begin
       if (preset_n === 1'b1) preset_fall = next_edge;
       preset_n = 0;
@@ -844,11 +840,11 @@ module rwf_tb;
       preset_rise = next_edge;
     end
 
-    // outputs held low while the pclk side is in reset
+    // check outputs in pclk reset
     if (next_edge >= preset_fall + 3 && next_edge <= preset_rise + 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       bench_fail($sformatf("pready %b pslverr %b in pclk reset", apb_pready, apb_pslverr));
 
-    // A queued request follows the access phase at once, as APB allows
+    // Start a queued transfer right after the access phase, as APB allows.
     if (apb_phase == 3) apb_phase = 0;
     case (apb_phase)
       0: begin
@@ -922,9 +918,7 @@ module rwf_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Sequence helpers
-  // ---------------------------------------------------------------------------
 
   task automatic cycles(int count);
     repeat (count) @(stepped);
@@ -961,7 +955,7 @@ module rwf_tb;
   task automatic wait_idle(int extra = 4);
     int limit;
     limit = 0;
-    while (offer != null || directed.size() > 0 || model.pending.size() > 0 || wb_ops.size() > 0 || raw_valid.size() > 0
+    while (!no_group(offer) || directed.size() > 0 || model.pending.size() > 0 || wb_ops.size() > 0 || raw_valid.size() > 0
            || (auto_commit && model.live.size() > 0) || store_phase || model.sf_busy || flush_all_request || flush_request >= 0) begin
       cycles(1);
       if (++limit > 3000) begin
@@ -975,7 +969,7 @@ module rwf_tb;
   task automatic wait_presented();
     int limit;
     limit = 0;
-    while (offer != null || directed.size() > 0 || model.pending.size() > 0) begin
+    while (!no_group(offer) || directed.size() > 0 || model.pending.size() > 0) begin
       cycles(1);
       if (++limit > 3000) begin
         bench_fail("groups were not presented");
@@ -1034,7 +1028,7 @@ module rwf_tb;
     return group;
   endfunction
 
-  // Operation in a slot: destination and two sources by name, -1 for none
+  // Place an operation in a slot (names, or -1 for none)
   function automatic void set_op(rwf_group group, int slot, int destination, int source_a, int source_b, int latency = 0);
     group.op_valid[slot] = 1;
     group.dst_valid[slot] = destination >= 0;
@@ -1054,7 +1048,7 @@ module rwf_tb;
     return group;
   endfunction
 
-  // Reset, depth, and a known value in every register
+  // Reset and initialize every register
   task automatic bring_up(bit initialize);
     rwf_group group;
     rst_low_cycles = 8;
@@ -1101,9 +1095,7 @@ module rwf_tb;
     $finish;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Runs
-  // ---------------------------------------------------------------------------
 
   function automatic rwf_operation find_live(int label, int slot);
     foreach (model.live[i]) if (model.live[i].label == label && model.live[i].slot == slot) return model.live[i];
@@ -1115,7 +1107,7 @@ module rwf_tb;
     return null;
   endfunction
 
-  // Entry that no live operation holds, read while nothing is in flight
+  // Find an entry no live operation holds
   function automatic bit [5:0] free_entry();
     bit taken;
     for (int e = model.depth - 1; e >= 0; e--) begin
@@ -1187,7 +1179,7 @@ module rwf_tb;
     $display("PHASE bring-up");
     bring_up(1);
 
-    // About half of the operations have no destination and commits follow writebacks at once, so fewer than about 16 entries are live and the rename buffer never runs out.
+    // Give half of the operations no destination and commit at once. Fewer than about 16 entries are then live, well below 24, so the rename buffer never runs out.
     two_op_percent = 100;
     dst_percent = 50;
     src_percent = 80;
@@ -1301,7 +1293,7 @@ module rwf_tb;
     expect_state(model.state_value());
   endtask
 
-  // Offer wrong-path groups until the entry of a tag is allocated again
+  // Offer wrong-path groups until an entry returns
   task automatic reuse_entry(bit [6:0] tag, int name, output bit [6:0] reused);
     rwf_group group;
     bit found;
@@ -1310,7 +1302,7 @@ module rwf_tb;
     offered = 0;
     reused = 0;
     while (!found && offered < 3 * model.depth) begin
-      if (offer == null && directed.size() == 0) begin
+      if (no_group(offer) && directed.size() == 0) begin
         group = pair(name, name, -1, -1, name, random.below(32));
         group.label = 200;
         directed.push_back(group);
@@ -1327,7 +1319,7 @@ module rwf_tb;
     if (!found) bench_fail($sformatf("entry of tag 0x%02h was not allocated again", tag));
     else $display("entry %0d reused as tag 0x%02h (first tag 0x%02h)", tag[5:0], reused, tag);
 
-    // Flush soon, because wrong-path groups behind a full rename buffer never rename
+    // Flush soon, because wrong-path groups behind a full rename buffer never rename.
     cycles(3);
   endtask
 
@@ -1359,7 +1351,7 @@ module rwf_tb;
       wait_presented();
       producer = find_live(100, 0);
       outer = find_checkpoint_label(101);
-      if (producer == null || outer == null) begin
+      if (no_operation(producer) || no_checkpoint(outer)) begin
         bench_fail("DR-01 set-up groups not found");
         return;
       end
@@ -1367,7 +1359,7 @@ module rwf_tb;
       while (!producer.committed) cycles(1);
       cycles(20);
 
-      // nested checkpoint on the wrong path, then a first reuse
+      // reuse once under a nested checkpoint
       group = pair(-1, name, -1, -1, -1, -1);
       group.checkpoint = 1;
       group.hold_checkpoint = 1;
@@ -1380,7 +1372,7 @@ module rwf_tb;
       flush_request = inner.id;
       cycles(3);
 
-      // second reuse, then restore the outer checkpoint
+      // reuse again, then restore
       reuse_entry(first_tag, name, reused);
       $display("flush to outer checkpoint %0d", outer.id);
       flush_request = outer.id;
@@ -1505,9 +1497,9 @@ module rwf_tb;
         group = pair(-1, name, name, -1, name, name);
         directed.push_back(group);
       end
-      while (model.pending.size() > 0 && find_live(400 + offset, 0) == null) cycles(1);
+      while (model.pending.size() > 0 && no_operation(find_live(400 + offset, 0))) cycles(1);
       producer = find_live(400 + offset, 0);
-      while (producer != null && !producer.written) cycles(1);
+      while (!no_operation(producer) && !producer.written) cycles(1);
       cycles(offset);
       commit_request = 1;
       wait_presented();
@@ -1760,7 +1752,7 @@ module rwf_tb;
     auto_offer = 1;
     cycles(300);
     auto_offer = 0;
-    while (model.pending.size() > 0 || offer != null || model.live.size() > 0) cycles(1);
+    while (model.pending.size() > 0 || !no_group(offer) || model.live.size() > 0) cycles(1);
     full_flush(model.rename_window);
     for (int w = 0; w < 8; w++) store_command(0, w);
     wait_store();
@@ -1972,7 +1964,7 @@ module rwf_tb;
     auto_commit = 0;
     for (int i = 0; i < model.depth; i++) directed.push_back(random_group());
     cycles(60);
-    while (directed.size() > 0 || offer != null || model.pending.size() > 0) begin
+    while (directed.size() > 0 || !no_group(offer) || model.pending.size() > 0) begin
       commit_request = 1;
       cycles(4);
     end
@@ -2034,9 +2026,7 @@ module rwf_tb;
     expect_state(model.state_value());
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Run selection
-  // ---------------------------------------------------------------------------
+  // Select the run
 
   initial begin
     int seed;
@@ -2085,7 +2075,7 @@ module rwf_tb;
     finish();
   end
 
-  // Watchdog
+  // Stop a hung run
   initial begin
     real limit;
     limit = 200000.0;
