@@ -4,6 +4,8 @@ SYNTHESIS := gatesyn
 ROUTER := laypnr
 EQUIVALENCE := eqcheck
 THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
