@@ -12,7 +12,6 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/rwf/synth/rwf.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/rwf_func.sdc
-export RWF_SDC = $(SDC_FILE)
 
 # Libraries
 # Flops and clock buffers come from the first Vt.

@@ -18,6 +18,7 @@ Cell area placed            9,348 um2           9,375 um2
 SLVT share                  1.4%                0.2%
 Barred xp cells             present             0
 Global placement overflow   0.100               0.099
+Hold slack, ideal clocks    not reported        +17.9 ps
 ==========================  ==================  ==================
 
 Worst paths
@@ -65,4 +66,5 @@ logic in the 20 um strip at the east edge.
 Not checked
 -----------
 
-As in a0-place-1, hold, skew and routing wait for the later stages.
+As in a0-place-1, hold with a built tree, skew and routing wait for the later stages. The same
+flow run again on the same netlist, every stage redone, gave the same figures.
