@@ -633,6 +633,7 @@ package rwf_model_pkg;
       if (!op.written) fail($sformatf("bench committed unwritten tag 0x%0h", op.tag));
       op.committed = 1;
       set_value(op.dst_register, op.data);
+      note($sformatf("commit tag 0x%0h group %0d slot %0d to %s = 0x%0h", op.tag, op.group, op.slot, register_text(op.dst_register), op.data));
       entry_commit_edge[op.tag[5:0]] = at_edge;
       bank = op.dst_register >= 128 ? 2 : op.dst_register % 2;
       slot = at_edge + 1 > bank_next[bank] ? at_edge + 1 : bank_next[bank];
@@ -672,6 +673,7 @@ package rwf_model_pkg;
       rwf_checkpoint target;
       target = checkpoints[index];
       seen_flushes++;
+      note($sformatf("flush to checkpoint %0d, window %0d", target.id, target.window));
       kill_pending();
       for (int i = live.size() - 1; i >= 0; i--) begin
         if (live[i].order >= target.kill_order) begin
@@ -704,6 +706,7 @@ package rwf_model_pkg;
       rename_window = window;
       full_flush_edge = at_edge;
       seen_full_flushes++;
+      note($sformatf("full flush, window %0d", window));
       full_flush_until = (drain_done_edge > at_edge + 2 ? drain_done_edge : at_edge + 2) + 4;
       last_activity_edge = at_edge;
     endfunction
@@ -735,6 +738,7 @@ package rwf_model_pkg;
             live[i].written = 1;
             live[i].written_edge = at_edge;
             live[i].data = data;
+            note($sformatf("writeback tag 0x%0h = 0x%0h", tag, data));
             return;
           end
           break;
@@ -945,6 +949,7 @@ package rwf_model_pkg;
         sf_busy = 1;
         sf_fill = in.sf_cmd_fill;
         sf_window = in.sf_cmd_window;
+        note($sformatf("%s command for window %0d", in.sf_cmd_fill ? "fill" : "spill", in.sf_cmd_window));
         sf_beat = 0;
         sf_accept_edge = at_edge;
         sf_last_edge = -1000;
@@ -970,6 +975,9 @@ package rwf_model_pkg;
           taken = 1;
           set_value(register_of(16 + 2 * sf_beat, sf_window), in.sf_rdata[63:0]);
           set_value(register_of(17 + 2 * sf_beat, sf_window), in.sf_rdata[127:64]);
+          note($sformatf("fill window %0d beat %0d: %s = 0x%0h, %s = 0x%0h", sf_window, sf_beat,
+                         register_text(register_of(16 + 2 * sf_beat, sf_window)), in.sf_rdata[63:0],
+                         register_text(register_of(17 + 2 * sf_beat, sf_window)), in.sf_rdata[127:64]));
           sf_beat++;
           seen_fill_beats++;
           if (sf_beat == 8) sf_last_edge = at_edge;

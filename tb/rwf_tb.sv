@@ -594,7 +594,8 @@ module rwf_tb;
       drive.sf_rdata_valid = random.chance(20);
       drive.sf_rdata = {random.word(), random.word()};
     end
-    if (!store_phase) return;
+    // Send no command at the edge of the full flush, because commands must follow it.
+    if (!store_phase || drive.cmt_flush_all) return;
     if (store_command_sent) begin
       if (!model.sf_busy) store_command_sent = 0;
       else return;
@@ -1767,6 +1768,32 @@ module rwf_tb;
     cycles(300);
     auto_offer = 0;
     wait_idle(20);
+
+    $display("PHASE commit at the full-flush edge, then spill the window at once");
+    auto_commit = 0;
+    begin
+      rwf_group group;
+      rwf_operation first;
+      rwf_operation second;
+      int window;
+      window = model.rename_window;
+      group = pair(16, -1, -1, 25, -1, -1);
+      group.wb_latency[0] = 1;
+      group.wb_latency[1] = 1;
+      group.label = 700;
+      directed.push_back(group);
+      wait_presented();
+      first = find_live(700, 0);
+      second = find_live(700, 1);
+      while (!first.written || !second.written) cycles(1);
+      commit_request = 2;
+      flush_all_window = window;
+      flush_all_request = 1;
+      cycles(1);
+      store_command(0, window);
+      wait_store();
+    end
+    auto_commit = 1;
 
     $display("PHASE fill and spill one window back to back");
     full_flush(4);
