@@ -1,0 +1,1 @@
+# Simulation recipes for the project's own checks
