@@ -6,6 +6,8 @@ RTL_FILES ?= $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURC
 RTL_PARAMETERS ?=
 
 include tools/tools.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 STAGE := scripts/stage.sh
 NETLIST := $(BUILD)/synth/rwf.v
@@ -105,12 +107,7 @@ check-floorplan-bad:
 	  $(CHECK_FLOORPLAN); then echo "the check passed a bad input"; exit 1; \
 	else echo "the check failed on the bad input, as it must"; fi
 
-# Everything that CI runs
+# Everything that CI runs, with a count of passed and failed steps
 .PHONY: ci
 ci:
-	signoff run signoff/rwf.toml --only lock,design,bench
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory eqcheck
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-floorplan-bad
+	scripts/ci.sh

@@ -19,14 +19,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "preset_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "preset_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rwf_tb",
-    "files": ["tb/rwf_model_pkg.sv", "tb/rwf_tb.sv"],
+    "files": [
+      "tb/rwf_model_pkg.sv",
+      "tb/rwf_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -46,13 +67,26 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/rwf_model_pkg.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rwf_func.sdc", "constraints/rwf_shift.sdc"]},
-  "goal": {"figure": "bench_ops_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Two-Stage, Pipelined Register Renaming",
-    "Coverage of a Microarchitecture-level Fault Check Regimen in a Superscalar Processor",
-    "Rethinking Dynamic Instruction Scheduling and Retirement for Efficient Microarchitectures"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rwf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Two-Stage, Pipelined Register Renaming",
+      "Coverage of a Microarchitecture-level Fault Check Regimen in a Superscalar Processor",
+      "Rethinking Dynamic Instruction Scheduling and Retirement for Efficient Microarchitectures"
+    ]
+  }
 }

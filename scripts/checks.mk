@@ -1,0 +1,1 @@
+# Own checks that the sign-off command does not make
