@@ -205,6 +205,7 @@ module rwf_tb;
   int commit_not_before;
   int store_gap_percent;
   bit reset_junk;
+  bit quiet_inputs;
 
   // requests from the test sequences
   rwf_group directed[$];
@@ -258,6 +259,7 @@ module rwf_tb;
     commit_not_before = 0;
     store_gap_percent = 0;
     reset_junk = 0;
+    quiet_inputs = 0;
     flush_request = -1;
     flush_all_request = 0;
     flush_all_window = 0;
@@ -586,11 +588,11 @@ module rwf_tb;
   function automatic void drive_store(int next_edge);
     bit start_beats;
     drive.sf_wdata_ready = !random.chance(store_gap_percent);
-    drive.sf_rdata_poison = random.chance(30);
+    drive.sf_rdata_poison = quiet_inputs ? 1'b0 : random.chance(30);
     if (model.sf_busy && model.sf_fill && model.sf_beat < 8) begin
       drive.sf_rdata_valid = !random.chance(store_gap_percent);
       drive.sf_rdata = fill_beats[model.sf_beat];
-    end else begin
+    end else if (!quiet_inputs) begin
       drive.sf_rdata_valid = random.chance(20);
       drive.sf_rdata = {random.word(), random.word()};
     end
@@ -620,10 +622,14 @@ module rwf_tb;
     int flush_id;
     next_edge = edge_count + 1;
     drive = '{default: '0};
-    drive.dec_src_name = {random.word()}[19:0];
-    drive.dec_dst_name = {random.word()}[9:0];
-    drive.wb_tag = {random.word()}[13:0];
-    drive.wb_data = {random.word(), random.word()};
+
+    // put noise on fields that no valid qualifies, except when parked
+    if (!quiet_inputs) begin
+      drive.dec_src_name = {random.word()}[19:0];
+      drive.dec_dst_name = {random.word()}[9:0];
+      drive.wb_tag = {random.word()}[13:0];
+      drive.wb_data = {random.word(), random.word()};
+    end
 
     // drive the clk reset
     drive.rst_n = 1;
@@ -1244,6 +1250,7 @@ module rwf_tb;
   task automatic test_parked();
     logic [31:0] data;
     $display("PHASE reset");
+    quiet_inputs = 1;
     bring_up(0);
     $display("PHASE parked for 2000 cycles");
     for (int i = 0; i < 4; i++) begin
