@@ -62,7 +62,8 @@
       "+test=errors",
       "+test=spill_fill",
       "+test=reset_clk",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=stalls"
     ]
   },
   "spec": "doc/interface.rst",

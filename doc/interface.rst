@@ -487,6 +487,46 @@ effect. The 14 cycles follow from the 900 MHz and 200 MHz clocks: they cover
 the three pclk edges during which pclk still treats the clk domain as in
 reset.
 
+Timing freedoms
+---------------
+
+Where the block may take one of several timings, a verifying model must
+accept each of them:
+
+===============================================  ==============================
+Event                                            Allowed timing
+===============================================  ==============================
+``dec_ready`` after resources free up            may stay low one more cycle,
+                                                 because it is a register; it
+                                                 also drops while two groups
+                                                 wait in the skid buffer
+reuse of a released checkpoint or a flushed      from the edge after the
+entry                                            release or flush, or one edge
+                                                 later
+free of a drained entry                          up to 8 cycles after its drain,
+                                                 in allocation order
+``sf_done``                                      1 or 2 cycles after the last
+                                                 beat is taken; in that cycle
+                                                 and the next, ``dec_ready`` and
+                                                 ``sf_cmd_ready`` may be either
+                                                 value
+a spill beat                                     stays valid until it is taken
+``STATE`` free entries just after reset          0 or ``RB_DEPTH``
+``ERROR_TAG`` when both pipes err at one edge    either tag
+===============================================  ==============================
+
+These points are fixed:
+
+- ``opd_checkpoint`` is low when no group is presented.
+- A flush to the checkpoint of a split group's second part kills slot 1 of
+  that group and every younger operation, not slot 0.
+- A spill or fill command straight after a reset needs no full flush first.
+- The limit of 12 ``pclk`` cycles for an APB transfer counts from the edge of
+  the setup phase to the edge at which ``apb_pready`` is sampled high.
+- A transfer overlaps a clk reset when it is still pending four ``pclk``
+  cycles after the internal clk reset begins, or is set up during it. A read
+  that the clk side answered before the reset may end normally.
+
 Scan
 ----
 
