@@ -136,12 +136,10 @@ module rwf
     logic [1:0][TagWidth-1:0]           writeback_tag;
     logic [1:0][63:0]                   writeback_data;
 
-    logic [TagWidth-1:0]                drain_point;
-    logic [1:0]                         drain_available;
-    logic [1:0][TagWidth-1:0]           drain_tag;
-    logic [1:0][MapIndexWidth-1:0]      drain_register;
-    logic [1:0][63:0]                   drain_data;
-    logic [1:0]                         drain_count;
+    logic [2:0]                         drain_valid;
+    logic [2:0][TagWidth-1:0]           drain_point;
+    logic [2:0][MapIndexWidth-1:0]      drain_register;
+    logic [2:0][63:0]                   drain_data;
     logic                               drain_empty;
     logic [1:0]                         bank_write_enable;
     logic [1:0][5:0]                    bank_write_address;
@@ -304,12 +302,10 @@ module rwf
         .flush_apply       (flush_apply),
         .full_flush_apply  (full_flush_apply),
         .restore_tail      (restore_tail),
+        .drain_valid       (drain_valid),
         .drain_point       (drain_point),
-        .drain_available   (drain_available),
-        .drain_tag         (drain_tag),
         .drain_register    (drain_register),
         .drain_data        (drain_data),
-        .drain_count       (drain_count),
         .state_entry       (buffer_state_entry),
         .state_written     (buffer_state_written),
         .read_entry        (buffer_read_entry),
@@ -325,11 +321,10 @@ module rwf
         .clk                (clk),
         .reset              (reset),
         .test_enable        (scan_en),
-        .drain_available    (drain_available),
-        .drain_tag          (drain_tag),
+        .drain_valid        (drain_valid),
+        .drain_point        (drain_point),
         .drain_register     (drain_register),
         .drain_data         (drain_data),
-        .drain_count        (drain_count),
         .drain_empty        (drain_empty),
         .bank_write_enable  (bank_write_enable),
         .bank_write_address (bank_write_address),

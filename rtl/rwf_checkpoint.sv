@@ -25,8 +25,8 @@ module rwf_checkpoint
     input  logic [2:0]                        window,
     input  logic [TagWidth-1:0]               tail,
 
-    // Oldest entry not yet drained
-    input  logic [TagWidth-1:0]               drain_point,
+    // Drain points of bank 0, bank 1 and the globals
+    input  logic [2:0][TagWidth-1:0]          drain_point,
 
     // Allocation state
     output logic                              available,
@@ -47,7 +47,7 @@ module rwf_checkpoint
     output logic [3:0]                        restore_sequence
 );
 
-    // A tag at or after the drain point in allocation order has not drained
+    // A tag at or after its target's drain point in allocation order has not drained
     function automatic logic undrained(input logic [TagWidth-1:0] tag, input logic [TagWidth-1:0] point);
         if (tag[TagWidth-1] == point[TagWidth-1]) begin
             undrained = tag[EntryWidth-1:0] >= point[EntryWidth-1:0];
@@ -184,9 +184,12 @@ module rwf_checkpoint
 
     // Restore the named copy
     // Entries whose tag drained after the checkpoint was taken now point at the store.
+    // A map entry's target is fixed by its index, so each compares with that target's drain point.
     for (genvar e = 0; e < MapSlots; e++) begin : g_restore
+        localparam int Target = (e < GlobalBase) ? e % 2 : 2;
+
         assign restore_tag[e] = copy_tag[flush_id][e];
-        assign restore_valid[e] = copy_valid[flush_id][e] && undrained(copy_tag[flush_id][e], drain_point);
+        assign restore_valid[e] = copy_valid[flush_id][e] && undrained(copy_tag[flush_id][e], drain_point[Target]);
     end
 
     assign restore_window = copy_window[flush_id];

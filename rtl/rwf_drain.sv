@@ -7,12 +7,14 @@ module rwf_drain
     input  logic                                reset,
     input  logic                                test_enable,
 
-    // Two oldest committed entries
-    input  logic [1:0]                          drain_available,
-    input  logic [1:0][TagWidth-1:0]            drain_tag,
-    input  logic [1:0][MapIndexWidth-1:0]       drain_register,
-    input  logic [1:0][63:0]                    drain_data,
-    output logic [1:0]                          drain_count,
+    // Heads of bank 0, bank 1 and the globals
+    input  logic [2:0]                          drain_valid,
+    input  logic [2:0][TagWidth-1:0]            drain_point,
+    // A head's target is fixed, so only its address bits are read
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [2:0][MapIndexWidth-1:0]       drain_register,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [2:0][63:0]                    drain_data,
     output logic                                drain_empty,
 
     // Store writes, one per bank
@@ -28,33 +30,7 @@ module rwf_drain
     output logic [TagWidth-1:0]                 global_write_tag
 );
 
-    // Route each candidate to bank 0, bank 1 or the globals
-    localparam logic [1:0] PortBank0 = 2'd0;
-    localparam logic [1:0] PortBank1 = 2'd1;
-    localparam logic [1:0] PortGlobal = 2'd2;
-
-    logic [1:0][1:0] port;
-    logic [1:0]      take;
-
-    for (genvar i = 0; i < 2; i++) begin : g_port
-        assign port[i] = drain_register[i][7] ? PortGlobal : (drain_register[i][0] ? PortBank1 : PortBank0);
-    end
-
-    // Take the oldest, and the next one when it goes elsewhere
-    assign take[0] = drain_available[0];
-    assign take[1] = drain_available[0] && drain_available[1] && (port[1] != port[0]);
-    assign drain_count = {1'b0, take[0]} + {1'b0, take[1]};
-
-    // Select per write port
-    logic [2:0]      port_take;
-    logic [2:0]      port_source;
-
-    for (genvar q = 0; q < 3; q++) begin : g_select
-        assign port_take[q] = (take[0] && (port[0] == 2'(q))) || (take[1] && (port[1] == 2'(q)));
-        assign port_source[q] = !(take[0] && (port[0] == 2'(q)));
-    end
-
-    // Register the writes
+    // Register the bank writes
     for (genvar b = 0; b < 2; b++) begin : g_bank
         logic                bank_clock;
         logic [5:0]          address_held;
@@ -63,15 +39,15 @@ module rwf_drain
 
         rwf_clock_gate u_gate (
             .clk        (clk),
-            .enable     (port_take[b] || reset),
+            .enable     (drain_valid[b] || reset),
             .test_enable(test_enable),
             .gated_clk  (bank_clock)
         );
 
         always_ff @(posedge bank_clock) begin
-            address_held <= drain_register[port_source[b]][6:1];
-            data_held <= drain_data[port_source[b]];
-            tag_held <= drain_tag[port_source[b]];
+            address_held <= drain_register[b][6:1];
+            data_held <= drain_data[b];
+            tag_held <= drain_point[b];
         end
 
         assign bank_write_address[b] = address_held;
@@ -79,19 +55,20 @@ module rwf_drain
         assign bank_write_tag[b] = tag_held;
     end
 
+    // Register the global write
     logic global_clock;
 
     rwf_clock_gate u_global_gate (
         .clk        (clk),
-        .enable     (port_take[PortGlobal] || reset),
+        .enable     (drain_valid[2] || reset),
         .test_enable(test_enable),
         .gated_clk  (global_clock)
     );
 
     always_ff @(posedge global_clock) begin
-        global_write_number <= drain_register[port_source[PortGlobal]][2:0];
-        global_write_data <= drain_data[port_source[PortGlobal]];
-        global_write_tag <= drain_tag[port_source[PortGlobal]];
+        global_write_number <= drain_register[2][2:0];
+        global_write_data <= drain_data[2];
+        global_write_tag <= drain_point[2];
     end
 
     always_ff @(posedge clk) begin
@@ -99,11 +76,11 @@ module rwf_drain
             bank_write_enable <= 2'b00;
             global_write_enable <= 1'b0;
         end else begin
-            bank_write_enable <= port_take[1:0];
-            global_write_enable <= port_take[PortGlobal];
+            bank_write_enable <= drain_valid[1:0];
+            global_write_enable <= drain_valid[2];
         end
     end
 
-    assign drain_empty = !drain_available[0] && !(|bank_write_enable) && !global_write_enable;
+    assign drain_empty = !(|drain_valid) && !(|bank_write_enable) && !global_write_enable;
 
 endmodule

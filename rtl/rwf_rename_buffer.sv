@@ -39,13 +39,11 @@ module rwf_rename_buffer
     input  logic                                full_flush_apply,
     input  logic [TagWidth-1:0]                 restore_tail,
 
-    // Drain
-    output logic [TagWidth-1:0]                 drain_point,
-    output logic [1:0]                          drain_available,
-    output logic [1:0][TagWidth-1:0]            drain_tag,
-    output logic [1:0][MapIndexWidth-1:0]       drain_register,
-    output logic [1:0][63:0]                    drain_data,
-    input  logic [1:0]                          drain_count,
+    // Drain heads of bank 0, bank 1 and the globals, each written in the cycle offered
+    output logic [2:0]                          drain_valid,
+    output logic [2:0][TagWidth-1:0]            drain_point,
+    output logic [2:0][MapIndexWidth-1:0]       drain_register,
+    output logic [2:0][63:0]                    drain_data,
 
     // Operand reads, state in C2 and data in C3
     input  logic [3:0][EntryWidth-1:0]          state_entry,
@@ -82,6 +80,26 @@ module rwf_rename_buffer
             distance = {1'b0, to[EntryWidth-1:0]} - {1'b0, from[EntryWidth-1:0]};
         end else begin
             distance = {1'b0, to[EntryWidth-1:0]} + (EntryWidth + 1)'(Depth) - {1'b0, from[EntryWidth-1:0]};
+        end
+    endfunction
+
+    // Lowest set bit, by a prefix OR of the bits below each position
+    function automatic logic [Depth-1:0] lowest(input logic [Depth-1:0] vector);
+        logic [Depth-1:0] below;
+        below = vector << 1;
+        for (int step = 1; step < Depth; step *= 2) begin
+            below = below | (below << step);
+        end
+        lowest = vector & ~below;
+    endfunction
+
+    // Index of a one-hot entry vector
+    function automatic logic [EntryWidth-1:0] encode(input logic [Depth-1:0] onehot);
+        encode = '0;
+        for (int p = 0; p < Depth; p++) begin
+            if (onehot[p]) begin
+                encode = encode | EntryWidth'(p);
+            end
         end
     endfunction
 
@@ -127,20 +145,15 @@ module rwf_rename_buffer
         end
     end
 
-    // Pointers: free, drain, commit and tail in allocation order
-    logic [TagWidth-1:0] free_point;
-    logic [TagWidth-1:0] commit_point;
-    logic [TagWidth-1:0] tail_plus_one;
-    logic [TagWidth-1:0] commit_plus_one;
-    logic [TagWidth-1:0] drain_plus_one;
-    logic [EntryWidth-1:0] free_second;
-    logic [1:0]          commit_count;
-    logic [1:0]          free_count;
-    logic [3:0][1:0]     release_delay;
+    // Pointers: free, commit and tail in allocation order, and one drain point per target
+    logic [TagWidth-1:0]      free_point;
+    logic [TagWidth-1:0]      commit_point;
+    logic [TagWidth-1:0]      tail_plus_one;
+    logic [TagWidth-1:0]      commit_plus_one;
+    logic [1:0]               commit_count;
+    logic [2:0][TagWidth-1:0] release_point;
 
     assign commit_plus_one = advance(commit_point, 2'd1);
-    assign drain_plus_one = advance(drain_point, 2'd1);
-    assign free_second = EntryWidth'(advance(free_point, 2'd1));
 
     // Commit no further than the tail
     always_comb begin
@@ -160,6 +173,7 @@ module rwf_rename_buffer
     logic [Depth-1:0] live;
     logic [Depth-1:0] written;
     logic [Depth-1:0] committed;
+    logic [Depth-1:0] undrained;
     logic [Depth-1:0] generation;
     logic [63:0]                     data [Depth];
     logic [MapIndexWidth-1:0]        destination [Depth];
@@ -170,6 +184,7 @@ module rwf_rename_buffer
     logic [Depth-1:0]    allocate1;
     logic [Depth-1:0]    commit_mark;
     logic [Depth-1:0]    free_mark;
+    logic [Depth-1:0]    drain_mark;
     logic [Depth-1:0]    flush_kill;
     logic [Depth-1:0]    write0;
     logic [Depth-1:0]    write1;
@@ -186,8 +201,13 @@ module rwf_rename_buffer
         assign allocate1[p] = (allocate_count == 2'd2) && (tail_plus_one[EntryWidth-1:0] == EntryWidth'(p));
         assign commit_mark[p] = ((commit_count != 2'd0) && (commit_point[EntryWidth-1:0] == EntryWidth'(p)))
                                 || ((commit_count == 2'd2) && (commit_plus_one[EntryWidth-1:0] == EntryWidth'(p)));
-        assign free_mark[p] = ((free_count != 2'd0) && (free_point[EntryWidth-1:0] == EntryWidth'(p)))
-                              || ((free_count == 2'd2) && (free_second == EntryWidth'(p)));
+
+        // Free the entries from the free point up to the released point
+        assign free_mark[p] = (free_point[TagWidth-1] == release_point[2][TagWidth-1])
+                              ? ((EntryWidth'(p) >= free_point[EntryWidth-1:0])
+                                 && (EntryWidth'(p) < release_point[2][EntryWidth-1:0]))
+                              : ((EntryWidth'(p) >= free_point[EntryWidth-1:0])
+                                 || (EntryWidth'(p) < release_point[2][EntryWidth-1:0]));
 
         always_comb begin
             if (EntryWidth'(p) >= restore_tail[EntryWidth-1:0]) begin
@@ -218,8 +238,8 @@ module rwf_rename_buffer
     logic destination_clock;
     logic state_busy;
 
-    assign state_busy = rename_busy || (|writeback_valid) || (|commit_request) || (release_delay[3] != 2'd0)
-                        || flush_apply || full_flush_apply;
+    assign state_busy = rename_busy || (|writeback_valid) || (|commit_request) || (|drain_valid)
+                        || (release_point[2] != free_point) || flush_apply || full_flush_apply;
 
     rwf_clock_gate u_state_gate (
         .clk        (clk),
@@ -248,6 +268,7 @@ module rwf_rename_buffer
             live <= '0;
             written <= '0;
             committed <= '0;
+            undrained <= '0;
             generation <= '0;
         end else begin
             for (int p = 0; p < Depth; p++) begin
@@ -255,11 +276,13 @@ module rwf_rename_buffer
                     live[p] <= 1'b1;
                     written[p] <= 1'b0;
                     committed[p] <= 1'b0;
+                    undrained[p] <= 1'b0;
                     generation[p] <= tail[TagWidth-1];
                 end else if (allocate1[p]) begin
                     live[p] <= 1'b1;
                     written[p] <= 1'b0;
                     committed[p] <= 1'b0;
+                    undrained[p] <= 1'b0;
                     generation[p] <= tail_plus_one[TagWidth-1];
                 end else begin
                     if (free_mark[p] || flush_kill[p]) begin
@@ -272,6 +295,11 @@ module rwf_rename_buffer
                         committed[p] <= 1'b1;
                     end else if (free_mark[p]) begin
                         committed[p] <= 1'b0;
+                    end
+                    if (commit_mark[p]) begin
+                        undrained[p] <= 1'b1;
+                    end else if (drain_mark[p]) begin
+                        undrained[p] <= 1'b0;
                     end
                 end
             end
@@ -345,11 +373,8 @@ module rwf_rename_buffer
     // Step the pointers
     logic [TagWidth-1:0] commit_next;
     logic [TagWidth-1:0] tail_next;
-    logic [TagWidth-1:0] free_next;
 
     assign commit_next = advance(commit_point, commit_count);
-    assign free_next = advance(free_point, free_count);
-    assign free_count = release_delay[3];
 
     always_comb begin
         if (full_flush_apply) begin
@@ -361,40 +386,157 @@ module rwf_rename_buffer
         end
     end
 
-    // An entry is freed four edges after the drain takes it, one edge after
-    // the last reader that can hold its tag has read it in C3.
     always_ff @(posedge clk) begin
         if (reset) begin
             tail <= '0;
             tail_plus_one <= TagWidth'(1);
             commit_point <= '0;
-            drain_point <= '0;
             free_point <= '0;
-            release_delay <= '0;
             free_entries <= 6'(Depth);
         end else begin
             tail <= tail_next;
             tail_plus_one <= advance(tail_next, 2'd1);
             commit_point <= commit_next;
-            drain_point <= advance(drain_point, drain_count);
-            free_point <= free_next;
-            release_delay <= {release_delay[2:0], drain_count};
-            free_entries <= 6'((EntryWidth + 1)'(Depth) - distance(free_next, tail_next));
+            free_point <= release_point[2];
+            free_entries <= 6'((EntryWidth + 1)'(Depth) - distance(release_point[2], tail_next));
         end
     end
 
     assign free_one = free_entries != 6'd0;
     assign free_two = free_entries > 6'd1;
 
-    // Offer the two oldest committed entries to the drain
-    assign drain_available[0] = drain_point != commit_point;
-    assign drain_available[1] = (drain_point != commit_point) && (drain_plus_one != commit_point);
-    assign drain_tag[0] = drain_point;
-    assign drain_tag[1] = drain_plus_one;
-    assign drain_register[0] = destination[drain_point[IndexWidth-1:0]];
-    assign drain_register[1] = destination[drain_plus_one[IndexWidth-1:0]];
-    assign drain_data[0] = data[drain_point[IndexWidth-1:0]];
-    assign drain_data[1] = data[drain_plus_one[IndexWidth-1:0]];
+    // Target of each entry: bank 0, bank 1 or the globals
+    logic [2:0][Depth-1:0] target;
+
+    for (genvar p = 0; p < Depth; p++) begin : g_target
+        assign target[0][p] = !destination[p][7] && !destination[p][0];
+        assign target[1][p] = !destination[p][7] && destination[p][0];
+        assign target[2][p] = destination[p][7];
+    end
+
+    // Entries that the commit marks now, older one first
+    logic [Depth-1:0] commit_first;
+    logic [Depth-1:0] commit_second;
+
+    for (genvar p = 0; p < Depth; p++) begin : g_commit_slot
+        assign commit_first[p] = (commit_count != 2'd0) && (commit_point[EntryWidth-1:0] == EntryWidth'(p));
+        assign commit_second[p] = (commit_count == 2'd2) && (commit_plus_one[EntryWidth-1:0] == EntryWidth'(p));
+    end
+
+    // Choose each target's next head one cycle ahead
+    // A head is written in the cycle in which it is offered, so the search starts past its
+    // drain point and then wraps to the entries before it, which carry the other generation.
+    // Entries committed at this edge are younger than every waiting one.
+    logic [2:0][Depth-1:0]    head;
+    logic [2:0][Depth-1:0]    head_next;
+    logic [2:0]               head_valid_next;
+    logic [2:0][TagWidth-1:0] drain_point_next;
+
+    for (genvar c = 0; c < 3; c++) begin : g_search
+        logic [Depth-1:0] waiting;
+        logic [Depth-1:0] later;
+        logic [Depth-1:0] earlier;
+        logic [Depth-1:0] first_later;
+        logic [Depth-1:0] first_earlier;
+        logic             commit_first_here;
+        logic             commit_second_here;
+
+        // Entry 0 is never later than the point
+        /* verilator lint_off UNSIGNED */
+        for (genvar p = 0; p < Depth; p++) begin : g_side
+            assign later[p] = EntryWidth'(p) > drain_point[c][EntryWidth-1:0];
+            assign earlier[p] = EntryWidth'(p) < drain_point[c][EntryWidth-1:0];
+        end
+        /* verilator lint_on UNSIGNED */
+
+        assign waiting = undrained & target[c];
+        assign first_later = lowest(waiting & later);
+        assign first_earlier = lowest(waiting & earlier);
+        assign commit_first_here = |(commit_first & target[c]);
+        assign commit_second_here = |(commit_second & target[c]);
+
+        always_comb begin
+            if (|(waiting & later)) begin
+                head_next[c] = first_later;
+                drain_point_next[c] = {drain_point[c][TagWidth-1], encode(first_later)};
+            end else if (|(waiting & earlier)) begin
+                head_next[c] = first_earlier;
+                drain_point_next[c] = {!drain_point[c][TagWidth-1], encode(first_earlier)};
+            end else if (commit_first_here) begin
+                head_next[c] = commit_first;
+                drain_point_next[c] = commit_point;
+            end else if (commit_second_here) begin
+                head_next[c] = commit_second;
+                drain_point_next[c] = commit_plus_one;
+            end else begin
+                head_next[c] = '0;
+                drain_point_next[c] = commit_next;
+            end
+        end
+
+        assign head_valid_next[c] = (|(waiting & (later | earlier))) || commit_first_here || commit_second_here;
+    end
+
+    // Hold the heads and drain points
+    // Without a head, a target's drain point follows the commit point, so every
+    // entry of that target before it has drained and none at or after it has.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            head <= '0;
+            drain_valid <= 3'b000;
+            drain_point <= '0;
+        end else begin
+            head <= head_next;
+            drain_valid <= head_valid_next;
+            drain_point <= drain_point_next;
+        end
+    end
+
+    // Mark the heads taken this cycle
+    assign drain_mark = (head[0] & {Depth{drain_valid[0]}}) | (head[1] & {Depth{drain_valid[1]}})
+                        | (head[2] & {Depth{drain_valid[2]}});
+
+    // Read the heads
+    always_comb begin
+        drain_register = '0;
+        drain_data = '0;
+        for (int c = 0; c < 3; c++) begin
+            for (int p = 0; p < Depth; p++) begin
+                drain_register[c] = drain_register[c] | ({MapIndexWidth{head[c][p]}} & destination[p]);
+                drain_data[c] = drain_data[c] | ({64{head[c][p]}} & data[p]);
+            end
+        end
+    end
+
+    // Find the oldest drain point
+    // Every drain point lies at or after the free point, so its lap bit and entry order them.
+    logic [2:0][EntryWidth:0] drain_order;
+    logic [TagWidth-1:0]      oldest_point;
+
+    for (genvar c = 0; c < 3; c++) begin : g_order
+        assign drain_order[c] = {drain_point[c][TagWidth-1] ^ free_point[TagWidth-1], drain_point[c][EntryWidth-1:0]};
+    end
+
+    always_comb begin
+        if ((drain_order[0] <= drain_order[1]) && (drain_order[0] <= drain_order[2])) begin
+            oldest_point = drain_point[0];
+        end else if (drain_order[1] <= drain_order[2]) begin
+            oldest_point = drain_point[1];
+        end else begin
+            oldest_point = drain_point[2];
+        end
+    end
+
+    // Release entries in order behind the oldest drain point
+    // A drain point passes an entry one edge before its store write at W, so three stages
+    // free it at W + 3, when no reader in C1 to C3 can hold its tag.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            release_point <= '0;
+        end else begin
+            release_point <= {release_point[1:0], oldest_point};
+        end
+    end
 
     // Read for the operand lanes
     for (genvar l = 0; l < 4; l++) begin : g_read
