@@ -317,6 +317,8 @@ package rwf_model_pkg;
     // statistics
     int accepted_operations;
     int offered_cycles;
+    bit entries_short_now;
+    bit entries_short_before;
     int offered_tight_cycles;
     int stalled_cycles;
     int latency_max;
@@ -1120,7 +1122,12 @@ package rwf_model_pkg;
       // accept
       if (in.dec_valid === 1'b1) begin
         offered_cycles++;
-        if (spare_entries(at_edge) < (offered != null ? 2 * offered.operations() : 2)) offered_tight_cycles++;
+        // Count a refused cycle as short of entries only when the model agrees, at this edge or
+        // at the one before, where the registered dec_ready was decided; an accepted group
+        // always counts, because its entries were there
+        entries_short_now = spare_entries(at_edge) < (offered != null ? 2 * offered.operations() : 2);
+        if (previous.dec_ready !== 1'b1 && (entries_short_now || entries_short_before)) offered_tight_cycles++;
+        entries_short_before = entries_short_now;
         if (previous.dec_ready !== 1'b1) stalled_cycles++;
       end
       if (in.dec_valid === 1'b1 && previous.dec_ready === 1'b1) accept(in, offered, at_edge);

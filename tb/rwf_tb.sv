@@ -138,6 +138,9 @@ module rwf_tb;
     .apb_pslverr(apb_pslverr)
   );
 
+  // The first ID read sets the depth that later reads are held to
+  bit depth_known = 1'b0;
+
   rwf_model model;
   rwf_random random;
   real clk_period;
@@ -797,7 +800,7 @@ module rwf_tb;
       0: begin
         if (apb_prdata[31:8] !== 24'h5257_00 || apb_prdata[7:0] < 24 || apb_prdata[7:0] > 40)
           bench_fail($sformatf("ID reads 0x%08h", apb_prdata));
-        else if (apb_prdata[7:0] != model.depth)
+        else if (depth_known && apb_prdata[7:0] != model.depth)
           bench_fail($sformatf("ID reads depth %0d, expected %0d", apb_prdata[7:0], model.depth));
       end
       1: begin
@@ -1021,6 +1024,7 @@ module rwf_tb;
     logic [31:0] id;
     apb_read(12'h000, id);
     if (id[7:0] >= 24 && id[7:0] <= 40) model.depth = id[7:0];
+    depth_known = 1'b1;
     $display("ID 0x%08h, rename buffer depth %0d", id, model.depth);
   endtask
 
