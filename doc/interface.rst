@@ -503,8 +503,10 @@ Event                                            Allowed timing
 reuse of a released checkpoint or a flushed      from the edge after the
 entry                                            release or flush, or one edge
                                                  later
-free of a drained entry                          up to 8 cycles after its drain,
-                                                 in allocation order
+free of a drained entry                          in allocation order, up to 8
+                                                 cycles after its own drain or
+                                                 after an older entry is freed,
+                                                 whichever is later
 ``sf_done``                                      1 or 2 cycles after the last
                                                  beat is taken; in that cycle
                                                  and the next, ``dec_ready`` and

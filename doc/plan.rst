@@ -116,7 +116,8 @@ offers a split group every cycle sees ``dec_ready`` low one cycle in two.
 Rename buffer
 ~~~~~~~~~~~~~
 
-The rename buffer holds ``RB_DEPTH`` entries (32 planned, 24 to 40 allowed).
+The rename buffer holds ``RB_DEPTH`` entries (24 to 40 allowed, 24 set; see
+Sizes).
 Each holds 64 bits of data, its destination register and one of the states
 free, allocated, written and committed. Entries are allocated in order from
 a circular buffer with tail, commit, drain and free pointers. A tag is the
@@ -135,19 +136,21 @@ Commit marks up to two of the oldest entries per cycle.
 Drain and handover
 ~~~~~~~~~~~~~~~~~~
 
-The drain writes committed entries to the window store in commit order,
-taking the oldest two at once when they go to different targets (bank 0,
-bank 1 or the globals). Globals drain to their own flops. On random banks
-this sustains about 1.5 entries per cycle, which is below the two per cycle
-of the plan while both banks hold committed entries. The workload still
-renames two operations per cycle, but a short reorder window per bank would
-be needed for two drains per cycle under every bank pattern.
+The drain keeps one head for each target (bank 0, bank 1 and the globals).
+Each head is the oldest committed entry of its target, chosen one cycle
+ahead and registered, so the search is off the write path, and every head
+is written in the cycle in which it is offered. Order holds within a target
+and is free across targets, so two bank writes per cycle are sustained while
+both banks hold committed entries. The globals have their own write port.
+When a target has nothing waiting, its drain point follows the commit point.
 
 The handover is fixed against the edge W at which the macro write takes
 effect. The live map entry that still points at the entry (same register and
 tag) is cleared at W, so a reader renamed after W reads the store at W + 1 or
 later. A reader that took the tag before W reads the rename buffer in C3, so
-the entry is freed at W + 3, when no reader in C1 to C3 can hold its tag. An
+the entry is freed at W + 3, when no reader in C1 to C3 can hold its tag.
+Entries are freed in allocation order, behind the oldest of the three drain
+points. An
 assertion in ``rwf_rename_buffer`` checks this (finding DR-05).
 
 Checkpoints and flush
@@ -161,7 +164,8 @@ group that needs a ninth waits. The core releases a checkpoint as soon as no
 flush can name it, which is earlier than commit.
 
 A flush restores the named checkpoint. A restored map entry stays valid only
-if its tag lies at or after the drain pointer, so an entry whose producer
+if its tag lies at or after the drain point of its target (bank 0, bank 1 or
+the globals, fixed by the map entry's register), so an entry whose producer
 drained after the checkpoint was taken points at the store (finding DR-01).
 Every tag allocated after the checkpoint is freed by moving the tail back,
 the checkpoint and every younger one are freed (finding DR-02), and younger
@@ -269,6 +273,11 @@ mouths.
 
 Sizes
 ~~~~~
+
+The planned size is 50,000 cells as placed. With the per-bank drain the block
+placed at 54,160 cells at ``RB_DEPTH`` 32, 8 % over, so ``RB_DEPTH`` is set to
+24, the setting of its range that comes nearest the plan (run records in
+``runs/``).
 
 Each macro is 8.36 um x 28.0 um (234.1 um2), so the eight take 1,873 um2. At
 the planned 50,000 cells and an average standard cell of about 0.164 um2, the
