@@ -15,12 +15,17 @@ SDC := constraints/rwf_func.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/config.mk flow/spares_and_chains.tcl flow/scan_chains.tcl
 REPAIR_SCRIPTS := flow/config.mk flow/place_repair.tcl flow/report_place.tcl
+CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl flow/tree_repair.tcl flow/scan_reorder.tcl flow/report_timing.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/report_timing.tcl
+FINAL_SCRIPTS := flow/config.mk flow/final_report.tcl
+MODE_SDCS := constraints/rwf_func.sdc constraints/rwf_shift.sdc
 RECIPES := tools/tools.mk
 EARLY_DEF ?= $(BUILD)/global_place.def
 CHECK_DEF ?= $(BUILD)/global_place.def
 
-.PHONY: all synth floorplan global-place place picture congestion ci-flow eqcheck early check-floorplan check-floorplan-bad
-all: place
+.PHONY: all synth floorplan global-place place cts global-route route final signoff picture congestion ci-flow eqcheck
+.PHONY: early check-floorplan check-floorplan-bad
+all: final
 
 # Stages, each redone only when the content of its inputs changes
 synth:
@@ -40,8 +45,30 @@ place: global-place
 	  "$(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/reports/place_timing.txt" $(MAKE) --no-print-directory run-place
 	@sed -n '/^Summary/,$$p' $(BUILD)/reports/place_timing.txt
 
+cts: place
+	@$(STAGE) cts $(BUILD)/cts.stamp "$(BUILD)/placed.odb $(BUILD)/floorplan.sdc $(CTS_SCRIPTS) $(MODE_SDCS) $(RECIPES)" \
+	  "$(BUILD)/cts.odb $(BUILD)/cts.sdc $(BUILD)/reports/cts_timing.txt" $(MAKE) --no-print-directory run-cts
+	@grep -E "^Summary|WNS|worst|failing" $(BUILD)/reports/cts_timing.txt
+
+global-route: cts
+	@$(STAGE) global-route $(BUILD)/global_route.stamp "$(BUILD)/cts.odb $(BUILD)/cts.sdc $(ROUTE_SCRIPTS) $(RECIPES)" \
+	  "$(BUILD)/global_route.odb $(BUILD)/global_route.sdc" $(MAKE) --no-print-directory run-global-route
+
+route: global-route
+	@$(STAGE) route $(BUILD)/routed.stamp "$(BUILD)/global_route.odb $(BUILD)/global_route.sdc $(ROUTE_SCRIPTS) $(MODE_SDCS) $(RECIPES)" \
+	  "$(BUILD)/routed.odb $(BUILD)/routed.sdc $(BUILD)/reports/route_timing.txt" $(MAKE) --no-print-directory run-route
+	@grep -E "^Summary|WNS|worst|failing" $(BUILD)/reports/route_timing.txt
+
+final: route
+	@$(STAGE) final $(BUILD)/final.stamp "$(BUILD)/routed.odb $(BUILD)/routed.sdc $(FINAL_SCRIPTS) $(RECIPES)" \
+	  "$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds" $(MAKE) --no-print-directory run-final
+
+# Every stage, then the full sign-off
+signoff: final
+	signoff run signoff/rwf.toml -j $(THREADS)
+
 # Stage recipes
-.PHONY: run-synth run-floorplan run-global-place run-place
+.PHONY: run-synth run-floorplan run-global-place run-place run-cts run-global-route run-route run-final
 run-synth:
 	$(call run_synth,$(abspath $(BUILD))/synth)
 
@@ -72,6 +99,56 @@ run-place:
 	RWF_IN=$(BUILD)/placed.odb RWF_OUT=$(BUILD)/placed.def $(call run_layout,flow/write_def.tcl)
 	RWF_IN=$(BUILD)/placed.odb RWF_REPORTS=$(BUILD)/reports $(call run_layout,flow/report_place.tcl) \
 	  > $(BUILD)/reports/place_timing.txt
+
+run-cts:
+	mkdir -p $(ORFS_RESULTS) $(BUILD)/reports
+	cp $(BUILD)/placed.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(BUILD)/floorplan.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD)/cts.sdc
+	$(call timing_report,$(BUILD)/cts.odb,estimated,cts)
+
+run-global-route:
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/cts.odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(BUILD)/cts.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(BUILD)/global_route.odb
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(BUILD)/global_route.sdc
+
+run-route:
+	mkdir -p $(ORFS_RESULTS) $(BUILD)/reports
+	cp $(BUILD)/global_route.odb $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(BUILD)/global_route.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/routed.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(BUILD)/routed.sdc
+	$(call timing_report,$(BUILD)/routed.odb,extracted,route)
+
+run-final:
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/routed.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BUILD)/routed.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+
+# timing_report DATABASE WIRES NAME: timing at SS and FF in both modes, into reports/NAME_timing.txt
+define timing_report
+	rm -f $(BUILD)/reports/$(3)_timing.txt
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    echo "timing: $(3) $$mode $$corner"; \
+	    RWF_LIBS="$$libs" RWF_IN=$(1) RWF_WIRES=$(2) RWF_MODE_SDC=$(CURDIR)/constraints/rwf_$$mode.sdc \
+	      RWF_REPORTS=$(BUILD)/reports RWF_NAME=$(3)_$${mode}_$$corner $(call run_layout,flow/report_timing.tcl) \
+	      > $(BUILD)/reports/$(3)_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    sed -n '/^Summary/,$$p' $(BUILD)/reports/$(3)_$${mode}_$$corner.log >> $(BUILD)/reports/$(3)_timing.txt; \
+	  done; \
+	done
+endef
 
 # Picture of the placed design
 picture:

@@ -23,7 +23,6 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(MACRO_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
-export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan
 export RWF_UTILIZATION = 0.48
@@ -52,6 +51,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The stock repair after the tree is skipped, because the port budgets must first be read again
+# against the built tree. The SDC's path goes under a name of the design's own, since the flow
+# unsets SDC_FILE in this stage.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -no_gate_clones -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/tree_repair.tcl
+export RWF_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
+# Finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+# The store macro has no layout.
+export GDS_ALLOW_EMPTY = fake.*
 
 # Run
 export NUM_CORES = 8

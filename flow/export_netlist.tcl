@@ -1,8 +1,8 @@
 # Netlist for the equivalence check
 
 # The scan outputs are taken off, as they are off the reference: they stay tied low in the RTL and
-# carry the chains here. The spare cells go too, since the RTL has no twin for them, and each spare
-# flop's place in its chain is bridged from its SI net to the readers of its QN.
+# carry the chains here. The spare cells and lockup latches go too, since the RTL has no twin for
+# them, and each one's place in its chain is bridged from its input net to the readers of its output.
 read_db $::env(RWF_IN)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -21,6 +21,21 @@ foreach inst [$block getInsts] {
         $iterm connect $input
       }
     }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match scan_lockup_* [$inst getName]] } {
+    set input [[$inst findITerm D] getNet]
+    set output [[$inst findITerm Q] getNet]
+    if { $output ne "NULL" } {
+      foreach iterm [$output getITerms] {
+        if { [$iterm getInst] ne $inst } {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
   }
 }
 foreach net [$block getNets] {

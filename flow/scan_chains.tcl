@@ -2,7 +2,8 @@
 
 # The flops are cut into balanced chains along a serpentine through the placement: bands of about
 # 10 um from south to north, west to east and back. The pclk flops come first, so that at most one
-# chain passes from pclk to clk; in shift both clocks come from one tester source, in phase.
+# chain passes from pclk to clk; in shift both clocks come from one tester source, in phase, and that
+# chain gets a lockup latch at the crossing.
 
 global block dbu band
 set block [ord::get_db_block]
@@ -97,6 +98,22 @@ proc net_of { iterm name } {
   return $net
 }
 
+# Put a lockup latch behind the last pclk flop of a chain
+# The latch is open while pclk is low, so the bit that pclk launches reaches the first clk flop half a
+# shift cycle later, which keeps hold at the crossing whatever the two trees' latencies.
+proc lockup_latch { chain data x y } {
+  set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+  set latch [odb::dbInst_create $::block $master "scan_lockup_$chain"]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect [[$::block findBTerm pclk] getNet]
+  foreach supply { VDD VSS } {
+    [$latch findITerm $supply] connect [$::block findNet $supply]
+  }
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return [net_of [$latch findITerm Q] "scan_lockup_${chain}_q"]
+}
+
 # Stitch each chain from scan_in to scan_out
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for { set c 0 } { $c < $chain_count } { incr c } {
@@ -109,13 +126,22 @@ for { set c 0 } { $c < $chain_count } { incr c } {
     $input connect $previous
   }
   set names {}
+  set listing {}
+  set domain pclk
   foreach entry [lindex $chains $c] {
     set inst [lindex $entry 2]
+    if { $domain eq "pclk" && [lindex $entry 3] eq "clk" && [llength $names] } {
+      set previous [lockup_latch $c $previous {*}[lrange $last 0 1]]
+      lappend listing "scan_lockup_$c (lockup latch)"
+    }
+    set domain [lindex $entry 3]
+    set last $entry
     set scan_input [$inst findITerm SI]
     if { [$scan_input getNet] ne "NULL" } { $scan_input disconnect }
     $scan_input connect $previous
     set previous [net_of [$inst findITerm QN] "scan_chain_${c}_[llength $names]"]
     lappend names [$inst getName]
+    lappend listing [$inst getName]
   }
 
   # Take scan_out off its tie cell
@@ -136,7 +162,7 @@ for { set c 0 } { $c < $chain_count } { incr c } {
   }
   $output connect $previous
   puts $report "chain $c length [llength $names] in scan_in\[$c\] out scan_out\[$c\]"
-  foreach name $names { puts $report "  $name" }
+  foreach name $listing { puts $report "  $name" }
 }
 close $report
 

@@ -20,8 +20,12 @@ sdc = ["constraints/rwf_func.sdc"]
 name = "shift"
 sdc = ["constraints/rwf_shift.sdc"]
 
+# The core feeds the block from bumps over its M9 straps, each rail's bumps 43.2 um apart (two strap
+# pitches), one feed point a bump
 [power]
 workload = "test=workload"
+sources.VDD = [["M9", 6.16, 23.76], ["M9", 49.36, 23.76], ["M9", 92.56, 23.76], ["M9", 135.76, 23.76], ["M9", 6.16, 66.96], ["M9", 49.36, 66.96], ["M9", 92.56, 66.96], ["M9", 135.76, 66.96], ["M9", 6.16, 110.16], ["M9", 49.36, 110.16], ["M9", 92.56, 110.16], ["M9", 135.76, 110.16]]
+sources.VSS = [["M9", 25.76, 23.76], ["M9", 68.96, 23.76], ["M9", 112.16, 23.76], ["M9", 155.36, 23.76], ["M9", 25.76, 66.96], ["M9", 68.96, 66.96], ["M9", 112.16, 66.96], ["M9", 155.36, 66.96], ["M9", 25.76, 110.16], ["M9", 68.96, 110.16], ["M9", 112.16, 110.16], ["M9", 155.36, 110.16]]
 
 # Resets from outside, each into a two-flop synchronizer of its own domain
 [[crossing]]
@@ -46,6 +50,12 @@ reason = "request, acknowledge and the clk reset cross the bridge through two-fl
 scheme = "qualified"
 from = ["u_apb.transfer_word", "u_apb.transfer_write", "u_apb.transfer_wdata", "u_apb.read_hold", "u_apb.error_hold"]
 reason = "the held transfer and its answer are stable while the synchronized request or acknowledge is high"
+
+# Lockup latch where chain 0 passes from pclk to clk
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan chain that passes from pclk to clk holds the last pclk bit in a DLLx1 lockup latch for half a shift cycle"
 
 # Unread input of this stepping
 [[allow]]
