@@ -1335,6 +1335,144 @@ module rwf_tb;
     cycles(3);
   endtask
 
+  function automatic bit live_written();
+    foreach (model.live[i]) if (!model.live[i].written) return 0;
+    return 1;
+  endfunction
+
+  // Restore a checkpoint whose producer still waits behind a drain backlog of its own target
+  task automatic restore_behind_backlog(int target, int gap);
+    rwf_group group;
+    rwf_operation producer;
+    rwf_checkpoint checkpoint;
+    int backlog[8];
+    int count;
+    int producer_name;
+    int entries;
+    int commits;
+    int commit_edge;
+    int flush_edge;
+
+    case (target)
+      0: begin backlog = '{8, 10, 12, 14, 16, 18, 20, 22}; count = 8; producer_name = 30; end
+      1: begin backlog = '{9, 11, 13, 15, 17, 19, 21, 23}; count = 8; producer_name = 31; end
+      default: begin backlog = '{1, 2, 3, 4, 5, 6, 1, 2}; count = 6; producer_name = 7; end
+    endcase
+
+    // Hold back commits until the backlog and the producer are written
+    auto_commit = 0;
+    entries = (model.depth - 2) & ~1;
+    for (int k = 0; k < entries; k += 2)
+      directed.push_back(pair(backlog[k % count], -1, -1, backlog[(k + 1) % count], -1, -1));
+    group = empty_group();
+    set_op(group, 0, producer_name, -1, -1);
+    group.label = 800;
+    directed.push_back(group);
+    group = empty_group();
+    set_op(group, 0, -1, producer_name, -1);
+    group.checkpoint = 1;
+    group.hold_checkpoint = 1;
+    group.label = 801;
+    directed.push_back(group);
+    wait_presented();
+    producer = find_live(800, 0);
+    checkpoint = find_checkpoint_label(801);
+    if (no_operation(producer) || no_checkpoint(checkpoint)) begin
+      bench_fail("restore set-up groups not found");
+      auto_commit = 1;
+      return;
+    end
+    while (!live_written() || wb_ops.size() > 0) cycles(1);
+
+    // Commit two a cycle from the next edge but one, so the producer's commit edge is known
+    commits = model.live.size();
+    commit_edge = edge_count + 1 + (commits + 1) / 2;
+    flush_edge = commit_edge + gap;
+    commit_request = commits;
+    checkpoint.flush_edge = flush_edge;
+
+    // Offer readers of the producer's register from the first edge after the flush
+    while (edge_count < flush_edge - 1) cycles(1);
+    for (int k = 0; k < 6; k++)
+      directed.push_back(pair(-1, producer_name, backlog[k % count], -1, producer_name, producer_name));
+    cycles(1);
+    if (model.entry_commit_edge[producer.tag[5:0]] != commit_edge)
+      bench_fail($sformatf("restore case: producer committed at edge %0d, planned %0d",
+                           model.entry_commit_edge[producer.tag[5:0]], commit_edge));
+    if (!no_checkpoint(find_checkpoint_label(801)))
+      bench_fail("restore case: the checkpoint was not flushed");
+    wait_presented();
+    auto_commit = 1;
+    wait_idle(10);
+  endtask
+
+  // Map 22 registers of the window, restore them from the next checkpoint and read all 32 names
+  task automatic restore_every_entry(int pass);
+    rwf_group group;
+    rwf_checkpoint checkpoint;
+    int names[22];
+    int count;
+
+    count = 0;
+    for (int n = 8; n < 24; n++) names[count++] = n;
+    for (int g = 0; g < 6; g++) names[count++] = 1 + (g + pass) % 7;
+    for (int k = 0; k < 22; k += 2) begin
+      group = pair(names[(k + pass) % 22], -1, -1, names[(k + 1 + pass) % 22], -1, -1);
+      group.wb_latency[0] = -1;
+      group.wb_latency[1] = -1;
+      directed.push_back(group);
+    end
+    group = empty_group();
+    set_op(group, 0, -1, -1, -1);
+    group.checkpoint = 1;
+    group.hold_checkpoint = 1;
+    group.label = 820;
+    directed.push_back(group);
+    wait_presented();
+    checkpoint = find_checkpoint_label(820);
+    if (no_checkpoint(checkpoint)) begin
+      bench_fail("map restore: checkpoint not live");
+      return;
+    end
+    flush_request = checkpoint.id;
+    cycles(1);
+    for (int n = 0; n < 32; n += 4) directed.push_back(pair(-1, n, n + 1, -1, n + 2, n + 3));
+    wait_presented();
+
+    // Write back and commit the producers
+    foreach (model.live[i]) begin
+      if (!model.live[i].written) begin
+        wb_ops.push_back(model.live[i]);
+        wb_due.push_back(edge_count + 1 + random.below(4));
+      end
+    end
+
+    // Take and release one checkpoint, so the next pass restores the next number
+    group = empty_group();
+    set_op(group, 0, -1, -1, -1);
+    group.checkpoint = 1;
+    directed.push_back(group);
+    wait_idle(4);
+  endtask
+
+  task automatic restore_sweep();
+    for (int window = 0; window < 8; window++) begin
+      full_flush(window);
+      wait_until_ready();
+      for (int number = 0; number < 8; number++) restore_every_entry(8 * window + number);
+    end
+  endtask
+
+  // Allocate and commit a number of entries
+  task automatic advance_tail(int entries);
+    while (entries > 0) begin
+      directed.push_back(entries > 1 ? pair(9, -1, -1, 10, -1, -1) : pair(9, -1, -1, -1, -1, -1));
+      entries -= 2;
+      if (directed.size() >= 8) wait_idle(2);
+    end
+    wait_idle(4);
+  endtask
+
   task automatic test_checkpoints();
     rwf_group group;
     rwf_operation producer;
@@ -1396,6 +1534,21 @@ module rwf_tb;
       wait_presented();
       wait_idle(10);
     end
+
+    for (int target = 0; target < 3; target++) begin
+      for (int gap = 0; gap <= 4; gap++) begin
+        $display("PHASE DR-01 restore behind a drain backlog of %0s, flush %0d cycles after the producer's commit",
+                 target == 2 ? "the globals" : (target == 0 ? "bank 0" : "bank 1"), gap);
+        restore_behind_backlog(target, gap);
+      end
+    end
+
+    // Shift the second sweep by one lap, so every copied tag is seen with both generations
+    $display("PHASE DR-01 restore of 22 map entries per window from each checkpoint, first lap");
+    restore_sweep();
+    advance_tail((model.depth - (64 * 22) % (2 * model.depth) + 2 * model.depth) % (2 * model.depth));
+    $display("PHASE DR-01 restore of 22 map entries per window from each checkpoint, second lap");
+    restore_sweep();
 
     $display("PHASE DR-02: twelve consecutive flushes and full flushes");
     for (int i = 0; i < 12; i++) begin
