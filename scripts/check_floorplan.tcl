@@ -159,10 +159,13 @@ need { [scan $low M%d a] == 1 && [scan $high M%d b] == 1 && $a >= 1 && $b <= 7 &
 # Every flop a scan flop
 set plain 0
 set scan {}
+set lockups {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if { [string match SDF* $name] } {
     lappend scan $inst
+  } elseif { [string match DLL* $name] && [string match scan_lockup_* [$inst getName]] } {
+    lappend lockups $inst
   } elseif { [regexp {^(DFF|DHL|DLL)} $name] } {
     incr plain
     if { $plain <= 5 } { fail "flop [$inst getName] ($name) has no scan" }
@@ -180,6 +183,9 @@ proc next_link { net } {
     foreach net $front {
       foreach iterm [$net getITerms] {
         if { [[$iterm getMTerm] getName] eq "SI" } { return [list flop [$iterm getInst]] }
+        if { [[$iterm getMTerm] getName] eq "D" && [string match scan_lockup_* [[$iterm getInst] getName]] } {
+          return [list latch [$iterm getInst]]
+        }
       }
       foreach bterm [$net getBTerms] {
         if { [string match scan_out* [$bterm getName]] } { return [list port [$bterm getName]] }
@@ -199,6 +205,7 @@ proc next_link { net } {
 set wanted [setting RWF_SCAN_CHAINS]
 set lengths {}
 set seen [dict create]
+set latched [dict create]
 for { set c 0 } { $c < 64 } { incr c } {
   set input [$block findBTerm "scan_in\[$c\]"]
   if { $input eq "NULL" } break
@@ -208,6 +215,12 @@ for { set c 0 } { $c < 64 } { incr c } {
   while { $net ne "NULL" && $length <= [llength $scan] } {
     lassign [next_link $net] kind found
     if { $kind eq "port" } { set end $found }
+    # Pass through a lockup latch without counting it as a link
+    if { $kind eq "latch" } {
+      dict incr latched [$found getName]
+      set net [[$found findITerm Q] getNet]
+      continue
+    }
     if { $kind ne "flop" } break
     dict incr seen [$found getName]
     incr length
@@ -224,6 +237,7 @@ if { [llength $lengths] } {
   need { $longest - $shortest <= 1 && $shortest > 0 } "chains of $shortest to $longest flops"
 }
 need { $stitched == [llength $scan] } "$stitched of [llength $scan] scan flops stitched"
+need { [dict size $latched] == [llength $lockups] } "[dict size $latched] of [llength $lockups] lockup latches in a chain"
 
 if { [llength $failures] } {
   puts "Floorplan check: [llength $failures] failures"
