@@ -16,7 +16,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/m
 PLACE_SCRIPTS := flow/config.mk flow/spares_and_chains.tcl flow/scan_chains.tcl
 REPAIR_SCRIPTS := flow/config.mk flow/place_repair.tcl flow/report_place.tcl
 CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl flow/tree_repair.tcl flow/scan_reorder.tcl flow/report_timing.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/report_timing.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/global_route.tcl flow/route_repair.tcl flow/report_timing.tcl
 FINAL_SCRIPTS := flow/config.mk flow/final_report.tcl
 MODE_SDCS := constraints/rwf_func.sdc constraints/rwf_shift.sdc
 RECIPES := tools/tools.mk
@@ -107,6 +107,7 @@ run-cts:
 	$(ORFS) do-4_1_cts do-4_cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD)/cts.odb
 	cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD)/cts.sdc
+	cp $(ORFS_RESULTS)/scan_chains_cts.txt $(BUILD)/scan_chains_cts.txt
 	$(call timing_report,$(BUILD)/cts.odb,estimated,cts)
 
 run-global-route:
@@ -150,9 +151,11 @@ define timing_report
 	done
 endef
 
-# Picture of the placed design
+# Picture of the placed design, or of another DEF
+PICTURE_DEF ?= $(BUILD)/placed.def
+PICTURE ?= $(BUILD)/reports/placed.png
 picture:
-	RWF_LEFS="$(LEFS)" RWF_IN=$(BUILD)/placed.def RWF_OUT=$(BUILD)/reports/placed.png QT_QPA_PLATFORM=offscreen \
+	RWF_LEFS="$(LEFS)" RWF_IN=$(PICTURE_DEF) RWF_OUT=$(PICTURE) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 2 -exit flow/picture.tcl
 
 # Global routing of the placed design, for its congestion

@@ -63,6 +63,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/tree_repair.tcl
 export RWF_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export RWF_ROUTED_HOLD_MARGIN = 10
+
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 # The store macro has no layout.

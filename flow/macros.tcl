@@ -49,8 +49,12 @@ set macro_width [expr { double([$master getWidth]) / $dbu }]
 set macro_height [expr { double([$master getHeight]) / $dbu }]
 # Stack the macros at a whole number of M4 tracks (0.048 um), so that each pin column lands on
 # track and neighbours do not overlap after place_macro aligns them.
+# Leave a gap of 4.32 um (eight rows) between neighbours in a column. The macros block M1 to M4, so
+# without gaps every east-west wire across the store ran on M6 over the macros, and detailed routing
+# stopped with a thousand shorts there. Each gap adds about 250 east-west tracks on M2, M4 and M6.
 set track 0.048
-set macro_pitch [expr { ceil($macro_height / $track) * $track }]
+set gap 4.32
+set macro_pitch [expr { ceil(($macro_height + $gap) / $track) * $track }]
 set stack_height [expr { 3 * $macro_pitch + $macro_height }]
 if { $stack_height > $core_uy - $core_ly } {
   utl::error FLW 913 "the core is [expr { $core_uy - $core_ly }] um high, lower than the store's $stack_height um"
@@ -80,6 +84,12 @@ proc soft_blockage { block lx ly ux uy } {
   return $blockage
 }
 soft_blockage $block $channel_lx $bottom $channel_ux [expr { $bottom + $stack_height }]
+
+# Keep the gaps between the macros for wires
+for { set k 1 } { $k < 4 } { incr k } {
+  set gap_ly [expr { $bottom + $k * $macro_pitch - ($macro_pitch - $macro_height) }]
+  soft_blockage $block $west_x $gap_ly [expr { $east_x + $macro_width }] [expr { $bottom + $k * $macro_pitch }]
+}
 
 # Keep the channel mouths clear
 # Spill/fill logic gathers south of the store and the operand lanes east of it; without these

@@ -18,8 +18,10 @@ add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -off
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 
 # Straps of the core's grid
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+# Straps of 1.6 um on M8 and M9 need 1.0 um between them along their length (the LEF's spacing
+# table); at 0.4 um every pair was a router marker.
+add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
 
 # Join the layers
 # The cut pitches keep the V6 and V8 arrays at the spacing that the kit's rules ask for.

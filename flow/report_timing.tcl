@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(RWF_MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $::env(RWF_WIRES) eq "extracted" } {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -46,8 +46,9 @@ foreach inst [$block getInsts] {
 if { ![llength $leaves] } { utl::error FLW 941 "clk has no ungated register leaf" }
 
 # Hang each macro on a copy of the nearest register leaf's driver
-# The copy shares the leaf driver's input and cell, so the macro's clock pins see the same level of
-# the tree, and the same polarity, as the registers beside them.
+# The copy shares the leaf driver's input, so the macro's clock pins see the same level of the tree,
+# and the same polarity, as the registers beside them. A buffer is made a BUFx12f of the same Vt,
+# because the two clock pins load it with 50 fF, and with the leaf's own size it came 45 ps late.
 set macros {}
 foreach entry $::store_clock_pins {
   lassign $entry macro_name pin
@@ -71,7 +72,11 @@ foreach macro_name $macros {
   }
   set driver [[driver_of $nearest] getInst]
   set input [[$driver findITerm A] getNet]
-  set copy [odb::dbInst_create $block [$driver getMaster] "store_clock_$index"]
+  set master [$driver getMaster]
+  if { [regexp {^BUF.*_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] } {
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+  }
+  set copy [odb::dbInst_create $block $master "store_clock_$index"]
   [$copy findITerm A] connect $input
   set net [odb::dbNet_create $block "store_clock_$index"]
   $net setSigType CLOCK

@@ -24,8 +24,16 @@ sdc = ["constraints/rwf_shift.sdc"]
 # pitches), one feed point a bump
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 6.16, 23.76], ["M9", 49.36, 23.76], ["M9", 92.56, 23.76], ["M9", 135.76, 23.76], ["M9", 6.16, 66.96], ["M9", 49.36, 66.96], ["M9", 92.56, 66.96], ["M9", 135.76, 66.96], ["M9", 6.16, 110.16], ["M9", 49.36, 110.16], ["M9", 92.56, 110.16], ["M9", 135.76, 110.16]]
-sources.VSS = [["M9", 25.76, 23.76], ["M9", 68.96, 23.76], ["M9", 112.16, 23.76], ["M9", 155.36, 23.76], ["M9", 25.76, 66.96], ["M9", 68.96, 66.96], ["M9", 112.16, 66.96], ["M9", 155.36, 66.96], ["M9", 25.76, 110.16], ["M9", 68.96, 110.16], ["M9", 112.16, 110.16], ["M9", 155.36, 110.16]]
+sources.VDD = [
+  ["M9", 6.76, 23.76], ["M9", 49.96, 23.76], ["M9", 93.16, 23.76], ["M9", 136.36, 23.76],
+  ["M9", 6.76, 66.96], ["M9", 49.96, 66.96], ["M9", 93.16, 66.96], ["M9", 136.36, 66.96],
+  ["M9", 6.76, 110.16], ["M9", 49.96, 110.16], ["M9", 93.16, 110.16], ["M9", 136.36, 110.16],
+]
+sources.VSS = [
+  ["M9", 25.76, 23.76], ["M9", 68.96, 23.76], ["M9", 112.16, 23.76], ["M9", 155.36, 23.76],
+  ["M9", 25.76, 66.96], ["M9", 68.96, 66.96], ["M9", 112.16, 66.96], ["M9", 155.36, 66.96],
+  ["M9", 25.76, 110.16], ["M9", 68.96, 110.16], ["M9", 112.16, 110.16], ["M9", 155.36, 110.16],
+]
 
 # Resets from outside, each into a two-flop synchronizer of its own domain
 [[crossing]]
