@@ -758,6 +758,16 @@ module rwf_tb;
     return 0;
   endfunction
 
+  // Find a clk reset that began up to three pclk cycles before the setup and that the transfer outlasts by four.
+  // The last pclk cycle before that mark is left out, because the clk side's 14-cycle refusal may end inside it.
+  function automatic bit clk_reset_just_begun(real start, real stop);
+    foreach (model.reset_assert_time[i]) begin
+      if (start > model.reset_assert_time[i] && start <= model.reset_assert_time[i] + 3.0 * PCLK_PERIOD
+          && stop > model.reset_assert_time[i] + 4.0 * PCLK_PERIOD) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void apb_check(real end_time, int end_edge);
     int offset;
     bit overlap;
@@ -790,6 +800,9 @@ module rwf_tb;
     end
     if (surely || clk_reset_spans(apb_setup_time, end_time))
       bench_fail($sformatf("APB 0x%03h pending in a clk reset ended without pslverr", apb_request_address));
+    if (clk_reset_just_begun(apb_setup_time, end_time))
+      bench_fail($sformatf("APB 0x%03h set up just after a clk reset began and pending four pclk cycles into it ended without pslverr",
+                           apb_request_address));
     if (apb_request_write) begin
       if (apb_prdata !== 32'd0) bench_fail($sformatf("APB write 0x%03h returned prdata 0x%08h", apb_request_address, apb_prdata));
       if (offset == 1 && apb_request_data[0]) model.clear_status(apb_setup_time, end_time);
@@ -829,6 +842,10 @@ module rwf_tb;
     int next_edge;
     next_edge = pclk_count + 1;
 
+    // check outputs in pclk reset, also while preset_n is still held low
+    if (next_edge >= preset_fall + 3 && (preset_n !== 1'b1 || next_edge <= preset_rise + 2) && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      bench_fail($sformatf("pready %b pslverr %b in pclk reset", apb_pready, apb_pslverr));
+
     // drive the pclk reset
     if (preset_low_cycles > 0) begin
       if (preset_n === 1'b1) preset_fall = next_edge;
@@ -849,10 +866,6 @@ module rwf_tb;
       preset_n = 1;
       preset_rise = next_edge;
     end
-
-    // check outputs in pclk reset
-    if (next_edge >= preset_fall + 3 && next_edge <= preset_rise + 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
-      bench_fail($sformatf("pready %b pslverr %b in pclk reset", apb_pready, apb_pslverr));
 
     // Start a queued transfer right after the access phase, as APB allows.
     if (apb_phase == 3) apb_phase = 0;
@@ -1864,6 +1877,49 @@ module rwf_tb;
     expect_status(1);
     expect_error_tag(producer.tag);
 
+    $display("PHASE fault: writebacks to entries freed by a flush and by a full flush");
+    for (int kind = 0; kind < 2; kind++) begin
+      rwf_checkpoint checkpoint;
+      bit [6:0] killed[$];
+      killed.delete();
+      if (kind == 1) advance_tail(12);
+      group = empty_group();
+      set_op(group, 0, -1, 3, -1);
+      group.checkpoint = 1;
+      group.hold_checkpoint = 1;
+      group.label = 540;
+      directed.push_back(group);
+      for (int k = 0; k < 10; k++) begin
+        group = pair(8 + k, -1, -1, 1 + k % 7, -1, -1);
+        group.wb_latency[0] = -1;
+        group.wb_latency[1] = -1;
+        group.label = 541;
+        directed.push_back(group);
+      end
+      wait_presented();
+      foreach (model.live[i]) if (model.live[i].label == 541) killed.push_back(model.live[i].tag);
+      checkpoint = find_checkpoint_label(540);
+      if (kind == 0 && !no_checkpoint(checkpoint)) begin
+        flush_request = checkpoint.id;
+        cycles(1);
+      end else begin
+        full_flush(model.rename_window);
+      end
+      cycles(2);
+
+      // Write back each freed tag alone and read its error
+      foreach (killed[i]) begin
+        raw_valid.push_back(2'b01);
+        raw_tag.push_back({7'd0, killed[i]});
+        raw_data.push_back({64'd0, random.word()});
+        cycles(4);
+        expect_error_tag(killed[i]);
+      end
+      expect_status(1);
+      clear_error();
+      wait_until_ready();
+    end
+
     $display("PHASE write of one to STATUS meets new errors");
     error_storm = 150;
     cycles(10);
@@ -2073,6 +2129,24 @@ module rwf_tb;
       while (model.reset_seen || rst_low_cycles > 0) cycles(1);
       cycles(3);
     end
+
+    $display("PHASE APB reads set up two to three pclk cycles after a short clk reset begins");
+    for (int phase = 0; phase < 18; phase++) begin
+      int resets;
+      real begin_at;
+      cycles(7 + phase);
+      resets = model.reset_assert_time.size();
+      rst_low_cycles = 4;
+      rst_rise_edge = -1;
+      while (model.reset_assert_time.size() == resets) @(pstepped);
+      begin_at = model.reset_assert_time[resets];
+      while (pclk_at <= begin_at) @(pstepped);
+      apb_start(0, 12'h00c, 0);
+      apb_wait(data, error);
+      $display("read set up %0.1f ns after a short clk reset began ended with pslverr %b", apb_setup_time - begin_at, error);
+      while (model.reset_seen || rst_low_cycles > 0) cycles(1);
+      cycles(3);
+    end
     full_flush(0);
     for (int w = 0; w < 8; w++) store_command(1, w);
     wait_store();
@@ -2186,6 +2260,19 @@ module rwf_tb;
       apb_wait(data, error);
       if (error !== 1'b0 || data[31:16] !== 16'h5257) bench_fail($sformatf("read in the first cycle after the pclk reset: pslverr %b prdata 0x%08h", error, data));
       cycles(20);
+    end
+
+    // Start the read right after another, so it waits for the handshake to settle when preset_n falls
+    for (int lead = 0; lead < 4; lead++) begin
+      $display("PHASE pclk reset %0d pclk cycles into a read queued behind another", lead);
+      apb_read(12'h000, data);
+      apb_start(0, 12'h008, 0);
+      repeat (1 + lead) @(pstepped);
+      preset_low_cycles = 8;
+      apb_wait(data, error);
+      while (preset_low_cycles > 0) @(pstepped);
+      apb_read(12'h000, data);
+      if (data[31:16] !== 16'h5257) bench_fail($sformatf("read after the pclk reset: prdata 0x%08h", data));
     end
 
     $display("PHASE pclk reset with a write of one to STATUS pending");
