@@ -77,3 +77,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Case arms for state codes that are never loaded
+[[coverage.exclude]]
+module = "rwf_apb"
+text = ["default: begin"]
+reason = "bridge_state resets to IDLE and is only loaded with IDLE, WAIT or REQUEST, so no input reaches code 2'b11"
+
+[[coverage.exclude]]
+module = "rwf_spill_fill"
+text = ["default: begin"]
+reason = "state resets to IDLE and is only loaded with the five listed codes, so no input reaches codes 5 to 7"
