@@ -275,6 +275,7 @@ package rwf_model_pkg;
     int last_free_from;
     int full_flush_edge;
     int full_flush_until;
+    int full_flush_drain_edge;
     bit short_before;
     int last_activity_edge;
     int reset_group_count;
@@ -459,6 +460,7 @@ package rwf_model_pkg;
       last_free_from = 0;
       full_flush_edge = -1000;
       full_flush_until = -1000;
+      full_flush_drain_edge = -1000;
       sf_busy = 0;
       sf_done_cycle = -1000;
       last_error_edge = -1000;
@@ -710,6 +712,10 @@ package rwf_model_pkg;
       seen_full_flushes++;
       note($sformatf("full flush, window %0d", window));
       full_flush_until = (drain_done_edge > at_edge + 2 ? drain_done_edge : at_edge + 2) + 4;
+
+      // The last committed entry of a bank cannot drain before its slot, one per bank per cycle
+      full_flush_drain_edge = -1000;
+      for (int b = 0; b < 3; b++) if (bank_next[b] - 1 > full_flush_drain_edge) full_flush_drain_edge = bank_next[b] - 1;
       last_activity_edge = at_edge;
     endfunction
 
@@ -1049,7 +1055,8 @@ package rwf_model_pkg;
       int expected;
       cycle = at_edge + 1;
 
-      must_low = (cycle == full_flush_edge + 1) || (sf_busy && cycle > sf_accept_edge) || (cycle == sf_done_cycle);
+      must_low = (cycle == full_flush_edge + 1) || (sf_busy && cycle > sf_accept_edge) || (cycle == sf_done_cycle)
+                 || (cycle > full_flush_edge && cycle <= full_flush_drain_edge);
       may_low = must_low || cycle <= full_flush_until || cycle == sf_done_cycle + 1 || cycle <= recovery_until;
 
       // Allow a shortage from before the last edge, because dec_ready is a register.

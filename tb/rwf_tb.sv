@@ -1734,6 +1734,23 @@ module rwf_tb;
     $display("commit stream: %0d decode stall cycles", model.stalled_cycles - stalls);
     wait_idle(4);
 
+    $display("PHASE DR-05 full flush right after a commit burst to one bank");
+    auto_commit = 0;
+    for (int k = 0; k < 6; k++) begin
+      group = pair(even_names[2 * k], -1, -1, even_names[2 * k + 1], -1, -1);
+      group.wb_latency[0] = 1;
+      group.wb_latency[1] = 1;
+      directed.push_back(group);
+    end
+    wait_presented();
+    cycles(6);
+    commit_request = 12;
+    while (commit_request > 0) cycles(1);
+    full_flush(model.rename_window);
+    auto_commit = 1;
+    for (int k = 0; k < 4; k++) directed.push_back(pair(-1, even_names[k], even_names[k + 4], -1, even_names[k + 8], 9));
+    wait_idle(4);
+
     $display("PHASE DR-05 spill right after a commit burst");
     auto_commit = 0;
     for (int k = 0; k < 6; k++) begin
