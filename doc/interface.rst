@@ -525,9 +525,12 @@ These points are fixed:
 - A spill or fill command straight after a reset needs no full flush first.
 - The limit of 12 ``pclk`` cycles for an APB transfer counts from the edge of
   the setup phase to the edge at which ``apb_pready`` is sampled high.
-- A transfer overlaps a clk reset when it is still pending four ``pclk``
-  cycles after the internal clk reset begins, or is set up during it. A read
-  that the clk side answered before the reset may end normally.
+- A transfer that is pending when the internal clk reset begins, or whose
+  setup phase lies within three ``pclk`` cycles after it begins, ends with
+  ``apb_pslverr`` high if it is still pending four ``pclk`` cycles after the
+  reset begins. A read that the clk side answered before the reset may end
+  normally. When pclk misses a reset of four clk cycles, a transfer set up
+  more than three ``pclk`` cycles after it began may end normally.
 
 Scan
 ----
