@@ -11,3 +11,8 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.1
 set_global_routing_layer_adjustment M7 0.15
+
+# Keep a fifth of each slew limit in hand in the repair after global routing
+# Sign-off's extraction read an inverter's ten loads at 0.356 ns against a limit of 0.32 ns, where the
+# routed design's own repair had found no pin over a limit.
+set ::env(SLEW_MARGIN) 20

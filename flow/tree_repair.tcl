@@ -46,6 +46,8 @@ foreach inst [$block getInsts] {
 if { ![llength $leaves] } { utl::error FLW 941 "clk has no ungated register leaf" }
 
 # Hang each macro on a copy of the nearest register leaf's driver
+# New nets never take the name of a cell: SPEF files share one name map between the two, and sign-off
+# then read 19 such clock nets as unextracted.
 # The copy shares the leaf driver's input, so the macro's clock pins see the same level of the tree,
 # and the same polarity, as the registers beside them. A buffer is made a BUFx12f of the same Vt,
 # because the two clock pins load it with 50 fF, and with the leaf's own size it came 45 ps late.
@@ -76,7 +78,7 @@ foreach macro_name $macros {
   if { [regexp {^BUF.*_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] } {
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
   }
-  set copy [odb::dbInst_create $block $master "store_clock_$index"]
+  set copy [odb::dbInst_create $block $master "store_clock_buffer_$index"]
   [$copy findITerm A] connect $input
   set net [odb::dbNet_create $block "store_clock_$index"]
   $net setSigType CLOCK
@@ -136,7 +138,7 @@ set delay_buffers {}
 set stages 0
 while { [mean_clock_arrival pclk slow] < $target - 10 && $stages < 40 } {
   set buffer [odb::dbInst_create $block $delay_cell "pclk_delay_$stages"]
-  set net [odb::dbNet_create $block "pclk_delay_$stages"]
+  set net [odb::dbNet_create $block "pclk_delayed_$stages"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   if { $head eq "NULL" } {
