@@ -24,7 +24,8 @@ their plusargs (see ``design.json``).
      - high
      - Each checkpoint keeps a drained-since mask. On restore, map entries
        whose tag drained after the checkpoint point at the store.
-     - ``test=checkpoints``
+     - ``test=checkpoints`` (restore behind a drain backlog of each target,
+       and from every checkpoint number)
    * - DR-02
      - A flushed group never commits, so its checkpoint is never freed.
        After eight window traps the next SAVE waits forever.
@@ -73,7 +74,8 @@ their plusargs (see ``design.json``).
      - high
      - The synchronized reset is ORed into every clock-gate enable. Each reset
        is held at least four cycles.
-     - ``test=reset_clk``; the four-state reset simulation is open
+     - ``test=reset_clk``; ``make xcheck`` (four-state simulation of the
+       netlist from X, no control output unknown after reset)
    * - DR-08
      - An APB read is in the bridge when rst_n asserts, the clk half loses the
        request, and ``apb_pready`` never rises.
@@ -89,15 +91,16 @@ their plusargs (see ``design.json``).
      - high
      - Every APB-visible register lives in the clk domain, and the bit is
        reserved in ``STATUS``. Spare flops sit on ungated clk leaves.
-     - ``test=errors`` checks that the reserved bit reads 0; the B0 change
-       itself is open
+     - ``test=errors`` checks that the reserved bit reads 0; the B0 change,
+       its equivalence proof and its bench cases are open
    * - DR-10
      - Resetting every checkpoint flop costs an AND gate on each of 7,840
        flops and pushes the block to about 58,000 cells.
      - high
      - Only control state is reset. ``RB_DEPTH`` is set from the first placed
        count after repair.
-     - cell counts in ``runs/``
+     - ``runs/a0-rb-depth.rst`` (cell counts at synthesis and placement,
+       ``RB_DEPTH`` 25)
    * - DR-11
      - About 480 sinks run free at idle, giving 13 to 17 % of full-load power
        against a 15 % limit.
@@ -105,11 +108,11 @@ their plusargs (see ``design.json``).
      - Input data registers sit behind leaf gates enabled by their port's
        valid. Only valid, ready and control flops and the spare flops run
        free.
-     - the idle-power script after the clock tree, open
+     - ``make idle-power`` (``test=parked`` against ``test=workload``)
    * - DR-12
      - On a 28 um spare grid the store block pushes a column of clusters out,
        leaving channel points 20.8 um or more from any cluster.
      - medium
      - Grid no coarser than 24 um, with clusters on both sides of the macro
        block at a vertical pitch that keeps the channel within 20 um.
-     - the spare-coverage script on the placed database, open
+     - ``make spares`` (largest distance from any core point to a cluster)
