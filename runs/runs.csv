@@ -1,3 +1,9 @@
 run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,core_um2,cells_synth,cells_placed,slvt_pct,record
 a0-place-1,RB_DEPTH 32,detailed placement,0 (worst +55.9),0,not judged (ideal clocks),GPL 0.100,not routed,22060,43536,50451,1.4,a0-place-1.rst
 a0-place-2,RB_DEPTH 32,detailed placement,0 (worst +74.5),0,+17.9 (ideal clocks),GPL 0.099; GRT 184 edges over adjusted capacity,not routed,22045,43536,50563,0.2,a0-place-2.rst
+a0-cts-1,"1b7a31d, RB_DEPTH 32",clock tree (chains in placement order),0 (worst +17.7),0,-57.8 before repair; 11141 hold buffers at the limit,not routed,not routed,22045,43536,50563,0.2,a0-cts-1.rst
+a0-cts-2,"1b7a31d, RB_DEPTH 32",clock tree (chains by clock leaf; pclk delayed),0 (worst +13.8),0,+15.0 (FF); 1751 hold buffers,not routed,not routed,22045,43536,51165,1.8,a0-cts-1.rst
+a0-grt-1,"1b7a31d, RB_DEPTH 32",global route (0.25 held back on every layer),0 (worst +13.8 at the tree),0,+15.0 (FF) at the tree,GRT 1656 tracks on 1623 edges,not routed,22045,43536,51165,1.8,a0-route-1.rst
+a0-route-1,"fe2edaf, RB_DEPTH 24",detailed route (no macro gaps; M6 not held back),0 (worst +18.1 at the tree),0,+15.1 (FF) at the tree,GRT 1 track,1072 (router stopped),21473,42640,49232,1.9,a0-route-1.rst
+a0-route-2,"fe2edaf, RB_DEPTH 24",final (4.32 um macro gaps; M6 0.1; M8/M9 straps 1.0 apart),0 (worst +74.3 extracted),0,+15.1 (FF extracted),GRT 3 tracks,14 (M8/M9 straps) then 0,21473,42640,49368,1.5,a0-route-1.rst
+a0-signoff-1,"84c98ba, RB_DEPTH 25",GDS and full sign-off (FAIL: ir; electrical; structure; crossings),0 (worst +86.2 sign-off),0,+14.6 (FF sign-off),GRT 1 track,0 router; 0 drc,21681,43718,50920,1.9,a0-signoff-1.rst
