@@ -1,1 +1,94 @@
 # Own checks that the sign-off command does not make
+
+CHECKS := build/checks
+CHECK_THREADS := 4
+
+# Latest layout with stitched chains, and the chain list that belongs to it
+LAYOUT_STAGES := final routed global_route cts placed
+LAYOUT_DB ?= $(firstword $(foreach stage,$(LAYOUT_STAGES),$(wildcard $(BUILD)/$(stage).odb)))
+SCAN_CHAIN_LIST ?= $(if $(filter %/placed.odb,$(LAYOUT_DB)),$(BUILD)/scan_chains.txt,$(BUILD)/scan_chains_cts.txt)
+LAYOUT_SPEF ?= $(if $(filter %/final.odb,$(LAYOUT_DB)),$(wildcard $(BUILD)/final.spef))
+LAYOUT := $(CHECKS)/layout
+
+KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CELL_MODELS := $(CHECKS)/cells
+MACRO_MODELS := models/fakeregfile_64x64.sv
+RTL_MODELS := models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
+
+.PHONY: check-layout check-cells
+
+# Copy the layout, so that a flow run beside the checks changes nothing under them
+check-layout: THREADS := $(CHECK_THREADS)
+check-layout:
+	@test -f "$(LAYOUT_DB)" || { echo "check-layout: no layout database in $(BUILD)"; exit 1; }
+	@test -f "$(SCAN_CHAIN_LIST)" || { echo "check-layout: no chain list $(SCAN_CHAIN_LIST)"; exit 1; }
+	@rm -rf $(LAYOUT) && mkdir -p $(LAYOUT)
+	@cp $(LAYOUT_DB) $(LAYOUT)/source$(suffix $(LAYOUT_DB))
+	@cp $(SCAN_CHAIN_LIST) $(LAYOUT)/scan_chains.txt
+	@$(if $(LAYOUT_SPEF),cp $(LAYOUT_SPEF) $(LAYOUT)/layout.spef,true)
+	@RWF_IN=$(LAYOUT)/source$(suffix $(LAYOUT_DB)) RWF_NETLIST=$(LAYOUT)/netlist.v RWF_DEF=$(LAYOUT)/layout.def \
+	  $(call run_layout,scripts/write_layout.tcl) > $(LAYOUT)/write.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT)/write.log; exit 1; }
+	@echo "$(LAYOUT_DB) ($$(sha256sum < $(LAYOUT_DB) | cut -c1-12)), chains $(SCAN_CHAIN_LIST)," \
+	  "$(if $(LAYOUT_SPEF),SPEF $(LAYOUT_SPEF),no SPEF), commit $$(git rev-parse --short HEAD)" > $(LAYOUT)/source.txt
+	@echo "check-layout: $$(cat $(LAYOUT)/source.txt)"
+
+# Give every flavor of the kit's cells a simulation model, since the kit ships RVT models only
+check-cells:
+	@test -n "$(KIT_CELL_MODELS)" || { echo "check-cells: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(CELL_MODELS)
+	@for file in $(KIT_CELL_MODELS); do \
+	  for flavor in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$file > $(CELL_MODELS)/$$(basename $$file .v)_$$flavor.v; \
+	  done; \
+	done
+
+# Scan shift through every chain
+.PHONY: scan-shift scan-shift-run scan-shift-bad
+SCAN_NETLIST ?= $(LAYOUT)/netlist.v
+SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
+SCAN_DIR ?= $(CHECKS)/scan_shift
+scan-shift: check-layout check-cells
+	@$(MAKE) --no-print-directory scan-shift-run
+
+scan-shift-run:
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --cells $(CELL_MODELS) \
+	  --models $(MACRO_MODELS) --out $(SCAN_DIR)
+	$(call run_sim,scan_bench,$(SCAN_DIR)/files.f,$(SCAN_DIR)/simulation.log)
+	python3 scripts/scan_shift.py judge --out $(SCAN_DIR) --log $(SCAN_DIR)/simulation.log
+
+scan-shift-bad: check-cells
+	@echo "scan-shift on tests/cases/scan_shift_bad: the check must fail"
+	@if $(MAKE) --no-print-directory scan-shift-run SCAN_NETLIST=tests/cases/scan_shift_bad/netlist.v \
+	  SCAN_CHAINS=tests/cases/scan_shift_bad/scan_chains.txt SCAN_DIR=$(CHECKS)/scan_shift_bad; \
+	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
+
+# Four-state reset check, on the netlist and on the RTL
+.PHONY: xcheck xcheck-run xcheck-bad
+XCHECK_REPLACE ?=
+xcheck: check-layout check-cells
+	python3 scripts/xcheck.py prepare --netlist $(LAYOUT)/netlist.v --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	  --out $(CHECKS)/xcheck/netlist
+	$(call run_sim,xcheck_bench,$(CHECKS)/xcheck/netlist/files.f,$(CHECKS)/xcheck/netlist/simulation.log)
+	python3 scripts/xcheck.py judge --log $(CHECKS)/xcheck/netlist/simulation.log
+	@$(MAKE) --no-print-directory xcheck-run XCHECK_DIR=$(CHECKS)/xcheck/rtl
+
+xcheck-run:
+	python3 scripts/xcheck.py prepare --design design.json --models $(RTL_MODELS) --out $(XCHECK_DIR) \
+	  $(if $(XCHECK_REPLACE),--replace $(XCHECK_REPLACE))
+	$(call run_sim,xcheck_bench,$(XCHECK_DIR)/files.f,$(XCHECK_DIR)/simulation.log)
+	python3 scripts/xcheck.py judge --log $(XCHECK_DIR)/simulation.log
+
+xcheck-bad:
+	@echo "xcheck on the RTL with tests/cases/xcheck_bad/rwf_reset_sync.sv: the check must fail"
+	@if $(MAKE) --no-print-directory xcheck-run XCHECK_DIR=$(CHECKS)/xcheck_bad \
+	  XCHECK_REPLACE=tests/cases/xcheck_bad/rwf_reset_sync.sv; \
+	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
+
+# Every check, and every check on its bad input
+.PHONY: checks checks-bad
+checks: scan-shift xcheck
+checks-bad: scan-shift-bad xcheck-bad
+
+# This file is included ahead of the Makefile's own rules, so give the choice of default goal back
+.DEFAULT_GOAL :=
