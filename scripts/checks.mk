@@ -85,10 +85,30 @@ xcheck-bad:
 	  XCHECK_REPLACE=tests/cases/xcheck_bad/rwf_reset_sync.sv; \
 	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
 
+# SLVT share of the cells, in the layout and in its netlist
+.PHONY: slvt slvt-bad
+slvt: check-layout
+	python3 scripts/slvt_share.py $(LAYOUT)/layout.def $(LAYOUT)/netlist.v
+
+slvt-bad:
+	@echo "slvt on tests/cases/slvt_bad: the check must fail"
+	@if python3 scripts/slvt_share.py tests/cases/slvt_bad/design.def; \
+	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
+
+# Spare-cell share and reach
+.PHONY: spares spares-bad
+spares: check-layout
+	python3 scripts/spares.py --def $(LAYOUT)/layout.def --lefs $(LEFS)
+
+spares-bad:
+	@echo "spares on tests/cases/spares_bad: the check must fail"
+	@if python3 scripts/spares.py --def tests/cases/spares_bad/design.def --lefs $(LEFS); \
+	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
+
 # Every check, and every check on its bad input
 .PHONY: checks checks-bad
-checks: scan-shift xcheck
-checks-bad: scan-shift-bad xcheck-bad
+checks: scan-shift xcheck slvt spares
+checks-bad: scan-shift-bad xcheck-bad slvt-bad spares-bad
 
 # This file is included ahead of the Makefile's own rules, so give the choice of default goal back
 .DEFAULT_GOAL :=
