@@ -105,10 +105,52 @@ spares-bad:
 	@if python3 scripts/spares.py --def tests/cases/spares_bad/design.def --lefs $(LEFS); \
 	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
 
+# Idle standard-cell power against full load
+.PHONY: idle-power idle-power-report idle-power-bad
+POWER := $(CHECKS)/power
+POWER_SDC ?= $(SDC)
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) $(LIB_DIR)/fakeregfile_64x64.lib
+idle-power: check-layout check-cells
+	python3 scripts/activity.py prepare --netlist $(LAYOUT)/netlist.v --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	  --out $(POWER)
+	$(call run_sim,rwf_tb activity_dump,$(POWER)/files.f,$(POWER)/workload.log,+test=workload +activity_vcd=$(POWER)/workload.vcd)
+	$(call run_sim,rwf_tb activity_dump,$(POWER)/files.f,$(POWER)/parked.log,+test=parked +activity_vcd=$(POWER)/parked.vcd)
+	@$(MAKE) --no-print-directory idle-power-report POWER_DIR=$(POWER) POWER_NETLIST=$(LAYOUT)/netlist.v \
+	  POWER_DEF=$(LAYOUT)/layout.def POWER_SPEF=$(if $(LAYOUT_SPEF),$(LAYOUT)/layout.spef)
+
+# Window each run: full load while the decoder offers groups, idle between the APB accesses of the parked run
+POWER_REPORT = RWF_LIBS="$(TYPICAL_LIBS)" RWF_LEFS="$(LEFS)" RWF_DEF=$(POWER_DEF) RWF_SPEF="$(POWER_SPEF)" \
+  RWF_SDC=$(POWER_SDC) RWF_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl RWF_EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  RWF_SCOPE=rwf_tb/dut timeout 3600 openroad -no_init -no_splash -threads 2 -exit scripts/power.tcl
+idle-power-report:
+	python3 scripts/activity.py saif --vcd $(POWER_DIR)/workload.vcd --bench-log $(POWER_DIR)/workload.log \
+	  --netlist $(POWER_NETLIST) --cells $(CELL_MODELS) --models $(MACRO_MODELS) --window high:dec_valid \
+	  --out $(POWER_DIR)/workload.saif
+	python3 scripts/activity.py saif --vcd $(POWER_DIR)/parked.vcd --bench-log $(POWER_DIR)/parked.log \
+	  --netlist $(POWER_NETLIST) --cells $(CELL_MODELS) --models $(MACRO_MODELS) --window low:apb_psel \
+	  --out $(POWER_DIR)/parked.saif
+	@echo "idle-power: power of both windows, side by side, at 2 threads each"
+	@RWF_SAIF=$(POWER_DIR)/workload.saif $(POWER_REPORT) > $(POWER_DIR)/workload_power.txt 2>&1 & full=$$!; \
+	RWF_SAIF=$(POWER_DIR)/parked.saif $(POWER_REPORT) > $(POWER_DIR)/parked_power.txt 2>&1 & idle=$$!; \
+	wait $$full; full_status=$$?; wait $$idle; idle_status=$$?; \
+	for run in workload parked; do grep -E "^(power:|Total|Macro)" $(POWER_DIR)/$${run}_power.txt | sed "s/^/$$run: /"; done; \
+	if [ $$full_status -ne 0 ] || [ $$idle_status -ne 0 ]; then \
+	  tail -n 5 $(POWER_DIR)/workload_power.txt $(POWER_DIR)/parked_power.txt; exit 1; fi
+	python3 scripts/idle_power.py --full $(POWER_DIR)/workload_power.txt --idle $(POWER_DIR)/parked_power.txt
+
+idle-power-bad: check-cells
+	@echo "idle-power on tests/cases/idle_power_bad: the check must fail"
+	@rm -rf $(CHECKS)/idle_power_bad && mkdir -p $(CHECKS)/idle_power_bad
+	@cp tests/cases/idle_power_bad/*.vcd tests/cases/idle_power_bad/*.log $(CHECKS)/idle_power_bad/
+	@if $(MAKE) --no-print-directory idle-power-report POWER_DIR=$(CHECKS)/idle_power_bad \
+	  POWER_NETLIST=tests/cases/idle_power_bad/netlist.v POWER_DEF=tests/cases/idle_power_bad/design.def \
+	  POWER_SDC=tests/cases/idle_power_bad/design.sdc POWER_SPEF=; \
+	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
+
 # Every check, and every check on its bad input
 .PHONY: checks checks-bad
-checks: scan-shift xcheck slvt spares
-checks-bad: scan-shift-bad xcheck-bad slvt-bad spares-bad
+checks: scan-shift xcheck slvt spares idle-power
+checks-bad: scan-shift-bad xcheck-bad slvt-bad spares-bad idle-power-bad
 
 # This file is included ahead of the Makefile's own rules, so give the choice of default goal back
 .DEFAULT_GOAL :=

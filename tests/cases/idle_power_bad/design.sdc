@@ -1,0 +1,5 @@
+# Counter for the idle-power check case
+
+create_clock -name clk -period 1111 [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
