@@ -3,7 +3,7 @@
 module rwf
     import rwf_pkg::*;
 #(
-    parameter int RB_DEPTH = 25
+    parameter int RB_DEPTH = 24
 ) (
     // Clocks, resets and scan
     input  logic         clk,

@@ -42,12 +42,6 @@ from = ["rst_n", "preset_n"]
 modes = ["func"]
 reason = "rst_n and preset_n are asynchronous board resets; each enters rwf_reset_sync in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "preset_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are ordinary chain flops and the resets are held by the tester"
-
 # APB bridge: four-phase handshake, each direction through rwf_sync
 [[crossing]]
 scheme = "synchroniser"
@@ -70,6 +64,35 @@ reason = "the scan chain that passes from pclk to clk holds the last pclk bit in
 what = "unread_input"
 names = ["sf_rdata_poison"]
 reason = "A0 does not read the fill poison flag; B0 wires it to the fill-error bit by a metal-only change"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and the interface ignores the byte address bits below the word"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts a transfer from apb_psel and holds it until apb_pready, so a setup phase missed in reset still starts from the access phase"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+         "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]",
+         "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable bit above bit 1"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the RTL selects nothing by scan_mode; it sets the test modes in the constraints, and scan_en drives shift and every clock-gate test enable"
+
+[[allow]]
+what = "unread_input"
+names = ["dec_op_valid[0]"]
+reason = "the interface requires slot 0 to hold an operation in every offered group, so only slot 1's bit is read"
 
 # Scan added by the layout flow
 [[inserted]]
