@@ -116,7 +116,7 @@ offers a split group every cycle sees ``dec_ready`` low one cycle in two.
 Rename buffer
 ~~~~~~~~~~~~~
 
-The rename buffer holds ``RB_DEPTH`` entries (24 to 40 allowed, 25 set; see
+The rename buffer holds ``RB_DEPTH`` entries (24 to 40 allowed, 24 set; see
 Sizes).
 Each holds 64 bits of data, its destination register and one of the states
 free, allocated, written and committed. Entries are allocated in order from
@@ -275,9 +275,9 @@ Sizes
 ~~~~~
 
 The planned size is 50,000 cells as placed. With the per-bank drain the block
-placed at 54,160 cells at ``RB_DEPTH`` 32, 8 % over, and at 49,232 at depth
-24, about 616 cells an entry. ``RB_DEPTH`` is therefore set to 25, the
-setting of its range that comes nearest the plan (``runs/a0-rb-depth.rst``).
+placed at 54,160 cells at ``RB_DEPTH`` 32 (8 % over), at 50,920 at depth 25
+and at 49,368 at depth 24. ``RB_DEPTH`` is therefore set to 24, the setting of
+its range that comes nearest the plan (``runs/a0-rb-depth.rst``).
 
 Each macro is 8.36 um x 28.0 um (234.1 um2), so the eight take 1,873 um2. At
 the planned 50,000 cells and an average standard cell of about 0.164 um2, the
