@@ -135,6 +135,23 @@ macros alone. The slew fault is the scan_en tree, which the flow's repairs leave
 modes hold ``scan_en`` by case analysis; ``repair_design -case_ports`` after global routing would
 reach it.
 
+After the run
+-------------
+
+Two of the failing items were closed without a new layout, checked with ``--only structure`` and
+``--only crossings`` on the same database (commit f759c0c):
+
+- 35 of the 36 unread inputs are listed under ``[[allow]]`` with their reasons (byte address bits,
+  ``apb_penable``, write data above bit 1, ``scan_mode``, ``dec_op_valid[0]``). ``apb_pwdata[1]``
+  stays open: B0 needs that write data bit for the fill-error clear, and synthesis dropped its
+  capture because A0 gives it no load.
+- The shift-mode crossing entry for the resets was removed, and crossings then passes.
+
+The RTL then went back from ``RB_DEPTH`` 25 to 24 (``runs/a0-rb-depth.rst``). ``make final`` on
+that RTL gave 49,368 placed cells and the same routed timing as run a0-route-2 (+74.3 ps setup at
+SS and +15.1 ps hold at FF, by the flow's own extraction). A whole sign-off run on it has not been
+made yet.
+
 Picture
 -------
 
