@@ -267,7 +267,13 @@ core.
 - North: APB bridge and registers, clock and reset entry, scan ports.
 
 The macros obstruct M1 to M4, so the read data of the column farther from
-the channel crosses the other column on M5 to M7. The channel gets soft
+the channel crosses the other column on M5 to M7. Bank 0 is the west column
+(mirrored) and bank 1 the east column, with lane 0 at the top of each. The
+channel between them is 14 um wide, and a 20 um strip at the east edge holds
+the operand logic. The macros of a column stand 4.32 um (eight rows) apart,
+under soft blockages, so that the wires from the rename buffer and the drain
+can cross the store eastward on M2, M4 and M6 as well. Without these gaps
+global routing overflowed at the west edge of the store. The channel gets soft
 blockages, and the spill and fill and operand logic are kept out of its
 mouths.
 
@@ -295,13 +301,22 @@ IR-drop analysis, and the static drop must stay within 3 % per rail. Because
 the core's grid adds its own drop above the block's pins, the 3 % is shared
 between the levels.
 
+The core's M8 and M9 grid is taken at a 21.6 um pitch, and the M7 straps are
+0.544 um wide at a 10.8 um pitch. The M8 and M9 straps stand 1.0 um apart, as
+the technology LEF asks beside wide wires. The drop is computed with one feed
+point for each bump, each rail's bumps 43.2 um apart on the M9 straps.
+
 Scan and spares
 ~~~~~~~~~~~~~~~
 
 Every flop is a scan flop. The flops are stitched into 16 chains, balanced to
-within one flop, by location after a first global placement. A chain passes
-between clk and pclk through a lockup latch, and no chain ends on a
-synchronizer's first stage.
+within one flop, by location after a first global placement, and each chain
+is stitched again in clock-tree order after the tree, which keeps its flops
+and cuts the hold buffers of shift. The pclk flops come first, and the one
+chain that passes from pclk to clk does so through a lockup latch
+(``scan_lockup_0``). No chain ends on a synchronizer's first stage. In shift
+both clock pins come from one source, so pclk is delayed by a buffer chain to
+the latency of clk.
 
 Spare gates and spare scan flops take about 2 % of the cell area, in clusters
 on a grid no coarser than 24 um. On a square grid of pitch p the farthest
