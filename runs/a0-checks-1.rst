@@ -25,24 +25,28 @@ Target                   What it does
 Results
 -------
 
-The placed database was ``placed.odb`` 00a7ae35e78b (chains from ``scan_chains.txt``, checked at
-commit 65dbe1c). The final database was ``final.odb`` fc09bc58aa9e (chains from
-``scan_chains_cts.txt``, no SPEF, checked at commits ddb6f9a and 2df85b7).
+The first two columns come from the ``RB_DEPTH`` 25 RTL: ``placed.odb`` 00a7ae35e78b with the chains
+of ``scan_chains.txt`` (checked at commit 65dbe1c), and ``final.odb`` fc09bc58aa9e with those of
+``scan_chains_cts.txt`` and no SPEF (checked at ddb6f9a and 2df85b7). The last column is the
+``final.odb`` 9ea6e5362dfe of the ``RB_DEPTH`` 24 RTL, checked with ``make checks`` at 2331561.
 
-===================================  ========================  ========================  ===============  =======
-Figure                               placed                    final                     Limit            Run
-===================================  ========================  ========================  ===============  =======
-Scan chains, flops each              877 to 878 (14,044)       877 to 878 (14,044)       within one flop  8 s
-Chains shifting through, measured    16 of 16                  16 of 16                  all              
-Control outputs X or Z after reset   none (netlist and RTL)    none (netlist and RTL)    none             9 s
-SLVT share of cells                  1.93 % (982 of 50,920)    2.90 % (1,580 of 54,543)  32 %             10 s
-Spare area of cell area              1.76 % (162.1 um2)        1.67 % (162.1 um2)        1.5 % to 3 %     9 s
-Farthest core point from a cluster   20.51 um                  20.51 um                  20 um            
-Idle standard-cell power             7.7 % (0.693 mW of        14.7 % (1.410 mW of       15 %             11 min
-                                     8.944 mW), estimate       9.582 mW)
-===================================  ========================  ========================  ===============  =======
+===================================  ==================  ==================  ==================  ===============
+Figure                               placed, depth 25    final, depth 25     final, depth 24     Limit
+===================================  ==================  ==================  ==================  ===============
+Scan chains, flops each              877 to 878          877 to 878          872                 within one flop
+Chains shifting through, measured    16 of 16            16 of 16            16 of 16            all
+Control outputs X or Z after reset   none                none                none                none
+SLVT share of cells                  1.93 %              2.90 %              3.52 %              32 %
+Spare area of cell area              1.76 %              1.67 %              1.55 %              1.5 % to 3 %
+Farthest core point from a cluster   20.51 um            20.51 um            20.38 um            20 um
+Idle standard-cell power             7.7 %, estimate     14.7 %              14.8 %              15 %
+===================================  ==================  ==================  ==================  ===============
 
-Chains 12 to 15 hold an odd number of flops and invert, since ``SDFHx1`` has only ``QN``. The check
+The reset check passes on the netlist and on the RTL alike. On the final database of depth 25,
+``make scan-shift`` took 8 s, ``xcheck`` 9 s, ``slvt`` 10 s, ``spares`` 9 s and ``idle-power``
+11 to 13 min, most of it in OpenROAD's ``report_power``. ``make checks`` took 11 min at depth 24.
+
+At depth 25, chains 12 to 15 hold an odd number of flops and invert, since ``SDFHx1`` has only ``QN``. The check
 takes the polarity from the netlist and then sees it in the simulation::
 
     scan-shift: chain 12: shifts through in 877 cycles, inverting (netlist 877 flops, inverting; list 877)
@@ -51,7 +55,7 @@ takes the polarity from the netlist and then sees it in the simulation::
 Spare reach
 -----------
 
-The spare check fails by 0.51 um on both databases::
+The spare check fails by 0.51 um on both databases of depth 25::
 
     spares: 90 clusters, 1305 spare cells, 162.1 um2 of 9710.2 um2 of standard cells: 1.67% (limits 1.5% to 3%)
     spares: the farthest core point (135.01, 2.16) um lies 20.51 um from the middle of a cluster (limit 20 um)
@@ -59,7 +63,8 @@ The spare check fails by 0.51 um on both databases::
 The point is the south end of the store channel, on the edge of the core. The flow places the
 cluster columns beside the store from the store's lower edge up, and its own reach check samples
 the channel only between the store's lower and upper edges, so the 2.16 um of core below the store
-is not covered. A first cluster row at the core edge on both sides of the store, or the flow's
+is not covered. At depth 24 the worst point is the north end of the channel, (134.11, 130.68) um,
+at 20.38 um, for the same reason. A first cluster row at the core edge on both sides of the store, or the flow's
 reach check extended to the core edge, would close it. The miss is listed in ``signoff/pending``.
 
 The distance is measured to the middle of each cluster, as the flow's own check measures it. The
@@ -71,6 +76,8 @@ Idle power
 Each run is windowed: full load is the longest stretch with ``dec_valid`` high in the workload run
 (1,351 clk cycles), and idle is the longest stretch without an APB access in the parked run (1,998
 clk cycles). The macros are left out of both figures. The SAIF files annotate every pin.
+
+The table gives the databases of depth 25.
 
 =====================  =============  =============  =============  =============
 Standard cells (mW)    placed, full   placed, idle   final, full    final, idle
@@ -86,7 +93,8 @@ charging of the clock wiring has no driving cell and is not counted. That is why
 (7.7 %) is an estimate and too low. On the final database the parasitics are extracted from the
 routed DEF with the platform's rules, the clocks are propagated, and the tree's free-running leaves
 (the valid, ready and control flops and the spare flops) give half of the idle power. The final
-figure passes with 0.3 points to spare, so a larger ungated tree in a later route would break it.
+figure passes with 0.3 points to spare (0.2 at depth 24, 1.383 of 9.347 mW), so a larger ungated
+tree in a later route would break it. The spare share at depth 24 is also close to its lower limit.
 
 Bad inputs
 ----------
