@@ -7,3 +7,4 @@ a0-grt-1,"1b7a31d, RB_DEPTH 32",global route (0.25 held back on every layer),0 (
 a0-route-1,"fe2edaf, RB_DEPTH 24",detailed route (no macro gaps; M6 not held back),0 (worst +18.1 at the tree),0,+15.1 (FF) at the tree,GRT 1 track,1072 (router stopped),21473,42640,49232,1.9,a0-route-1.rst
 a0-route-2,"fe2edaf, RB_DEPTH 24",final (4.32 um macro gaps; M6 0.1; M8/M9 straps 1.0 apart),0 (worst +74.3 extracted),0,+15.1 (FF extracted),GRT 3 tracks,14 (M8/M9 straps) then 0,21473,42640,49368,1.5,a0-route-1.rst
 a0-signoff-1,"84c98ba, RB_DEPTH 25",GDS and full sign-off (FAIL: ir; electrical; structure; crossings),0 (worst +86.2 sign-off),0,+14.6 (FF sign-off),GRT 1 track,0 router; 0 drc,21681,43718,50920,1.9,a0-signoff-1.rst
+a0-final-24,"f759c0c, RB_DEPTH 24",GDS; sign-off placement slack electrical (pass),0 (worst +74.3 extracted; sign-off slack pass),0,+15.1 (FF extracted; sign-off slack pass),GRT 3 tracks,0 router,21473,42640,49368,1.5,a0-signoff-1.rst
