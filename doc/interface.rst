@@ -193,30 +193,31 @@ Let edge a be the edge at which a group is accepted. The block renames the
 group and loads its operands into the operand registers at edge ``a + L``,
 and the group is presented on ``opd_*`` in the cycle after edge ``a + L``,
 that is, sampled at edge ``a + L + 1``. The latency ``L`` is 4 when the group
-renames at once, and at most 5 in sustained operation. A group renames later
-than at once only in these cases:
+renames at once. A group renames later only when it is split, in one of
+these cases, and then slot 1 renames alone in the next cycle with ``L`` = 5:
 
-==========================================================  ===============
-Case                                                        Extra cycles
-==========================================================  ===============
-both operations are SAVE or RESTORE: slot 1 renames alone    1 for slot 1
-  in the next cycle
-slot 1 reads the destination of a SAVE or RESTORE in slot 0  1 for slot 1
-  (the group is split)
-the group needs a checkpoint and none is free                until one is
-the rename buffer lacks entries for the group's destinations until freed
-==========================================================  ===============
+- both operations are SAVE or RESTORE
+- slot 1 reads the destination of a SAVE or RESTORE in slot 0
+
+No operation has a latency above 5. The block accepts a group only when it
+can rename it at once, so a group never waits inside the block for a
+checkpoint or a rename-buffer entry.
 
 A split group is presented in two cycles: the first with only ``opd_valid[0]``
 high and the second with only ``opd_valid[1]`` high. Slot positions, lanes
 and tags keep their places. Groups are presented in the order in which they
 were accepted, and a presented cycle never holds operations of two groups.
 
-``dec_ready`` is a register output. It is low while the clk domain is in
-reset, from the cycle after a full flush until the committed entries have
-drained, and while the spill and fill engine holds the store. Otherwise it
-stays high while free entries and free checkpoints suffice for the groups
-that it has accepted. A checkpoint flush does not lower it.
+``dec_ready`` is a register output. It is low:
+
+- while the clk domain is in reset
+- from the cycle after a full flush until the committed entries have drained
+- while the spill and fill engine holds the store
+- in the cycle after a group that is split has been accepted
+- unless at least two free rename-buffer entries and two free checkpoints
+  remain once every group accepted before has renamed
+
+Otherwise it is high. A checkpoint flush does not lower it.
 
 Dependences inside a group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,9 +498,7 @@ accept each of them:
 Event                                            Allowed timing
 ===============================================  ==============================
 ``dec_ready`` after resources free up            may stay low one more cycle,
-                                                 because it is a register; it
-                                                 also drops while two groups
-                                                 wait in the skid buffer
+                                                 because it is a register
 reuse of a released checkpoint or a flushed      from the edge after the
 entry                                            release or flush, or one edge
                                                  later
