@@ -324,9 +324,13 @@ point lies p / sqrt(2) from a cluster, 17.0 um at 24 um. The store block (two
 8.36 um columns and the channel) keeps clusters out, so clusters stand on both
 of its sides. A point in the middle of the channel lies about 15.5 um east or
 west of the nearest cluster column, so the vertical pitch v of those clusters
-must satisfy sqrt(15.5^2 + (v/2)^2) <= 20 um, that is v <= 25 um. Each cluster
-has one or two spare flops on an ungated clk leaf, so a B0 sticky bit never
-misses a clear, and they are in the scan chains from A0 on.
+must satisfy sqrt(15.5^2 + (v/2)^2) <= 20 um, that is v <= 25 um. The store
+reaches to within a grid pitch of the south and north core edges, so these
+columns run on to the core edge, and the ends of the channel are reached as
+well as its middle. Each cluster has one or two spare flops on an ungated clk
+leaf, so a B0 sticky bit never misses a clear, and they are in the scan chains
+from A0 on. Two more spare scan flops are clocked by pclk and placed beside the
+bridge's pclk flops, for a change on the APB side.
 
 Margins
 ~~~~~~~

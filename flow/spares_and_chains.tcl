@@ -88,10 +88,15 @@ for { set j 0 } { $j < $rows } { incr j } {
 }
 set across [expr { ($store_ux - $store_lx) / 2 + $side_gap }]
 set side_pitch [expr { min($pitch, 0.9 * 2 * sqrt($::env(RWF_SPARE_REACH) ** 2 - $across ** 2)) }]
-set side_rows [expr { int(ceil(($store_uy - $store_ly) / $side_pitch)) }]
-set side_step [expr { ($store_uy - $store_ly) / $side_rows }]
+
+# Run the side columns on to the core edge where the store comes within a grid pitch of it, so that
+# the ends of the channel are reached as well as its middle.
+set side_ly [expr { $store_ly - $core_ly < $pitch ? $core_ly : $store_ly }]
+set side_uy [expr { $core_uy - $store_uy < $pitch ? $core_uy : $store_uy }]
+set side_rows [expr { int(ceil(($side_uy - $side_ly) / $side_pitch)) }]
+set side_step [expr { ($side_uy - $side_ly) / $side_rows }]
 for { set j 0 } { $j < $side_rows } { incr j } {
-  set y [expr { $store_ly + ($j + 0.5) * $side_step }]
+  set y [expr { $side_ly + ($j + 0.5) * $side_step }]
   lappend centres [list [expr { $store_lx - $side_gap }] $y] [list [expr { $store_ux + $side_gap }] $y]
 }
 
@@ -217,9 +222,45 @@ foreach centre $centres {
   incr cluster
 }
 
+# Put two spare flops on pclk beside the bridge
+# Every other spare flop is on clk, and a metal-only change of the APB side may need a pclk flop.
+set sum_x 0.0
+set sum_y 0.0
+set pclk_sinks 0
+foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
+  set box [[$iterm getInst] getBBox]
+  set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+  set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  incr pclk_sinks
+}
+if { $pclk_sinks == 0 } { utl::error FLW 924 "pclk drives no cell" }
+set x [um [expr { $sum_x / $pclk_sinks }]]
+set y [um [expr { $sum_y / $pclk_sinks }]]
+set nearby {}
+foreach box [concat $fixed $taken] {
+  lassign $box lx ly ux uy
+  if { $ux > [dbu [expr { $x - 25 }]] && $lx < [dbu [expr { $x + 25 }]] \
+    && $uy > [dbu [expr { $y - 10 }]] && $ly < [dbu [expr { $y + 10 }]] } { lappend nearby $box }
+}
+set tie [place_spare spare_pclk_tie $spare_tie $x $y]
+set tie_net [odb::dbNet_create $block spare_pclk_low]
+[$tie findITerm L] connect $tie_net
+$tie setDoNotTouch 1
+set pclk_net [[$block findBTerm pclk] getNet]
+for { set k 0 } { $k < 2 } { incr k } {
+  set flop [place_spare spare_pclk_flop_$k $spare_flop $x $y]
+  [$flop findITerm D] connect $tie_net
+  [$flop findITerm CLK] connect $pclk_net
+  [$flop findITerm SE] connect $enable_net
+  lappend spare_flops $flop
+}
+$tie_net setDoNotTouch 1
+incr spare_count 3
+puts [format "Spares: two pclk flops at (%.1f, %.1f) beside %d pclk sinks" $x $y $pclk_sinks]
+
 # Check the channel's reach
-# Every point of the channel between the columns must lie within 20 um of the middle of a placed
-# cluster.
+# Every point of the channel between the columns, from end to end, must lie within 20 um of the
+# middle of a placed cluster.
 set channel_lx 1e9
 set channel_ux -1e9
 foreach box $macro_boxes {
@@ -228,7 +269,7 @@ foreach box $macro_boxes {
   if { $lx > ($store_lx + $store_ux) / 2 } { set channel_ux [expr { max($channel_ux, $lx) }] }
 }
 set worst 0.0
-for { set y $store_ly } { $y <= $store_uy } { set y [expr { $y + 0.5 }] } {
+for { set y $side_ly } { $y <= $side_uy } { set y [expr { $y + 0.5 }] } {
   foreach x [list $channel_lx [expr { ($channel_lx + $channel_ux) / 2 }] $channel_ux] {
     set nearest 1e9
     foreach centre $placed_centres {

@@ -12,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout import PHYSICAL, Def, LayoutError, read_lefs
 
 SPARE = re.compile(r"^spare_(\d+)_")
+SPARE_FLOPS = re.compile(r"^spare_pclk_")
 COARSE_UM = 0.5
 FINE_UM = 0.05
 
@@ -69,6 +70,7 @@ def main():
     # Sum the standard-cell area and gather the clusters
     cell_area = 0.0
     spare_area = 0.0
+    loose = 0
     members = defaultdict(list)
     for component in layout.components:
         master = masters.get(component["master"])
@@ -81,7 +83,10 @@ def main():
         width, height = master["size"]
         cell_area += width * height
         spare = SPARE.match(component["name"])
-        if spare:
+        if SPARE_FLOPS.match(component["name"]):
+            spare_area += width * height
+            loose += 1
+        elif spare:
             if component["place"] is None:
                 problems.append(f"spare {component['name']} is not placed")
                 continue
@@ -101,8 +106,8 @@ def main():
 
     # Hold the share and the reach to their limits
     share = 100 * spare_area / cell_area
-    cells = sum(len(points) for points in members.values())
-    say(f"{len(members)} clusters, {cells} spare cells, {spare_area:.1f} um2 of {cell_area:.1f} um2 of standard cells: "
+    cells = sum(len(points) for points in members.values()) + loose
+    say(f"{len(members)} clusters and {loose} cells beside the bridge, {cells} spare cells, {spare_area:.1f} um2 of {cell_area:.1f} um2 of standard cells: "
         f"{share:.2f}% (limits {args.share_min:g}% to {args.share_max:g}%)")
     if not args.share_min <= share <= args.share_max:
         problems.append(f"spare share {share:.2f}% lies outside {args.share_min:g}% to {args.share_max:g}%")
