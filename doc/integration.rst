@@ -76,3 +76,11 @@ Test
 
 Scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Hold ``scan_mode``
 and ``scan_en`` low in function.
+
+In capture, the tester must pulse ``clk`` and ``pclk`` in separate cycles,
+never in the same one. The paths between the two clocks are timed in no mode:
+in function the clocks are asynchronous, and shift times only the chains. If
+one capture pulse reached both clocks, a path from a pclk flop to a clk flop
+(or back) could race the other clock's later arrival, and a good part would
+fail its patterns at any tester speed. Generate patterns with one capture
+clock for each cycle, so that each such path has a whole tester cycle.

@@ -536,4 +536,5 @@ Scan
 
 In the mode ``shift`` (``scan_mode`` and ``scan_en`` high) both clock pins are
 driven from one tester source at 100 MHz, and 16 chains shift from
-``scan_in[i]`` to ``scan_out[i]``. Capture is timed as function.
+``scan_in[i]`` to ``scan_out[i]``. Capture is timed as function, with ``clk``
+and ``pclk`` pulsed in separate tester cycles, never in the same one.
