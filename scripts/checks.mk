@@ -154,3 +154,11 @@ checks-bad: scan-shift-bad xcheck-bad slvt-bad spares-bad idle-power-bad
 
 # This file is included ahead of the Makefile's own rules, so give the choice of default goal back
 .DEFAULT_GOAL :=
+
+# Hold between clk and pclk if one capture pulse drove both, the case that the test rules forbid
+.PHONY: capture-report
+capture-report: check-layout
+	@RWF_IN=$(LAYOUT)/source$(suffix $(LAYOUT_DB)) RWF_FAST_LIBS="$(FAST_LIBS)" \
+	  $(call run_layout,scripts/capture_cross.tcl) > $(CHECKS)/capture.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/capture.log; exit 1; }
+	@grep "^capture:" $(CHECKS)/capture.log
