@@ -48,7 +48,7 @@ a + 4 when it renames at once, and leave on ``opd_*`` in the cycle after.
 =====  ===========================================================================
 Stage  Work
 =====  ===========================================================================
-C0     The decode pair is captured at the west edge into a two-slot skid buffer.
+C0     The decode pair is captured at the west edge into a one-group register.
        The split cases (two SAVE or RESTORE operations, or slot 1 reading the
        destination of a SAVE or RESTORE in slot 0) are decided here from the
        names, off the rename loop.
@@ -78,7 +78,8 @@ freeing of entries and the checkpoint update take effect one edge after the
 flush is sampled. Only the ``dec_ready`` flop and the operand-register valid
 bits use ``cmt_flush`` directly, the latter through a kill vector that is
 precomputed for each checkpoint and selected by ``cmt_flush_id``, so the
-behaviour at the ports is that of the flush edge.
+behaviour at the ports is that of the flush edge. The ``dec_ready`` flop also
+reads ``cmt_flush_id``, ``cmt_flush_all`` and ``cmt_release`` directly.
 
 Rename loop
 ~~~~~~~~~~~
@@ -105,13 +106,30 @@ in the next cycle. In B0 this cross-window match is added to the group
 compare, which costs about 20 gates on the loop. A0 keeps setup slack on the
 compare path for it, as derived under Margins.
 
-``dec_ready`` comes straight from a flop. It is high when the skid buffer
-will hold at most one group, the clk domain is out of reset and out of
-full-flush recovery, and the spill and fill engine does not hold the store.
-The skid buffer holds a group that was accepted when resources ran out, so
-only a group that needs a checkpoint while none is free, or entries while
-none are free, waits. A split group fills both slots, so a decoder that
-offers a split group every cycle sees ``dec_ready`` low one cycle in two.
+``dec_ready`` comes straight from a flop, so a group is accepted only when
+it can rename in the next cycle. Besides reset, full-flush recovery and the
+spill and fill engine, the flop is cleared in the cycle after a split group is
+accepted, and whenever fewer than two rename-buffer entries or two checkpoints
+would stay free once every accepted group has renamed. Two of each are kept
+because the next group may be split with a SAVE or RESTORE in both parts,
+which takes a checkpoint in each of two consecutive cycles.
+
+The flop computes the free counts from the next-cycle values of the rename
+buffer and the checkpoints, which already include this cycle's allocation
+and any flush applied in it. From these it subtracts what is still to come:
+the second part of a split group in C1 and the group accepted at this edge. A
+release sampled at this edge counts as free. When a flush is sampled at this
+edge, the flop counts the checkpoints older than the named one, and the free
+entries with this cycle's allocation given back. All of this logic lies after
+the rename loop and adds nothing to it.
+
+Every accepted group therefore renames in the cycle after its acceptance
+(operands at a + 4), and the second part of a split group one cycle later
+(a + 5), so C0 holds one group. A decoder that offers a split group every
+cycle sees ``dec_ready`` low one cycle in two. Back-to-back checkpoint groups
+pass without a bubble when the core releases each checkpoint at most one cycle
+after the group is presented. With releases two cycles after presentation,
+about one cycle in eight is lost.
 
 Rename buffer
 ~~~~~~~~~~~~~
@@ -159,8 +177,8 @@ Checkpoints and flush
 Eight checkpoints, one per window level, each hold a copy of the map, the
 window pointer, the tail pointer at the time it was taken (which stands for
 the set of tags allocated after it) and a 4-bit order number that the
-pipeline uses to kill younger groups. They are allocated in order, and a
-group that needs a ninth waits. The core releases a checkpoint as soon as no
+pipeline uses to kill younger groups. They are allocated in order, and
+``dec_ready`` holds off the group that would need a ninth. The core releases a checkpoint as soon as no
 flush can name it, which is earlier than commit.
 
 A flush restores the named checkpoint. A restored map entry stays valid only
@@ -235,7 +253,7 @@ synchronized reset and its test enable driven by ``scan_en``.
 =====================================  ========================================
 Gate                                   Enable
 =====================================  ========================================
-each skid slot                         its load
+decode register                        its load
 each writeback pipe register           that pipe's ``wb_valid``
 commit input data                      ``cmt_*`` activity
 each drain write port                  its write

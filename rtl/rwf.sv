@@ -111,10 +111,11 @@ module rwf
     logic [2:0]                         restore_window;
     logic [TagWidth-1:0]                restore_tail;
     logic [3:0]                         restore_sequence;
-    logic                               checkpoint_available;
     logic [2:0]                         checkpoint_next_id;
     logic [3:0]                         checkpoint_next_sequence;
     logic [3:0]                         checkpoint_live_count;
+    logic [3:0]                         checkpoint_live_count_next;
+    logic [2:0]                         checkpoint_oldest_next;
     logic [Checkpoints-1:0]             sequence_wrap;
     logic                               checkpoint_take;
     logic [MapSlots-1:0]                map_valid_state;
@@ -124,9 +125,8 @@ module rwf
 
     logic [TagWidth-1:0]                allocate_tag0;
     logic [TagWidth-1:0]                allocate_tag1;
-    logic                               free_one;
-    logic                               free_two;
     logic [5:0]                         free_entries;
+    logic [5:0]                         free_entries_next;
     logic [TagWidth-1:0]                tail;
     logic [1:0]                         allocate_count;
     logic [MapIndexWidth-1:0]           allocate_register0;
@@ -208,7 +208,11 @@ module rwf
         .restore_tag             (restore_tag),
         .restore_window          (restore_window),
         .restore_sequence        (restore_sequence),
-        .checkpoint_available    (checkpoint_available),
+        .checkpoint_count_next   (checkpoint_live_count_next),
+        .checkpoint_oldest_next  (checkpoint_oldest_next),
+        .release_sampled         (cmt_release),
+        .flush_sampled           (cmt_flush),
+        .flush_sampled_id        (cmt_flush_id),
         .checkpoint_next_id      (checkpoint_next_id),
         .checkpoint_next_sequence(checkpoint_next_sequence),
         .checkpoint_take         (checkpoint_take),
@@ -218,8 +222,7 @@ module rwf
         .busy                    (rename_busy),
         .allocate_tag0           (allocate_tag0),
         .allocate_tag1           (allocate_tag1),
-        .free_one                (free_one),
-        .free_two                (free_two),
+        .free_entries_next       (free_entries_next),
         .allocate_count          (allocate_count),
         .allocate_register0      (allocate_register0),
         .allocate_register1      (allocate_register1),
@@ -259,10 +262,11 @@ module rwf
         .window            (window),
         .tail              (tail),
         .drain_point       (drain_point),
-        .available         (checkpoint_available),
         .next_id           (checkpoint_next_id),
         .next_sequence     (checkpoint_next_sequence),
         .live_count        (checkpoint_live_count),
+        .live_count_next   (checkpoint_live_count_next),
+        .oldest_next       (checkpoint_oldest_next),
         .sequence_wrap     (sequence_wrap),
         .full_flush_request(full_flush_request),
         .flush_apply       (flush_apply),
@@ -292,9 +296,8 @@ module rwf
         .rename_busy       (rename_busy),
         .allocate_tag0     (allocate_tag0),
         .allocate_tag1     (allocate_tag1),
-        .free_one          (free_one),
-        .free_two          (free_two),
         .free_entries      (free_entries),
+        .free_entries_next (free_entries_next),
         .tail              (tail),
         .allocate_count    (allocate_count),
         .allocate_register0(allocate_register0),

@@ -29,10 +29,11 @@ module rwf_checkpoint
     input  logic [2:0][TagWidth-1:0]          drain_point,
 
     // Allocation state
-    output logic                              available,
     output logic [2:0]                        next_id,
     output logic [3:0]                        next_sequence,
     output logic [3:0]                        live_count,
+    output logic [3:0]                        live_count_next,
+    output logic [2:0]                        oldest_next,
     output logic [Checkpoints-1:0]            sequence_wrap,
 
     // Flush, one edge after it is sampled
@@ -94,6 +95,8 @@ module rwf_checkpoint
 
     // Allocate, release and free in order
     logic [3:0] count;
+    logic [3:0] count_next;
+    logic [3:0] sequence_next;
     logic [2:0] oldest;
     logic       release_now;
     logic [2:0] oldest_after_release;
@@ -101,24 +104,32 @@ module rwf_checkpoint
 
     assign next_id = next_sequence[2:0];
     assign oldest = next_id - count[2:0];
-    assign available = !count[3];
     assign live_count = count;
+    assign live_count_next = count_next;
+    assign oldest_next = oldest_after_release;
     assign release_now = release_request && !full_flush_held && (count != 4'd0);
     assign oldest_after_release = oldest + {2'b00, release_now};
     assign count_after_release = count - {3'b000, release_now};
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         if (reset || full_flush_held) begin
-            next_sequence <= 4'd0;
-            count <= 4'd0;
+            sequence_next = 4'd0;
+            count_next = 4'd0;
         end else if (flush_request) begin
-            next_sequence <= {sequence_wrap[flush_id], flush_id};
-            count <= {1'b0, flush_id - oldest_after_release};
+            sequence_next = {sequence_wrap[flush_id], flush_id};
+            count_next = {1'b0, flush_id - oldest_after_release};
         end else begin
-            next_sequence <= next_sequence + {3'b000, take};
-            count <= count_after_release + {3'b000, take};
+            sequence_next = next_sequence + {3'b000, take};
+            count_next = count_after_release + {3'b000, take};
         end
     end
+
+    always_ff @(posedge clk) begin
+        next_sequence <= sequence_next;
+        count <= count_next;
+    end
+
+    no_ninth: assert property (@(posedge clk) disable iff (reset) take |-> !count[3]);
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -40,7 +40,11 @@ module rwf_rename
     input  logic [3:0]                            restore_sequence,
 
     // Checkpoint allocation and capture
-    input  logic                                  checkpoint_available,
+    input  logic [3:0]                            checkpoint_count_next,
+    input  logic [2:0]                            checkpoint_oldest_next,
+    input  logic                                  release_sampled,
+    input  logic                                  flush_sampled,
+    input  logic [2:0]                            flush_sampled_id,
     input  logic [2:0]                            checkpoint_next_id,
     input  logic [3:0]                            checkpoint_next_sequence,
     output logic                                  checkpoint_take,
@@ -52,8 +56,7 @@ module rwf_rename
     // Tag allocation
     input  logic [TagWidth-1:0]                   allocate_tag0,
     input  logic [TagWidth-1:0]                   allocate_tag1,
-    input  logic                                  free_one,
-    input  logic                                  free_two,
+    input  logic [5:0]                            free_entries_next,
     output logic [1:0]                            allocate_count,
     output logic [MapIndexWidth-1:0]              allocate_register0,
     output logic [MapIndexWidth-1:0]              allocate_register1,
@@ -138,17 +141,16 @@ module rwf_rename
         incoming.split = dec_op_valid[1] && incoming_sr0 && (incoming_sr1 || incoming_reads_dst);
     end
 
-    // Skid buffer, slot 0 is the head
-    logic [1:0] skid_valid;
-    group_t     skid0;
-    group_t     skid1;
-    group_t     head;
-    logic       second_part;
+    // Held group
+    logic   head_valid;
+    group_t head;
+    logic   second_part;
 
-    assign head = skid0;
-    assign busy = skid_valid[0];
+    assign busy = head_valid;
 
     // Decide what renames this cycle
+    // An accepted group always has its entries and checkpoints, so the held group renames
+    // unless a flush removes it.
     logic head_sr0;
     logic head_sr1;
     logic active0;
@@ -156,7 +158,6 @@ module rwf_rename
     logic need_checkpoint;
     logic writes0;
     logic writes1;
-    logic entries_ok;
     logic fire;
     logic dequeue;
     logic flushing;
@@ -170,17 +171,7 @@ module rwf_rename
     assign writes0 = active0 && head.dst_valid[0];
     assign writes1 = active1 && head.dst_valid[1];
 
-    always_comb begin
-        if (writes0 && writes1) begin
-            entries_ok = free_two;
-        end else if (writes0 || writes1) begin
-            entries_ok = free_one;
-        end else begin
-            entries_ok = 1'b1;
-        end
-    end
-
-    assign fire = skid_valid[0] && entries_ok && (!need_checkpoint || checkpoint_available) && !flushing;
+    assign fire = head_valid && !flushing;
     assign dequeue = fire && (!head.split || second_part);
     assign checkpoint_take = fire && need_checkpoint;
 
@@ -313,7 +304,7 @@ module rwf_rename
     logic map_clock;
     logic map_busy;
 
-    assign map_busy = skid_valid[0] || flushing || (|clear_bank_valid) || clear_global_valid;
+    assign map_busy = head_valid || flushing || (|clear_bank_valid) || clear_global_valid;
 
     rwf_clock_gate u_map_gate (
         .clk        (clk),
@@ -483,61 +474,71 @@ module rwf_rename
         end
     end
 
-    // Step the skid buffer
-    logic       enqueue;
-    logic       keep0;
-    logic       shift;
-    logic [1:0] skid_valid_next;
-    logic       load0;
-    logic       load1;
+    // Load the held group
+    // Ready admits a group only when the register is empty or its group leaves at this
+    // edge, so one register is enough.
+    logic enqueue;
+    logic head_clock;
 
     assign enqueue = dec_valid && dec_ready;
-    assign keep0 = skid_valid[0] && !dequeue;
-    assign shift = dequeue && skid_valid[1];
+
+    no_overrun: assert property (@(posedge clk) disable iff (reset) enqueue |-> (!head_valid || dequeue || flushing));
+
+    rwf_clock_gate u_head_gate (
+        .clk        (clk),
+        .enable     (enqueue || reset),
+        .test_enable(test_enable),
+        .gated_clk  (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+        head <= incoming;
+    end
+
+    // Count what accepted groups take after this cycle
+    // The next-cycle free counts already include this cycle's allocation and flush. A split
+    // incoming group needs no count, because ready drops after it anyway.
+    logic       second_entry;
+    logic       second_checkpoint;
+    logic [1:0] incoming_entries;
+    logic       incoming_checkpoint;
+    logic [2:0] claimed_entries;
+    logic [1:0] claimed_checkpoints;
+    logic       room_kept;
+    logic       room_flushed;
+    logic       room;
 
     always_comb begin
-        if (flushing) begin
-            skid_valid_next = {1'b0, enqueue};
-            load0 = enqueue;
-            load1 = 1'b0;
-        end else begin
-            skid_valid_next[0] = keep0 || shift || enqueue;
-            skid_valid_next[1] = (keep0 && skid_valid[1]) || (enqueue && (keep0 || shift));
-            load0 = shift || (enqueue && !keep0);
-            load1 = enqueue && (keep0 || shift);
+        second_entry = fire && head.split && !second_part && head.dst_valid[1];
+        second_checkpoint = fire && head.split && !second_part && head_sr1;
+        incoming_entries = 2'd0;
+        incoming_checkpoint = 1'b0;
+        if (enqueue) begin
+            incoming_entries = {1'b0, incoming.dst_valid[0]} + {1'b0, incoming.dst_valid[1]};
+            incoming_checkpoint = incoming.checkpoint || incoming_sr0 || incoming_sr1;
         end
+        claimed_entries = {2'b00, second_entry} + {1'b0, incoming_entries};
+        claimed_checkpoints = {1'b0, second_checkpoint} + {1'b0, incoming_checkpoint};
     end
 
-    logic skid_clock0;
-    logic skid_clock1;
+    // Keep two entries and two checkpoints for a split group
+    // A release sampled at this edge frees its checkpoint before the next group renames.
+    assign room_kept = (free_entries_next >= 6'd2 + 6'(claimed_entries))
+                       && ({1'b0, checkpoint_count_next} + {3'b000, claimed_checkpoints}
+                           <= 5'd6 + {4'd0, release_sampled});
 
-    rwf_clock_gate u_skid_gate0 (
-        .clk        (clk),
-        .enable     (load0 || reset),
-        .test_enable(test_enable),
-        .gated_clk  (skid_clock0)
-    );
+    // Count from the flushed state
+    // A flush sampled at this edge kills the held group and the group accepted at this
+    // edge. Only this cycle's allocation is counted back here, and the rest in the next
+    // cycle.
+    logic [2:0] surviving_checkpoints;
 
-    rwf_clock_gate u_skid_gate1 (
-        .clk        (clk),
-        .enable     (load1 || reset),
-        .test_enable(test_enable),
-        .gated_clk  (skid_clock1)
-    );
+    assign surviving_checkpoints = flush_sampled_id - checkpoint_oldest_next - {2'b00, release_sampled};
+    assign room_flushed = (free_entries_next >= 6'd2 - 6'(allocate_count)) && (surviving_checkpoints <= 3'd6);
 
-    always_ff @(posedge skid_clock0) begin
-        if (shift && !flushing) begin
-            skid0 <= skid1;
-        end else begin
-            skid0 <= incoming;
-        end
-    end
+    assign room = flush_sampled ? room_flushed : room_kept;
 
-    always_ff @(posedge skid_clock1) begin
-        skid1 <= incoming;
-    end
-
-    // Ready one group ahead
+    // Register ready
     logic recovering;
     logic recovering_next;
 
@@ -545,13 +546,14 @@ module rwf_rename
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            skid_valid <= 2'b00;
+            head_valid <= 1'b0;
             recovering <= 1'b0;
             dec_ready <= 1'b0;
         end else begin
-            skid_valid <= skid_valid_next;
+            head_valid <= enqueue || (head_valid && !dequeue && !flushing);
             recovering <= recovering_next;
-            dec_ready <= !skid_valid_next[1] && !full_flush_request && !recovering_next && !store_busy;
+            dec_ready <= room && !(enqueue && incoming.split) && !full_flush_request && !recovering_next
+                         && !store_busy;
         end
     end
 

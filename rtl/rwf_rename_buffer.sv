@@ -26,9 +26,8 @@ module rwf_rename_buffer
     // Allocation
     output logic [TagWidth-1:0]                 allocate_tag0,
     output logic [TagWidth-1:0]                 allocate_tag1,
-    output logic                                free_one,
-    output logic                                free_two,
     output logic [5:0]                          free_entries,
+    output logic [5:0]                          free_entries_next,
     output logic [TagWidth-1:0]                 tail,
     input  logic [1:0]                          allocate_count,
     input  logic [MapIndexWidth-1:0]            allocate_register0,
@@ -392,18 +391,21 @@ module rwf_rename_buffer
             tail_plus_one <= TagWidth'(1);
             commit_point <= '0;
             free_point <= '0;
-            free_entries <= 6'(Depth);
         end else begin
             tail <= tail_next;
             tail_plus_one <= advance(tail_next, 2'd1);
             commit_point <= commit_next;
             free_point <= release_point[2];
-            free_entries <= 6'((EntryWidth + 1)'(Depth) - distance(release_point[2], tail_next));
         end
     end
 
-    assign free_one = free_entries != 6'd0;
-    assign free_two = free_entries > 6'd1;
+    assign free_entries_next = reset ? 6'(Depth) : 6'((EntryWidth + 1)'(Depth) - distance(release_point[2], tail_next));
+
+    always_ff @(posedge clk) begin
+        free_entries <= free_entries_next;
+    end
+
+    no_overdraw: assert property (@(posedge clk) disable iff (reset) 6'(allocate_count) <= free_entries);
 
     // Target of each entry: bank 0, bank 1 or the globals
     logic [2:0][Depth-1:0] target;
