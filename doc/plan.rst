@@ -219,7 +219,9 @@ bridge. The request and acknowledge each cross through a two-flop
 synchronizer, and the transfer and its answer are held stable while they
 are sampled. The fill-error bit of B0 is reserved in the same status register
 as the rename-buffer error bit, so its register select, write strobe and
-read-data term already exist in A0 as kept nets.
+read-data term already exist in A0 as kept nets. Its sticky flop is in A0 too,
+with no set source, so that the clear gives the capture of ``apb_pwdata[1]`` a
+load and layout does not remove it as dead logic.
 
 Clocks, resets and modes
 ------------------------
@@ -366,7 +368,8 @@ targets.
    slot 1 reads the destination of a SAVE or RESTORE in slot 0 is no longer
    split.
 2. A sticky fill-error bit, set by the cache's poison flag on a fill, readable
-   and write-one-to-clear over APB (``STATUS`` bit 1).
+   and write-one-to-clear over APB (``STATUS`` bit 1). A0 holds its flop, clear
+   and read path, so the change adds only the set.
 
 Every placed cell and the device layers are frozen. Spare flops already sit
 on clock leaves and in the scan chains.

@@ -86,14 +86,12 @@ module rwf_apb #(
     logic [6:0]    error_tag;
     logic [31:0]   read_data;
 
-    // Keep the select and clear strobe of the reserved fill-error bit as named nets for the
-    // metal-only change that adds its sticky flop. The read term is a constant in this
-    // stepping, so synthesis folds it into bit 1 of the read word.
+    // Keep the select, clear strobe and read term of the reserved fill-error bit as named
+    // nets for the metal-only change that sets it
     (* keep *) logic fill_error_select;
-    /* verilator lint_off UNUSEDSIGNAL */
     (* keep *) logic fill_error_clear;
-    /* verilator lint_on UNUSEDSIGNAL */
     (* keep *) logic fill_error_read;
+    logic          fill_error;
 
     // Cross handshake and reset state
     rwf_sync u_request_crossing (
@@ -250,16 +248,20 @@ module rwf_apb #(
 
     assign fill_error_select = status_select;
     assign fill_error_clear = status_write && transfer_wdata[1];
-    assign fill_error_read = 1'b0;
+    assign fill_error_read = fill_error;
 
     // Update the status and error tag
-    // A new error wins over a clearing write in the same cycle.
+    // A new error wins over a clearing write in the same cycle. The fill-error flop has no
+    // set in this stepping and reads 0. It is kept so that its clear gives write-data bit 1
+    // a load, without which layout removes that bit's capture as dead logic.
     always_ff @(posedge clk) begin
         if (reset) begin
             rb_error <= 1'b0;
+            fill_error <= 1'b0;
             error_tag <= 7'd0;
         end else begin
             rb_error <= rb_error_event || (rb_error && !rb_error_clear);
+            fill_error <= fill_error && !fill_error_clear;
             if (rb_error_event) begin
                 error_tag <= rb_error_tag;
             end
