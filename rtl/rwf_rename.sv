@@ -502,8 +502,12 @@ module rwf_rename
     logic       second_checkpoint;
     logic [1:0] incoming_entries;
     logic       incoming_checkpoint;
-    logic [2:0] claimed_entries;
+    logic [1:0] claimed_entries;
     logic [1:0] claimed_checkpoints;
+    logic [1:0] checkpoint_index;
+    logic [3:0] entries_enough;
+    logic [3:0] checkpoints_enough;
+    logic [2:0] youngest_id;
     logic       room_kept;
     logic       room_flushed;
     logic       room;
@@ -517,24 +521,30 @@ module rwf_rename
             incoming_entries = {1'b0, incoming.dst_valid[0]} + {1'b0, incoming.dst_valid[1]};
             incoming_checkpoint = incoming.checkpoint || incoming_sr0 || incoming_sr1;
         end
-        claimed_entries = {2'b00, second_entry} + {1'b0, incoming_entries};
+        claimed_entries = {1'b0, second_entry} + incoming_entries;
         claimed_checkpoints = {1'b0, second_checkpoint} + {1'b0, incoming_checkpoint};
     end
 
     // Keep two entries and two checkpoints for a split group
-    // A release sampled at this edge frees its checkpoint before the next group renames.
-    assign room_kept = (free_entries_next >= 6'd2 + 6'(claimed_entries))
-                       && ({1'b0, checkpoint_count_next} + {3'b000, claimed_checkpoints}
-                           <= 5'd6 + {4'd0, release_sampled});
+    // The counts are compared first and the result is picked by the claims and the release,
+    // which arrive late from the ports. A release sampled at this edge frees its checkpoint
+    // before the next group renames.
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            entries_enough[c] = free_entries_next >= 6'(2 + c);
+            checkpoints_enough[c] = checkpoint_count_next <= 4'(7 - c);
+        end
+    end
+
+    assign checkpoint_index = claimed_checkpoints + 2'd1 - {1'b0, release_sampled};
+    assign room_kept = entries_enough[claimed_entries] && checkpoints_enough[checkpoint_index];
 
     // Count from the flushed state
     // A flush sampled at this edge kills the held group and the group accepted at this
-    // edge. Only this cycle's allocation is counted back here, and the rest in the next
-    // cycle.
-    logic [2:0] surviving_checkpoints;
-
-    assign surviving_checkpoints = flush_sampled_id - checkpoint_oldest_next - {2'b00, release_sampled};
-    assign room_flushed = (free_entries_next >= 6'd2 - 6'(allocate_count)) && (surviving_checkpoints <= 3'd6);
+    // edge. It leaves seven checkpoints only when it names the youngest of eight. Only this
+    // cycle's allocation is counted back here, and the rest in the next cycle.
+    assign youngest_id = checkpoint_oldest_next - 3'd1 + {2'b00, release_sampled};
+    assign room_flushed = (free_entries_next >= 6'd2 - 6'(allocate_count)) && (flush_sampled_id != youngest_id);
 
     assign room = flush_sampled ? room_flushed : room_kept;
 
