@@ -178,8 +178,8 @@ Eight checkpoints, one per window level, each hold a copy of the map, the
 window pointer, the tail pointer at the time it was taken (which stands for
 the set of tags allocated after it) and a 4-bit order number that the
 pipeline uses to kill younger groups. They are allocated in order, and
-``dec_ready`` holds off the group that would need a ninth. The core releases a checkpoint as soon as no
-flush can name it, which is earlier than commit.
+``dec_ready`` holds off the group that would need a ninth. The core releases
+a checkpoint as soon as no flush can name it, which is earlier than commit.
 
 A flush restores the named checkpoint. A restored map entry stays valid only
 if its tag lies at or after the drain point of its target (bank 0, bank 1 or
