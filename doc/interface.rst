@@ -214,7 +214,7 @@ were accepted, and a presented cycle never holds operations of two groups.
 - from the cycle after a full flush until the committed entries have drained
 - while the spill and fill engine holds the store
 - in the cycle after a group that is split has been accepted
-- unless at least two free rename-buffer entries and two free checkpoints
+- unless at least two free rename-buffer entries and one free checkpoint
   remain once every group accepted before has renamed
 
 Otherwise it is high. A checkpoint flush does not lower it.
@@ -232,14 +232,16 @@ Checkpoints
 
 A checkpoint is taken before every group that holds a SAVE or RESTORE or
 that has ``dec_checkpoint`` high. It holds the map and the window pointer as
-they were before the group. When a group is split, the checkpoint is taken
-before its first part, and a SAVE or RESTORE in its second part takes a
-checkpoint of its own.
+they were before the group. A group takes one checkpoint at most. When it is
+split, the checkpoint is taken before its first part, and a SAVE or RESTORE
+in its second part takes none, so a flush to that checkpoint kills both
+parts. A trap on the second part is a full flush, which names its own window
+pointer.
 
 Checkpoints are allocated in increasing order modulo 8, starting at 0 after
 reset and after a full flush, and at most eight are live. The group that took
 a checkpoint shows ``opd_checkpoint`` high with its number. When split, only
-the part that took a checkpoint shows it.
+the first part shows it.
 
 Operand values
 --------------
@@ -519,8 +521,6 @@ a spill beat                                     stays valid until it is taken
 These points are fixed:
 
 - ``opd_checkpoint`` is low when no group is presented.
-- A flush to the checkpoint of a split group's second part kills slot 1 of
-  that group and every younger operation, not slot 0.
 - A spill or fill command straight after a reset needs no full flush first.
 - The limit of 12 ``pclk`` cycles for an APB transfer counts from the edge of
   the setup phase to the edge at which ``apb_pready`` is sampled high.

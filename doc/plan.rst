@@ -109,27 +109,29 @@ compare path for it, as derived under Margins.
 ``dec_ready`` comes straight from a flop, so a group is accepted only when
 it can rename in the next cycle. Besides reset, full-flush recovery and the
 spill and fill engine, the flop is cleared in the cycle after a split group is
-accepted, and whenever fewer than two rename-buffer entries or two checkpoints
-would stay free once every accepted group has renamed. Two of each are kept
-because the next group may be split with a SAVE or RESTORE in both parts,
-which takes a checkpoint in each of two consecutive cycles.
+accepted, and whenever fewer than two rename-buffer entries or one checkpoint
+would stay free once every accepted group has renamed. Two entries are kept
+because the next group may write two registers. A group takes one checkpoint
+at most, even when it is split with a SAVE or RESTORE in both parts, so one
+checkpoint is enough. With two checkpoints kept for such a group, back-to-back
+checkpoint groups lost about one cycle in eight whenever the core released a
+checkpoint two cycles after the group was presented.
 
 The flop computes the free counts from the next-cycle values of the rename
 buffer and the checkpoints, which already include this cycle's allocation
 and any flush applied in it. From these it subtracts what is still to come:
 the second part of a split group in C1 and the group accepted at this edge. A
 release sampled at this edge counts as free. When a flush is sampled at this
-edge, the flop counts the checkpoints older than the named one, and the free
-entries with this cycle's allocation given back. All of this logic lies after
+edge, at least the named checkpoint is free again, and the flop counts the
+free entries with this cycle's allocation given back. All of this logic lies after
 the rename loop and adds nothing to it.
 
 Every accepted group therefore renames in the cycle after its acceptance
 (operands at a + 4), and the second part of a split group one cycle later
 (a + 5), so C0 holds one group. A decoder that offers a split group every
 cycle sees ``dec_ready`` low one cycle in two. Back-to-back checkpoint groups
-pass without a bubble when the core releases each checkpoint at most one cycle
-after the group is presented. With releases two cycles after presentation,
-about one cycle in eight is lost.
+pass without a bubble when the core releases each checkpoint at most two
+cycles after the group is presented.
 
 Rename buffer
 ~~~~~~~~~~~~~

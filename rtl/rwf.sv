@@ -115,7 +115,6 @@ module rwf
     logic [3:0]                         checkpoint_next_sequence;
     logic [3:0]                         checkpoint_live_count;
     logic [3:0]                         checkpoint_live_count_next;
-    logic [2:0]                         checkpoint_oldest_next;
     logic [Checkpoints-1:0]             sequence_wrap;
     logic                               checkpoint_take;
     logic [MapSlots-1:0]                map_valid_state;
@@ -209,10 +208,8 @@ module rwf
         .restore_window          (restore_window),
         .restore_sequence        (restore_sequence),
         .checkpoint_count_next   (checkpoint_live_count_next),
-        .checkpoint_oldest_next  (checkpoint_oldest_next),
         .release_sampled         (cmt_release),
         .flush_sampled           (cmt_flush),
-        .flush_sampled_id        (cmt_flush_id),
         .checkpoint_next_id      (checkpoint_next_id),
         .checkpoint_next_sequence(checkpoint_next_sequence),
         .checkpoint_take         (checkpoint_take),
@@ -266,7 +263,6 @@ module rwf
         .next_sequence     (checkpoint_next_sequence),
         .live_count        (checkpoint_live_count),
         .live_count_next   (checkpoint_live_count_next),
-        .oldest_next       (checkpoint_oldest_next),
         .sequence_wrap     (sequence_wrap),
         .full_flush_request(full_flush_request),
         .flush_apply       (flush_apply),

@@ -33,7 +33,6 @@ module rwf_checkpoint
     output logic [3:0]                        next_sequence,
     output logic [3:0]                        live_count,
     output logic [3:0]                        live_count_next,
-    output logic [2:0]                        oldest_next,
     output logic [Checkpoints-1:0]            sequence_wrap,
 
     // Flush, one edge after it is sampled
@@ -106,7 +105,6 @@ module rwf_checkpoint
     assign oldest = next_id - count[2:0];
     assign live_count = count;
     assign live_count_next = count_next;
-    assign oldest_next = oldest_after_release;
     assign release_now = release_request && !full_flush_held && (count != 4'd0);
     assign oldest_after_release = oldest + {2'b00, release_now};
     assign count_after_release = count - {3'b000, release_now};

@@ -41,10 +41,8 @@ module rwf_rename
 
     // Checkpoint allocation and capture
     input  logic [3:0]                            checkpoint_count_next,
-    input  logic [2:0]                            checkpoint_oldest_next,
     input  logic                                  release_sampled,
     input  logic                                  flush_sampled,
-    input  logic [2:0]                            flush_sampled_id,
     input  logic [2:0]                            checkpoint_next_id,
     input  logic [3:0]                            checkpoint_next_sequence,
     output logic                                  checkpoint_take,
@@ -167,7 +165,7 @@ module rwf_rename
     assign head_sr1 = head.save[1] || head.restore[1];
     assign active0 = !second_part;
     assign active1 = head.second_valid && (!head.split || second_part);
-    assign need_checkpoint = second_part ? head_sr1 : (head.checkpoint || head_sr0 || head_sr1);
+    assign need_checkpoint = !second_part && (head.checkpoint || head_sr0 || head_sr1);
     assign writes0 = active0 && head.dst_valid[0];
     assign writes1 = active1 && head.dst_valid[1];
 
@@ -499,7 +497,6 @@ module rwf_rename
     // The next-cycle free counts already include this cycle's allocation and flush. A split
     // incoming group needs no count, because ready drops after it anyway.
     logic       second_entry;
-    logic       second_checkpoint;
     logic [1:0] incoming_entries;
     logic       incoming_checkpoint;
     logic [1:0] claimed_entries;
@@ -507,14 +504,12 @@ module rwf_rename
     logic [1:0] checkpoint_index;
     logic [3:0] entries_enough;
     logic [3:0] checkpoints_enough;
-    logic [2:0] youngest_id;
     logic       room_kept;
     logic       room_flushed;
     logic       room;
 
     always_comb begin
         second_entry = fire && head.split && !second_part && head.dst_valid[1];
-        second_checkpoint = fire && head.split && !second_part && head_sr1;
         incoming_entries = 2'd0;
         incoming_checkpoint = 1'b0;
         if (enqueue) begin
@@ -522,17 +517,17 @@ module rwf_rename
             incoming_checkpoint = incoming.checkpoint || incoming_sr0 || incoming_sr1;
         end
         claimed_entries = {1'b0, second_entry} + incoming_entries;
-        claimed_checkpoints = {1'b0, second_checkpoint} + {1'b0, incoming_checkpoint};
+        claimed_checkpoints = {1'b0, incoming_checkpoint};
     end
 
-    // Keep two entries and two checkpoints for a split group
+    // Keep two entries and one checkpoint for the next group
     // The counts are compared first and the result is picked by the claims and the release,
     // which arrive late from the ports. A release sampled at this edge frees its checkpoint
     // before the next group renames.
     always_comb begin
         for (int c = 0; c < 4; c++) begin
             entries_enough[c] = free_entries_next >= 6'(2 + c);
-            checkpoints_enough[c] = checkpoint_count_next <= 4'(7 - c);
+            checkpoints_enough[c] = checkpoint_count_next <= 4'(8 - c);
         end
     end
 
@@ -541,10 +536,9 @@ module rwf_rename
 
     // Count from the flushed state
     // A flush sampled at this edge kills the held group and the group accepted at this
-    // edge. It leaves seven checkpoints only when it names the youngest of eight. Only this
-    // cycle's allocation is counted back here, and the rest in the next cycle.
-    assign youngest_id = checkpoint_oldest_next - 3'd1 + {2'b00, release_sampled};
-    assign room_flushed = (free_entries_next >= 6'd2 - 6'(allocate_count)) && (flush_sampled_id != youngest_id);
+    // edge, and frees at least the checkpoint that it names. Only this cycle's allocation
+    // is counted back here, and the rest in the next cycle.
+    assign room_flushed = free_entries_next >= 6'd2 - 6'(allocate_count);
 
     assign room = flush_sampled ? room_flushed : room_kept;
 
