@@ -280,7 +280,7 @@ package rwf_model_pkg;
     int last_activity_edge;
     int reset_group_count;
     int group_of_last_part;
-    int resource_wait_edge;
+    int split_accept_edge;
 
     // last step
     rwf_operation presented_now[$];
@@ -454,7 +454,7 @@ package rwf_model_pkg;
       next_checkpoint = 0;
       reset_group_count = group_count;
       last_present_cycle = -1000;
-      resource_wait_edge = -1000;
+      split_accept_edge = -1000;
       short_before = 0;
       drain_done_edge = 0;
       last_free_from = 0;
@@ -507,12 +507,6 @@ package rwf_model_pkg;
       count = 0;
       foreach (part.ops[i]) if (part.ops[i].has_tag) count++;
       return count;
-    endfunction
-
-    function bit could_stall(rwf_part part, int rename_edge);
-      if (part.takes_checkpoint && checkpoints_in_use(rename_edge) >= 8) return 1;
-      if (entries_in_use(rename_edge) + part_entries(part) > depth) return 1;
-      return 0;
     endfunction
 
     // Count what the accepted groups leave
@@ -592,6 +586,7 @@ package rwf_model_pkg;
       end
 
       if (is_split) begin
+        split_accept_edge = at_edge;
         for (int s = 0; s < 2; s++) begin
           part = new();
           part.ops.push_back(ops[s]);
@@ -833,9 +828,11 @@ package rwf_model_pkg;
       latency = load_edge - part.accept_edge;
       if (latency > latency_max) latency_max = latency;
       if (latency < latency_min) latency_min = latency;
-      if (part.ops[0].slot == 0 && latency > 5 && resource_wait_edge < part.accept_edge)
-        fail($sformatf("group %0d accepted at edge %0d loaded at edge %0d: latency %0d with no shortage",
-                       part.group, part.accept_edge, load_edge, latency));
+      // Hold every part to L of at most 5, also after a wait for resources, because the block
+      // accepts a group only when it can rename it at once
+      if (latency > 5)
+        fail($sformatf("group %0d slot %0d accepted at edge %0d loaded at edge %0d: latency %0d above 5",
+                       part.group, part.ops[0].slot, part.accept_edge, load_edge, latency));
       presented_parts++;
       presented_parts_total++;
       if (part.slots != 2'b11 && part.ops[0].group == group_of_last_part) seen_split++;
@@ -914,14 +911,13 @@ package rwf_model_pkg;
       expected = head.accept_edge + 5;
       if (last_present_cycle + 1 > expected) expected = last_present_cycle + 1;
       if (now.opd_valid === 2'b00) begin
-        if (cycle >= expected && !could_stall(head, cycle - 4) && !head.late_reported) begin
+        if (cycle >= expected && !head.late_reported) begin
           fail($sformatf("group %0d (label %0d) accepted at edge %0d not presented in cycle %0d (entries in use %0d, needs %0d, checkpoints in use %0d, needs %0d)",
                          head.group, head.label, head.accept_edge, cycle, entries_in_use(cycle - 4), part_entries(head),
                          checkpoints_in_use(cycle - 4), head.takes_checkpoint));
           head.late_reported = 1;
         end
         if (cycle >= expected && head.takes_checkpoint && checkpoints_in_use(cycle - 4) >= 8) checkpoint_stalls++;
-        if (cycle >= expected && could_stall(head, cycle - 4)) resource_wait_edge = at_edge;
         if (cycle > expected + 500) begin
           fail($sformatf("group %0d never presented", head.group));
           void'(pending.pop_front());
@@ -945,6 +941,14 @@ package rwf_model_pkg;
       if ((known[low] && beat[63:0] !== value[low]) || (known[high] && beat[127:64] !== value[high]) || $isunknown(beat) && known[low] && known[high])
         fail($sformatf("spill window %0d beat %0d: saw 0x%0h, expected 0x%0h_%0h (known %b%b)",
                        sf_window, sf_beat, beat, value[high], value[low], known[high], known[low]));
+    endfunction
+
+    // Find the earliest edge at which the last committed entry can have drained
+    function int drain_empty_edge();
+      int last;
+      last = -1000;
+      for (int b = 0; b < 3; b++) if (bank_next[b] - 1 > last) last = bank_next[b] - 1;
+      return last;
     endfunction
 
     function void step_spill_fill(rwf_inputs in, rwf_outputs previous, rwf_outputs now, int at_edge);
@@ -978,7 +982,7 @@ package rwf_model_pkg;
         end
       end
       if (sf_busy && sf_fill && sf_beat < 8 && at_edge > sf_accept_edge) begin
-        if (in.sf_rdata_valid !== 1'b1) sf_held = 0;
+        if (in.sf_rdata_valid !== 1'b1 && sf_beat > 0) sf_held = 0;
         if (in.sf_rdata_valid === 1'b1 && previous.sf_rdata_ready === 1'b1) begin
           taken = 1;
           set_value(register_of(16 + 2 * sf_beat, sf_window), in.sf_rdata[63:0]);
@@ -1015,6 +1019,9 @@ package rwf_model_pkg;
       if (now.sf_wdata_valid === 1'b1) begin
         if (!(sf_busy && !sf_fill && sf_beat < 8)) fail($sformatf("sf_wdata_valid with no spill beat due (beats %0d)", sf_beat));
         else begin
+          if (cycle <= drain_empty_edge())
+            fail($sformatf("sf_wdata_valid in cycle %0d before the drain can be empty (last drain at edge %0d at the earliest)",
+                           cycle, drain_empty_edge()));
           sf_started = 1;
           check_spill_beat(now.sf_wdata);
         end
@@ -1028,6 +1035,9 @@ package rwf_model_pkg;
       // check fill beats
       if (now.sf_rdata_ready === 1'b1) begin
         if (!(sf_busy && sf_fill && sf_beat < 8)) fail($sformatf("sf_rdata_ready with no fill beat due (beats %0d)", sf_beat));
+        else if (cycle <= drain_empty_edge())
+          fail($sformatf("sf_rdata_ready in cycle %0d before the drain can be empty (last drain at edge %0d at the earliest)",
+                         cycle, drain_empty_edge()));
       end else if (now.sf_rdata_ready !== 1'b0) begin
         fail("sf_rdata_ready unknown");
       end else if (sf_busy && sf_fill && sf_beat > 0 && sf_beat < 8 && sf_held && taken) begin
@@ -1047,35 +1057,56 @@ package rwf_model_pkg;
       end
     endfunction
 
-    function void check_dec_ready(rwf_outputs now, int at_edge, bit offered_valid);
+    // Count what the accepted groups surely leave, with no drained, released or flushed resource back yet
+    function int sure_spare_entries();
+      int count;
+      count = depth - live.size();
+      foreach (pending[i]) count -= part_entries(pending[i]);
+      return count;
+    endfunction
+
+    function int sure_spare_checkpoints();
+      int count;
+      count = 8 - checkpoints.size();
+      foreach (pending[i]) if (pending[i].takes_checkpoint) count--;
+      return count;
+    endfunction
+
+    function void check_dec_ready(rwf_outputs now, int at_edge, bit offered_valid, bit flushed, bit short_unflushed);
       int cycle;
       bit must_low;
       bit may_low;
-      int unrenamed;
-      int expected;
+      string reason;
       cycle = at_edge + 1;
 
       must_low = (cycle == full_flush_edge + 1) || (sf_busy && cycle > sf_accept_edge) || (cycle == sf_done_cycle)
                  || (cycle > full_flush_edge && cycle <= full_flush_drain_edge);
+      reason = "full flush, drain or spill/fill";
       may_low = must_low || cycle <= full_flush_until || cycle == sf_done_cycle + 1 || cycle <= recovery_until;
+
+      // Hold the cycle after a split group low. Allow either level when a flush at the accept edge
+      // killed the group, and allow low when the group left too few resources before a flush at its
+      // accept edge freed some, because dec_ready is a register.
+      if (split_accept_edge == at_edge && flushed) may_low = 1;
+      if (split_accept_edge == at_edge && !flushed && !must_low) begin
+        must_low = 1;
+        reason = "split group accepted at the last edge";
+      end
+      if (flushed && short_unflushed) may_low = 1;
+      if (!must_low && (sure_spare_entries() < 2 || sure_spare_checkpoints() < 2)) begin
+        must_low = 1;
+        reason = $sformatf("at most %0d free entries and %0d free checkpoints after the accepted groups",
+                           sure_spare_entries(), sure_spare_checkpoints());
+      end
 
       // Allow a shortage from before the last edge, because dec_ready is a register.
       if (short_before) may_low = 1;
-      short_before = spare_entries(at_edge) < 4 || spare_checkpoints(at_edge) < 2;
-      unrenamed = 0;
-      expected = last_present_cycle;
-      foreach (pending[i]) begin
-        int part_cycle;
-        part_cycle = pending[i].accept_edge + 5;
-        if (expected + 1 > part_cycle) part_cycle = expected + 1;
-        expected = part_cycle;
-        if (part_cycle - 4 > at_edge || pending[i].late_reported) unrenamed++;
-      end
-      if (unrenamed >= 2) short_before = 1;
+      short_before = spare_entries(at_edge) < 2 || spare_checkpoints(at_edge) < 2;
       if (short_before) may_low = 1;
+      may_low = may_low || must_low;
 
       if (must_low && now.dec_ready !== 1'b0)
-        fail($sformatf("dec_ready %b in cycle %0d, expected low", now.dec_ready, cycle));
+        fail($sformatf("dec_ready %b in cycle %0d, expected low (%s)", now.dec_ready, cycle, reason));
       if (!may_low && now.dec_ready !== 1'b1)
         fail($sformatf("dec_ready %b in cycle %0d with free entries and checkpoints (spare %0d, %0d)",
                        now.dec_ready, cycle, spare_entries(at_edge), spare_checkpoints(at_edge)));
@@ -1089,6 +1120,7 @@ package rwf_model_pkg;
       bit flush;
       rwf_operation dying[$];
       bit checking;
+      bit short_unflushed;
 
       edge_index = at_edge;
       edge_time = at_time;
@@ -1145,6 +1177,8 @@ package rwf_model_pkg;
                        pending.size(), live.size(), checkpoints.size(), spare_entries(at_edge), spare_checkpoints(at_edge),
                        now.dec_ready, now.opd_valid, now.opd_checkpoint, now.opd_checkpoint_id));
 
+      short_unflushed = spare_entries(at_edge) < 2 || spare_checkpoints(at_edge) < 2;
+
       // commit before the flush
       commits = in.cmt_valid == 2'b11 ? 2 : (in.cmt_valid == 2'b01 ? 1 : 0);
       for (int i = 0; i < commits; i++) commit_oldest(at_edge);
@@ -1174,7 +1208,7 @@ package rwf_model_pkg;
       if (checking) begin
         step_spill_fill(in, previous, now, at_edge);
         check_operands(now, at_edge);
-        check_dec_ready(now, at_edge, in.dec_valid === 1'b1);
+        check_dec_ready(now, at_edge, in.dec_valid === 1'b1, full || flush, short_unflushed);
       end
     endfunction
   endclass
