@@ -228,6 +228,7 @@ module rwf_tb;
   int store_window[$];
   bit [127:0] fill_beats[8];
   bit store_command_sent;
+  int fill_beat_delay;
   int error_storm;
 
   // writeback schedule
@@ -268,6 +269,7 @@ module rwf_tb;
     flush_all_window = 0;
     flush_with_full = 0;
     store_command_sent = 0;
+    fill_beat_delay = 0;
     store_fill.delete();
     store_window.delete();
     directed.delete();
@@ -594,6 +596,7 @@ module rwf_tb;
     drive.sf_rdata_poison = quiet_inputs ? 1'b0 : random.chance(30);
     if (model.sf_busy && model.sf_fill && model.sf_beat < 8) begin
       drive.sf_rdata_valid = !random.chance(store_gap_percent);
+      if (next_edge < model.sf_accept_edge + fill_beat_delay) drive.sf_rdata_valid = 0;
       drive.sf_rdata = fill_beats[model.sf_beat];
     end else if (!quiet_inputs) begin
       drive.sf_rdata_valid = random.chance(20);
@@ -1323,17 +1326,24 @@ module rwf_tb;
     rwf_group group;
     bit found;
     int offered;
+    int waited;
     found = 0;
     offered = 0;
+    waited = 0;
     reused = 0;
-    while (!found && offered < 3 * model.depth) begin
+
+    // Give a group a second destination while an even number of entries is left, so the last two
+    // are taken together. dec_ready needs two free entries, so a single last entry is never taken.
+    while (!found && offered < 3 * model.depth && waited < 20 * model.depth) begin
       if (no_group(offer) && directed.size() == 0) begin
         group = pair(name, name, -1, -1, name, random.below(32));
+        if (model.sure_spare_entries() % 2 == 0) set_op(group, 1, 15, name, random.below(32));
         group.label = 200;
         directed.push_back(group);
         offered++;
       end
       cycles(1);
+      waited++;
       foreach (model.presented_now[i]) begin
         if (model.presented_now[i].has_tag && model.presented_now[i].tag[5:0] == tag[5:0]) begin
           found = 1;
@@ -1372,9 +1382,10 @@ module rwf_tb;
       default: begin backlog = '{1, 2, 3, 4, 5, 6, 1, 2}; count = 6; producer_name = 7; end
     endcase
 
-    // Hold back commits until the backlog and the producer are written
+    // Hold back commits until the backlog and the producer are written. Leave three entries free,
+    // because the checkpoint group behind the producer is accepted only with two free.
     auto_commit = 0;
-    entries = (model.depth - 2) & ~1;
+    entries = (model.depth - 4) & ~1;
     for (int k = 0; k < entries; k += 2)
       directed.push_back(pair(backlog[k % count], -1, -1, backlog[(k + 1) % count], -1, -1));
     group = empty_group();
@@ -1598,16 +1609,113 @@ module rwf_tb;
     sr_percent = 100;
     both_sr_percent = 0;
     split_percent = 0;
-    release_min = 1;
-    release_max = 2;
     mispredict_percent = 0;
-    stalls = model.stalled_cycles;
+
+    // Release one cycle after presentation, because a release two cycles later leaves one free
+    // checkpoint at the decision edge and dec_ready needs two
+    release_min = 1;
+    release_max = 1;
+    stalls = model.stalled_cycles - model.offered_tight_cycles;
     for (int i = 0; i < 48; i++) directed.push_back(random_group());
     wait_presented();
-    if (model.stalled_cycles != stalls)
-      bench_fail($sformatf("%0d decode stall cycles in back-to-back SAVE/RESTORE groups", model.stalled_cycles - stalls));
+    if (model.stalled_cycles - model.offered_tight_cycles != stalls)
+      bench_fail($sformatf("%0d decode stall cycles with the rename buffer not short in back-to-back SAVE/RESTORE groups",
+                           model.stalled_cycles - model.offered_tight_cycles - stalls));
     wait_idle(20);
     expect_status(0);
+    expect_state(model.state_value());
+    release_max = 2;
+
+    for (int variant = 0; variant < 3; variant++) full_flush_window(variant);
+    expect_status(0);
+  endtask
+
+  // Trap after a SAVE in window 3 and check that the next groups translate in cmt_window again.
+  // Variant 0: the load in slot 0 traps after the SAVE's checkpoint was released.
+  // Variant 1: the load commits after that release, and the SAVE in slot 1 traps.
+  // Variant 2: the load commits in a group of its own, and the SAVE traps with its checkpoint live.
+  task automatic full_flush_window(int variant);
+    rwf_group group;
+    rwf_operation load;
+    rwf_checkpoint checkpoint;
+    int differing;
+    int limit;
+
+    $display("PHASE full flush to window 3 after a SAVE, variant %0d", variant);
+
+    // step the pointer to 3 with RESTORE groups
+    while (model.rename_window != 3) begin
+      group = empty_group();
+      set_op(group, 0, -1, 16, -1);
+      group.restore[0] = 1;
+      directed.push_back(group);
+      wait_presented();
+    end
+    wait_idle(4);
+    limit = 0;
+    while (model.checkpoints.size() > 0 && limit < 50) begin
+      cycles(1);
+      limit++;
+    end
+
+    // check that windows 2 and 3 hold different values
+    differing = 0;
+    for (int name = 8; name < 32; name++) begin
+      int in_two;
+      int in_three;
+      in_two = register_of(name, 2);
+      in_three = register_of(name, 3);
+      if (!model.known[in_two] || !model.known[in_three]) bench_fail($sformatf("name %0d not initialized in window 2 or 3", name));
+      else if (model.value[in_two] != model.value[in_three]) differing++;
+    end
+    if (differing < 24) bench_fail($sformatf("only %0d of 24 names differ between windows 2 and 3", differing));
+
+    // rename the load and the SAVE
+    group = empty_group();
+    set_op(group, 0, 17, 8, -1, variant == 0 ? -1 : 0);
+    group.label = 850 + variant;
+    if (variant < 2) begin
+      set_op(group, 1, 14, 14, -1, -1);
+      group.save[1] = 1;
+      group.hold_checkpoint = 1;
+    end
+    directed.push_back(group);
+    if (variant == 2) begin
+      group = empty_group();
+      set_op(group, 0, 14, 14, -1, -1);
+      group.save[0] = 1;
+      group.hold_checkpoint = 1;
+      group.label = 860;
+      directed.push_back(group);
+    end
+    wait_presented();
+    load = find_live(850 + variant, 0);
+    checkpoint = find_checkpoint_label(variant == 2 ? 860 : 850 + variant);
+    if (no_operation(load) || no_checkpoint(checkpoint)) begin
+      bench_fail("full-flush set-up groups not found");
+      return;
+    end
+    if (model.rename_window != 2) bench_fail($sformatf("window pointer %0d after the SAVE, expected 2", model.rename_window));
+
+    // release the SAVE's checkpoint or let the load commit under it
+    if (variant < 2) begin
+      cycles(2);
+      release_request = 1;
+      cycles(2);
+    end
+    limit = 0;
+    while (variant > 0 && !load.committed && limit < 50) begin
+      cycles(1);
+      limit++;
+    end
+    if (variant > 0 && !load.committed) bench_fail("the load did not commit");
+    cycles(1);
+
+    // trap and read every windowed name
+    full_flush(3);
+    wait_until_ready();
+    for (int name = 8; name < 32; name += 4) directed.push_back(pair(-1, name, name + 1, -1, name + 2, name + 3));
+    wait_idle(4);
     expect_state(model.state_value());
   endtask
 
@@ -2038,7 +2146,63 @@ module rwf_tb;
     store_command(0, 4);
     store_command(0, 3);
     wait_store();
+
+    for (int bank = 0; bank < 2; bank++) begin
+      fill_behind_backlog(bank, 0);
+      fill_behind_backlog(bank, 1);
+    end
     expect_status(0);
+  endtask
+
+  // Commit two results a cycle to one bank for ten cycles, then full flush and fill at once
+  task automatic fill_behind_backlog(int bank, bit overlap);
+    rwf_group group;
+    int window;
+    int fill_window;
+    int names[12];
+    int first_edge;
+
+    window = model.rename_window;
+    fill_window = overlap ? window : (window + 3) % 8;
+    $display("PHASE fill of window %0d behind 20 commits to bank %0d of window %0d", fill_window, bank, window);
+    for (int k = 0; k < 12; k++) names[k] = 8 + 2 * k + bank;
+
+    // write back twenty results and hold their commits
+    auto_commit = 0;
+    for (int k = 0; k < 10; k++) begin
+      group = pair(names[(2 * k) % 12], -1, -1, names[(2 * k + 1) % 12], -1, -1);
+      group.wb_latency[0] = 1;
+      group.wb_latency[1] = 1;
+      directed.push_back(group);
+    end
+    wait_presented();
+    while (!live_written() || wb_ops.size() > 0) cycles(1);
+    if (model.live.size() != 20) bench_fail($sformatf("%0d live entries before the commit burst, expected 20", model.live.size()));
+
+    // commit them over ten cycles, flush, and send the fill with its first beat four cycles on
+    commit_request = 20;
+    first_edge = edge_count + 1;
+    while (commit_request > 0) cycles(1);
+    full_flush(window);
+    fill_beat_delay = 4;
+    store_command(1, fill_window);
+    wait_store();
+    fill_beat_delay = 0;
+    auto_commit = 1;
+    $display("commits from edge %0d, last drain at edge %0d at the earliest, fill done in cycle %0d",
+             first_edge, model.drain_empty_edge(), model.sf_done_cycle);
+
+    // read the committed and the filled registers
+    for (int name = 8; name < 32; name += 4) directed.push_back(pair(-1, name, name + 1, -1, name + 2, name + 3));
+    wait_idle(4);
+    if (!overlap) begin
+      full_flush(fill_window);
+      wait_until_ready();
+      for (int name = 16; name < 32; name += 4) directed.push_back(pair(-1, name, name + 1, -1, name + 2, name + 3));
+      wait_idle(4);
+      full_flush(window);
+      wait_until_ready();
+    end
   endtask
 
   task automatic test_reset_clk();
@@ -2164,6 +2328,8 @@ module rwf_tb;
       while (model.reset_seen || rst_low_cycles > 0) cycles(1);
       cycles(3);
     end
+
+    reset_across_status_write();
     full_flush(0);
     for (int w = 0; w < 8; w++) store_command(1, w);
     wait_store();
@@ -2175,6 +2341,102 @@ module rwf_tb;
     expect_status(0);
   endtask
 
+
+  // Pull rst_n low for four clk cycles around a pending write of one to STATUS, with RB_ERROR set.
+  // The reset clears RB_ERROR itself, so a wrong writeback sets it again at the first edge after the
+  // reset. The clk side refuses requests for 14 cycles after its reset, so the write can act after
+  // the reset only once that error is in. The write must therefore leave STATUS at 1 when it ends
+  // with pslverr, and also when it ends normally but was set up before the reset began, since its
+  // one action came before the reset. Only a write set up after the reset began that ends normally
+  // leaves 0.
+  task automatic reset_across_status_write();
+    logic [31:0] data;
+    logic error;
+    logic [31:0] first_data;
+    logic first_error;
+    bit [6:0] tag;
+    real setup_at;
+    real target;
+    real begin_at;
+    real fall_at;
+    real phase;
+    real phases[$];
+    int resets;
+    int offset;
+    int distinct;
+    bit [31:0] expected;
+
+    $display("PHASE clk reset of four cycles swept across a pending write of one to STATUS");
+    for (int trial = 0; trial < 26; trial++) begin
+
+      // set RB_ERROR
+      tag = {1'b1, free_entry()};
+      raw_valid.push_back(2'b01);
+      raw_tag.push_back({7'd0, tag});
+      raw_data.push_back({64'd0, random.word()});
+      cycles(8);
+
+      if (trial < 20) begin
+        // start the write on an even or odd pclk edge, so both alignments of clk are taken
+        offset = trial / 2 - 3;
+        @(pstepped);
+        if (pclk_count % 2 != trial % 2) @(pstepped);
+        apb_start(1, 12'h004, 1);
+        setup_at = pclk_at + 2.0 * PCLK_PERIOD;
+
+        // sample rst_n low first at the clk edge at or after the setup edge plus the offset
+        target = setup_at + offset * clk_period;
+        cycles(1);
+        while (edge_at + 2.0 * clk_period < target - 0.001) cycles(1);
+        resets = model.reset_assert_time.size();
+        rst_low_cycles = 4;
+        rst_rise_edge = -1;
+        while (!model.reset_seen) cycles(1);
+      end else begin
+        // set the write up two to seven pclk cycles after rst_n falls, across the end of the refusal
+        resets = model.reset_assert_time.size();
+        rst_low_cycles = 4;
+        rst_rise_edge = -1;
+        while (!model.reset_seen) cycles(1);
+      end
+
+      // queue the wrong writeback for the first edge after the reset
+      tag = {1'b0, free_entry()};
+      raw_valid.push_back(2'b01);
+      raw_tag.push_back({7'd0, tag});
+      raw_data.push_back({64'd0, random.word()});
+      if (trial >= 20) begin
+        repeat (trial - 19) @(pstepped);
+        apb_start(1, 12'h004, 1);
+        setup_at = pclk_at + 2.0 * PCLK_PERIOD;
+      end
+      while (model.reset_assert_time.size() == resets) cycles(1);
+      begin_at = model.reset_assert_time[resets];
+      fall_at = begin_at - 2.0 * clk_period;
+      phase = fall_at - pclk_at;
+      while (phase < 0.0) phase += PCLK_PERIOD;
+      while (phase >= PCLK_PERIOD) phase -= PCLK_PERIOD;
+      phases.push_back(phase);
+
+      // read at once when the write ends, then again when all has settled
+      apb_wait(data, error);
+      apb_start(0, 12'h004, 0);
+      apb_wait(first_data, first_error);
+      while (model.reset_seen || rst_low_cycles > 0) cycles(1);
+      cycles(30);
+      if (error !== 1'b0 || setup_at < begin_at) expected = 1;
+      else expected = 0;
+      $display("rst_n low from %0.2f ns after the setup edge (pclk phase %0.2f ns): write pslverr %b, next read pslverr %b prdata 0x%0h, STATUS expected %0d",
+               fall_at - setup_at, phase, error, first_error, first_data, expected);
+      expect_status(expected);
+      expect_error_tag(tag);
+    end
+    phases.sort();
+    distinct = 1;
+    foreach (phases[i]) if (i > 0 && phases[i] - phases[i - 1] > 0.05) distinct++;
+    $display("clk reset starts at %0d distinct pclk phases from %0.2f to %0.2f ns", distinct, phases[0], phases[phases.size() - 1]);
+    clear_error();
+  endtask
 
   task automatic test_stalls();
     rwf_group group;
@@ -2207,12 +2469,15 @@ module rwf_tb;
                latency, model.accepted_operations - accepted, model.offered_cycles - offered,
                model.stalled_cycles - stalls, model.checkpoint_stalls - checkpoint_stalls);
       $display("FIGURE checkpoint_stall_cycles_release_%0d %0d", latency, model.checkpoint_stalls - checkpoint_stalls);
-      if (latency <= 2 && model.stalled_cycles != stalls)
+      // Expect no stall only for a release one cycle after presentation. Two cycles later leave one
+      // checkpoint free at the decision edge, and dec_ready needs two.
+      if (latency == 1 && model.stalled_cycles != stalls)
         bench_fail($sformatf("decode stalled %0d cycles with releases %0d cycles after presentation", model.stalled_cycles - stalls, latency));
     end
     wait_idle(10);
 
-    $display("PHASE all eight checkpoints held, then released one at a time");
+    // Expect seven, because dec_ready needs two free checkpoints and each of these groups takes one
+    $display("PHASE checkpoints held until decode stops, then released one at a time");
     auto_release = 0;
     sr_percent = 0;
     for (int i = 0; i < 12; i++) begin
@@ -2221,7 +2486,7 @@ module rwf_tb;
       directed.push_back(group);
     end
     cycles(40);
-    if (model.checkpoints.size() != 8) bench_fail($sformatf("%0d checkpoints live, expected 8", model.checkpoints.size()));
+    if (model.checkpoints.size() != 7) bench_fail($sformatf("%0d checkpoints live, expected 7", model.checkpoints.size()));
     expect_state(model.state_value());
     while (model.checkpoints.size() > 0) begin
       release_request = 1;
@@ -2253,7 +2518,101 @@ module rwf_tb;
     auto_commit = 1;
     wait_idle(10);
     expect_state(model.state_value());
+
+    latency_under_pressure();
+    expect_state(model.state_value());
     expect_status(0);
+  endtask
+
+  // Offer groups every cycle where the block must refuse some, and hold every part to L of at most 5
+  task automatic latency_under_pressure();
+    rwf_group group;
+    int parts;
+    int limit;
+
+    model.clear_statistics();
+    release_min = 1;
+    release_max = 2;
+
+    $display("PHASE latency: back-to-back split groups, each a SAVE or RESTORE read by slot 1");
+    for (int i = 0; i < 24; i++) begin
+      group = empty_group();
+      set_op(group, 0, 8 + i % 8, 16 + i % 8, 1 + i % 7);
+      if (i % 2 == 0) group.save[0] = 1;
+      else group.restore[0] = 1;
+      set_op(group, 1, 17 + i % 7, 8 + i % 8, 24 + i % 8);
+      directed.push_back(group);
+    end
+    wait_presented();
+    wait_idle(4);
+
+    $display("PHASE latency: back-to-back groups with a SAVE or RESTORE in both slots");
+    for (int i = 0; i < 24; i++) begin
+      group = empty_group();
+      set_op(group, 0, i % 3 == 0 ? -1 : 14, 14, 16 + i % 8);
+      set_op(group, 1, 15, 30, i % 4 == 0 ? 14 : 9);
+      group.save = i % 4 == 3 ? 2'b00 : 2'b11 ^ {1'b0, i[0]};
+      group.restore = ~group.save;
+      directed.push_back(group);
+    end
+    wait_presented();
+    wait_idle(4);
+
+    $display("PHASE latency: all eight checkpoints live, a SAVE group offered, releases 10 and 20 cycles later");
+    for (int i = 0; i < 6; i++) begin
+      group = pair(-1, 3 + i % 4, -1, -1, 8 + i, -1);
+      group.checkpoint = 1;
+      group.hold_checkpoint = 1;
+      directed.push_back(group);
+    end
+    group = empty_group();
+    set_op(group, 0, -1, 16, -1);
+    set_op(group, 1, -1, 17, -1);
+    group.save = 2'b11;
+    group.hold_checkpoint = 1;
+    directed.push_back(group);
+    group = empty_group();
+    set_op(group, 0, 14, 14, -1);
+    group.save[0] = 1;
+    group.label = 900;
+    directed.push_back(group);
+    limit = 0;
+    while (model.checkpoints.size() < 8 && limit < 100) begin
+      cycles(1);
+      limit++;
+    end
+    if (model.checkpoints.size() != 8) bench_fail($sformatf("%0d checkpoints live, expected 8", model.checkpoints.size()));
+    for (int k = 0; k < 2; k++) begin
+      cycles(10);
+      $display("release %0d of a held checkpoint, SAVE group %0s", k + 1, no_group(offer) ? "accepted" : "still offered");
+      if (no_group(offer)) bench_fail("SAVE group accepted with fewer than two free checkpoints");
+      release_request = 1;
+    end
+    wait_presented();
+    while (model.checkpoints.size() > 0) begin
+      release_request = 1;
+      cycles(2);
+    end
+    wait_idle(4);
+
+    $display("PHASE latency: rename buffer nearly full, groups offered every cycle, one commit every other cycle");
+    auto_commit = 0;
+    for (int i = 0; i < 80; i++) begin
+      group = pair(8 + i % 16, 16 + i % 8, 1 + i % 7, i % 3 == 2 ? -1 : 24 + i % 8, 8 + (i + 3) % 16, -1);
+      directed.push_back(group);
+    end
+    cycles(30);
+    while (directed.size() > 0 || !no_group(offer)) begin
+      commit_request = 1;
+      cycles(2);
+    end
+    auto_commit = 1;
+    wait_idle(10);
+
+    parts = model.presented_parts;
+    $display("latency under pressure: %0d parts, L from %0d to %0d, %0d cycles with dec_valid high and dec_ready low",
+             parts, model.latency_min, model.latency_max, model.stalled_cycles);
+    $display("FIGURE operand_latency_max_pressure %0d", model.latency_max);
   endtask
 
   task automatic test_reset_apb();
