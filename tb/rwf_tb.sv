@@ -9,6 +9,9 @@ module rwf_tb;
   localparam real PCLK_OFFSET = 1.37;
   localparam int APB_LIMIT = 12;
 
+  // Run on past the printed errors, so that every phase and figure is still reached
+  localparam int ERROR_STOP = 2000;
+
   // clocks, resets and scan
   logic clk;
   logic rst_n;
@@ -693,7 +696,7 @@ module rwf_tb;
       plan_checkpoints();
       core_drive();
       apply_drive();
-      if (model.errors > model.error_limit) finish();
+      if (model.errors > ERROR_STOP) finish();
       -> stepped;
     end
   end
