@@ -63,9 +63,22 @@ final: route
 	@$(STAGE) final $(BUILD)/final.stamp "$(BUILD)/routed.odb $(BUILD)/routed.sdc $(FINAL_SCRIPTS) $(RECIPES)" \
 	  "$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds" $(MAKE) --no-print-directory run-final
 
-# Every stage, then the full sign-off
-signoff: final
-	signoff run signoff/rwf.toml -j $(THREADS)
+# Every stage, then the full sign-off and the own checks, each run even when the other fails
+signoff: final macro-views
+	@status=0; \
+	signoff run signoff/rwf.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Macro views for sign-off
+# The kit's register-file model carries made-up power tables (about 4.9 mW a macro at the workload),
+# while each macro counts at 1.0 mW, so sign-off reads a copy without them and adds the 1.0 mW.
+MACRO_VIEW := $(BUILD)/views/fakeregfile_64x64.lib
+.PHONY: macro-views
+macro-views: $(MACRO_VIEW)
+$(MACRO_VIEW): scripts/macro_lib.py
+	@mkdir -p $(dir $@)
+	python3 scripts/macro_lib.py $(LIB_DIR)/fakeregfile_64x64.lib $@
 
 # Stage recipes
 .PHONY: run-synth run-floorplan run-global-place run-place run-cts run-global-route run-route run-final

@@ -24,7 +24,11 @@ north  ``apb_*``, ``clk``, ``pclk``, ``rst_n``,          clock and reset entry, 
 
 Signals use M1 to M7. The core's power grid passes over the block on M8 and
 M9, and the block's supply pins (``VDD``, ``VSS``) are on M9 at the core's
-pitch, so you connect them by vias from your M9 straps.
+pitch, so you connect them by vias from your M9 straps. The static drop was
+computed with each rail's bumps 43.2 um apart, each on a crossing of its own
+rail's M8 and M9 straps (the places are listed in :doc:`plan`, Power grid).
+Place the block so that your bumps land there, because a bump between two M8
+straps adds drop along the thin M9 strap.
 
 Port budgets
 ------------

@@ -325,8 +325,23 @@ between the levels.
 
 The core's M8 and M9 grid is taken at a 21.6 um pitch, and the M7 straps are
 0.544 um wide at a 10.8 um pitch. The M8 and M9 straps stand 1.0 um apart, as
-the technology LEF asks beside wide wires. The drop is computed with one feed
-point for each bump, each rail's bumps 43.2 um apart on the M9 straps.
+the technology LEF asks beside wide wires. Each rail's bumps stand 43.2 um
+apart, twice the grid pitch, and the block is placed so that every bump lands
+on a crossing of its own rail's M8 and M9 straps. Fed between two M8 straps,
+a bump's current runs several micrometres along the thin M9 strap first. The
+drop is computed with one feed point for each bump at these places:
+
+====  ==============================  ======================
+Rail  x (um)                          y (um)
+====  ==============================  ======================
+VDD   6.76, 49.96, 93.16, 136.36      28.36, 71.56, 114.76
+VSS   25.76, 68.96, 112.16, 155.36    25.76, 68.96, 112.16
+====  ==============================  ======================
+
+The kit's model of the register-file macro carries power tables of its own,
+which give about 4.9 mW a macro at the workload. Sign-off therefore reads a
+copy of that model without them (``make macro-views``), and each macro counts
+at exactly 1.0 mW.
 
 Scan and spares
 ~~~~~~~~~~~~~~~

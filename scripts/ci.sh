@@ -28,6 +28,9 @@ step() {
     count "$name" $?
 }
 
+# Write the macro views that sign-off reads
+step macro_views make macro-views
+
 # Start the function checks beside the flow
 function_checks=${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,mutants}
 echo "ci: function ($function_checks) started at $(date +%T)"

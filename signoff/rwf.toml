@@ -10,6 +10,7 @@ gds = "build/rwf/final.gds"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib = "build/rwf/views/fakeregfile_64x64.lib"   # the kit's view without its power tables, from make macro-views
 
 # Modes: function first, then scan shift
 [[mode]]
@@ -25,14 +26,14 @@ sdc = ["constraints/rwf_shift.sdc"]
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 6.76, 23.76], ["M9", 49.96, 23.76], ["M9", 93.16, 23.76], ["M9", 136.36, 23.76],
-  ["M9", 6.76, 66.96], ["M9", 49.96, 66.96], ["M9", 93.16, 66.96], ["M9", 136.36, 66.96],
-  ["M9", 6.76, 110.16], ["M9", 49.96, 110.16], ["M9", 93.16, 110.16], ["M9", 136.36, 110.16],
+  ["M9", 6.76, 28.36], ["M9", 49.96, 28.36], ["M9", 93.16, 28.36], ["M9", 136.36, 28.36],
+  ["M9", 6.76, 71.56], ["M9", 49.96, 71.56], ["M9", 93.16, 71.56], ["M9", 136.36, 71.56],
+  ["M9", 6.76, 114.76], ["M9", 49.96, 114.76], ["M9", 93.16, 114.76], ["M9", 136.36, 114.76],
 ]
 sources.VSS = [
-  ["M9", 25.76, 23.76], ["M9", 68.96, 23.76], ["M9", 112.16, 23.76], ["M9", 155.36, 23.76],
-  ["M9", 25.76, 66.96], ["M9", 68.96, 66.96], ["M9", 112.16, 66.96], ["M9", 155.36, 66.96],
-  ["M9", 25.76, 110.16], ["M9", 68.96, 110.16], ["M9", 112.16, 110.16], ["M9", 155.36, 110.16],
+  ["M9", 25.76, 25.76], ["M9", 68.96, 25.76], ["M9", 112.16, 25.76], ["M9", 155.36, 25.76],
+  ["M9", 25.76, 68.96], ["M9", 68.96, 68.96], ["M9", 112.16, 68.96], ["M9", 155.36, 68.96],
+  ["M9", 25.76, 112.16], ["M9", 68.96, 112.16], ["M9", 112.16, 112.16], ["M9", 155.36, 112.16],
 ]
 
 # Resets from outside, each into a two-flop synchronizer of its own domain
