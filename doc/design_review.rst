@@ -49,9 +49,10 @@ their plusargs (see ``design.json``).
        time whether the offered group needs one.
      - medium
      - The core releases a checkpoint on ``cmt_release`` as soon as no flush
-       can name it. ``dec_ready`` is registered one group ahead, with a
-       two-group skid buffer at C0.
-     - ``test=workload`` (figure ``ops_per_cycle``)
+       can name it. ``dec_ready`` is registered one group ahead and keeps one
+       checkpoint free for the next group (see DR-14).
+     - ``test=workload`` (figure ``ops_per_cycle``), ``test=stalls``
+       (releases one and two cycles after presentation)
    * - DR-05
      - Entry T7 is written to the store at edge W and freed at W+1. A reader
        that took T7 in C1 at W reads the rename buffer at W+2 and finds it
@@ -90,7 +91,8 @@ their plusargs (see ``design.json``).
        spare flop on an ungated leaf, B0 could not be made in metal.
      - high
      - Every APB-visible register lives in the clk domain, and the bit is
-       reserved in ``STATUS``. Spare flops sit on ungated clk leaves.
+       reserved in ``STATUS``. Spare flops sit on ungated clk leaves. A0
+       already holds the bit's flop and its clear path (see DR-13).
      - ``test=errors`` checks that the reserved bit reads 0; the B0 change,
        its equivalence proof and its bench cases are open
    * - DR-10
@@ -116,3 +118,58 @@ their plusargs (see ``design.json``).
      - Grid no coarser than 24 um, with clusters on both sides of the macro
        block at a vertical pitch that keeps the channel within 20 um.
      - ``make spares`` (largest distance from any core point to a cluster)
+
+Later cases
+-----------
+
+A second set of cases was found later by reading the plan against the
+requirements. The table keeps those that held. Three more did not hold for
+the plan and now have directed tests: a full flush takes the window pointer
+from ``cmt_window`` (``test=checkpoints``), a fill waits until the drain is
+empty like a spill (``test=spill_fill``, a one-bank drain backlog), and the
+clk side of the bridge refuses every request for 14 cycles after a short
+reset (``test=reset_clk``, a sweep of four-cycle resets over the pclk phase).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - The capture flop of ``apb_pwdata[1]`` has no load in A0, so layout
+       removes it as dead logic. B0's write-one-to-clear of the fill-error
+       bit then needs a new pclk flop, which a metal-only change cannot add.
+     - high
+     - A0 holds the fill-error flop with its clear path from
+       ``apb_pwdata[1]`` and its read term, with no set source, so it reads
+       0. B0 adds only the set. Two spare scan flops on pclk stand beside
+       the bridge.
+     - ``signoff`` structure (no unread ``apb_pwdata[1]``), ``test=errors``
+       (the bit reads 0), ``make spares``
+   * - DR-14
+     - Two groups, each a SAVE and a reader of its destination, are offered
+       back to back. The second is accepted while the first renames in two
+       parts, and its reader's operands load 6 cycles after acceptance. A
+       group accepted with every checkpoint live waits in the skid buffer
+       until a release.
+     - high
+     - ``dec_ready`` is low in the cycle after a split group is accepted, and
+       unless two entries and one checkpoint stay free once every accepted
+       group has renamed. A group takes one checkpoint at most. C0 holds one
+       group.
+     - every run checks that each part loads by a + 5; ``test=stalls``
+       (back-to-back split groups, eight live checkpoints, a nearly full
+       rename buffer)
+   * - DR-15
+     - In capture both clock pins pulse together, and the paths between clk
+       and pclk are timed in no mode. A clk flop feeding a pclk flop can race
+       the later pclk arrival, and good parts fail their patterns.
+     - medium
+     - Capture pulses ``clk`` and ``pclk`` in separate tester cycles, as
+       :doc:`integration` states for pattern generation.
+     - ``make capture-report``: with one pulse on both, 35 clk-to-pclk
+       endpoints miss hold by up to 15.8 ps at FF on the A0 layout
