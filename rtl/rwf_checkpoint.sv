@@ -127,7 +127,7 @@ module rwf_checkpoint
         count <= count_next;
     end
 
-    no_ninth: assert property (@(posedge clk) disable iff (reset) take |-> !count[3]);
+    no_ninth: assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> !count[3]);
 
     always_ff @(posedge clk) begin
         if (reset) begin

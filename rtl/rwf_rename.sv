@@ -480,7 +480,7 @@ module rwf_rename
 
     assign enqueue = dec_valid && dec_ready;
 
-    no_overrun: assert property (@(posedge clk) disable iff (reset) enqueue |-> (!head_valid || dequeue || flushing));
+    no_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0) enqueue |-> (!head_valid || dequeue || flushing));
 
     rwf_clock_gate u_head_gate (
         .clk        (clk),

@@ -405,7 +405,7 @@ module rwf_rename_buffer
         free_entries <= free_entries_next;
     end
 
-    no_overdraw: assert property (@(posedge clk) disable iff (reset) 6'(allocate_count) <= free_entries);
+    no_overdraw: assert property (@(posedge clk) disable iff (reset !== 1'b0) 6'(allocate_count) <= free_entries);
 
     // Target of each entry: bank 0, bank 1 or the globals
     logic [2:0][Depth-1:0] target;
@@ -560,6 +560,6 @@ module rwf_rename_buffer
         end
     end
 
-    no_free_while_held: assert property (@(posedge clk) disable iff (reset) (free_mark & held) == '0);
+    no_free_while_held: assert property (@(posedge clk) disable iff (reset !== 1'b0) (free_mark & held) == '0);
 
 endmodule
