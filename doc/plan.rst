@@ -351,7 +351,9 @@ within one flop, by location after a first global placement, and each chain
 is stitched again in clock-tree order after the tree, which keeps its flops
 and cuts the hold buffers of shift. The pclk flops come first, and the one
 chain that passes from pclk to clk does so through a lockup latch
-(``scan_lockup_0``). No chain ends on a synchronizer's first stage. In shift
+(``scan_lockup_0``). Each chain ends on a spare flop, whose D input is tied
+low, so ``scan_out`` holds a constant from the first clk edge after reset in
+function, and no chain ends on a synchronizer's first stage. In shift
 both clock pins come from one source, so pclk is delayed by a buffer chain to
 the latency of clk.
 

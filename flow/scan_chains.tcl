@@ -72,20 +72,50 @@ set chains {}
 set start 0
 for { set c 0 } { $c < $chain_count } { incr c } {
   set length [expr { $total / $chain_count + ($c < $total % $chain_count) }]
-  set chain [lrange $ordered $start [expr { $start + $length - 1 }]]
-  # End no chain on a synchronizer's first stage, which the crossing check refuses
-  set last [lindex $chain end]
-  if { [synchronizer_head [lindex $last 2] [lindex $last 3]] } {
-    for { set k [expr { [llength $chain] - 2 }] } { $k >= 0 } { incr k -1 } {
-      set other [lindex $chain $k]
-      if { ![synchronizer_head [lindex $other 2] [lindex $other 3]] } {
-        set chain [lreplace [lreplace $chain $k $k $last] end end $other]
+  lappend chains [lrange $ordered $start [expr { $start + $length - 1 }]]
+  incr start $length
+}
+
+# End each chain on a spare flop
+# A spare flop has its D tied low and runs on the ungated clock, so scan_out is defined one edge
+# after reset in function, where a data flop at the end would leave it unknown. It also keeps the
+# chain off a synchronizer's first stage, which the crossing check refuses. A chain without a
+# spare flop trades its last flop for one of a chain that has two or more.
+proc spare_places { chain } {
+  set places {}
+  for { set k 0 } { $k < [llength $chain] } { incr k } {
+    set entry [lindex $chain $k]
+    if { [lindex $entry 3] eq "clk" && [string match spare_*_flop_* [[lindex $entry 2] getName]] } {
+      lappend places $k
+    }
+  }
+  return $places
+}
+for { set c 0 } { $c < $chain_count } { incr c } {
+  set chain [lindex $chains $c]
+  if { [llength [spare_places $chain]] == 0 } {
+    for { set d 0 } { $d < $chain_count } { incr d } {
+      set donor [lindex $chains $d]
+      set places [spare_places $donor]
+      if { [llength $places] >= 2 } {
+        set k [lindex $places 0]
+        set spare [lindex $donor $k]
+        set donor [lreplace $donor $k $k [lindex $chain end]]
+        set chain [lreplace $chain end end $spare]
+        lset chains $d $donor
         break
       }
     }
   }
-  lappend chains $chain
-  incr start $length
+  set places [spare_places $chain]
+  if { [llength $places] == 0 } { utl::error FLW 933 "chain $c has no spare flop to end on" }
+  set tail [lindex $places end]
+  set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+  set last [lindex $chain end]
+  if { [synchronizer_head [lindex $last 2] [lindex $last 3]] } {
+    utl::error FLW 934 "chain $c ends on a synchronizer's first stage"
+  }
+  lset chains $c $chain
 }
 
 # Give a pin's net, making one if the pin has none
