@@ -57,7 +57,7 @@ preset_n        in    1      reset of the pclk domain, active low
 scan_mode       in    1      high in the scan test modes, low in function
 scan_en         in    1      scan shift enable
 scan_in         in    16     scan chain inputs
-scan_out        out   16     scan chain outputs; constant in function from the first clk edge after reset
+scan_out        out   16     chain outputs, constant in function after reset
 ==============  ====  =====  ================================================
 
 In function, tie ``scan_mode`` and ``scan_en`` low.
