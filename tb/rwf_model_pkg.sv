@@ -591,8 +591,8 @@ package rwf_model_pkg;
           part = new();
           part.ops.push_back(ops[s]);
           part.slots = s == 0 ? 2'b01 : 2'b10;
-          part.takes_checkpoint = s == 0 ? needs_checkpoint : (ops[1].save || ops[1].restore);
-          part.checkpoint_window = window_before[s];
+          part.takes_checkpoint = s == 0 ? needs_checkpoint : 1'b0;
+          part.checkpoint_window = window_before[0];
           part.hold_checkpoint = offered != null ? offered.hold_checkpoint : 0;
           part.accept_edge = at_edge;
           part.group = group_count;
@@ -1093,7 +1093,7 @@ package rwf_model_pkg;
         reason = "split group accepted at the last edge";
       end
       if (flushed && short_unflushed) may_low = 1;
-      if (!must_low && (sure_spare_entries() < 2 || sure_spare_checkpoints() < 2)) begin
+      if (!must_low && (sure_spare_entries() < 2 || sure_spare_checkpoints() < 1)) begin
         must_low = 1;
         reason = $sformatf("at most %0d free entries and %0d free checkpoints after the accepted groups",
                            sure_spare_entries(), sure_spare_checkpoints());
@@ -1101,7 +1101,7 @@ package rwf_model_pkg;
 
       // Allow a shortage from before the last edge, because dec_ready is a register.
       if (short_before) may_low = 1;
-      short_before = spare_entries(at_edge) < 2 || spare_checkpoints(at_edge) < 2;
+      short_before = spare_entries(at_edge) < 2 || spare_checkpoints(at_edge) < 1;
       if (short_before) may_low = 1;
       may_low = may_low || must_low;
 
@@ -1177,7 +1177,7 @@ package rwf_model_pkg;
                        pending.size(), live.size(), checkpoints.size(), spare_entries(at_edge), spare_checkpoints(at_edge),
                        now.dec_ready, now.opd_valid, now.opd_checkpoint, now.opd_checkpoint_id));
 
-      short_unflushed = spare_entries(at_edge) < 2 || spare_checkpoints(at_edge) < 2;
+      short_unflushed = spare_entries(at_edge) < 2 || spare_checkpoints(at_edge) < 1;
 
       // commit before the flush
       commits = in.cmt_valid == 2'b11 ? 2 : (in.cmt_valid == 2'b01 ? 1 : 0);
