@@ -1222,7 +1222,7 @@ module rwf_tb;
     hot_percent = 40;
     wb_min = 1;
     wb_max = 4;
-    release_min = 1;
+    release_min = 2;
     release_max = 2;
     mispredict_percent = 8;
     flush_min = 1;
@@ -1500,6 +1500,78 @@ module rwf_tb;
     wait_idle(4);
   endtask
 
+  // Flush to the checkpoint of a split group some edges after its first part is presented
+  task automatic flush_split_group(int offset, bit both_sr);
+    rwf_group group;
+    rwf_operation first;
+    rwf_checkpoint checkpoint;
+    int window_before;
+    int taken_id;
+    int limit;
+
+    $display("PHASE flush to the checkpoint of a split group %0s, %0d edges after its first part",
+             both_sr ? "with a SAVE or RESTORE in each part" : "whose slot 1 reads the SAVE's destination", offset);
+    wait_idle(4);
+    window_before = model.rename_window;
+    taken_id = model.next_checkpoint;
+
+    // Plan the flush when the checkpoint appears, because an offset of 0 must meet the second part
+    mispredict_percent = 100;
+    flush_min = offset;
+    flush_max = offset;
+    group = empty_group();
+    set_op(group, 0, 20, 16, 9);
+    set_op(group, 1, both_sr ? 21 : 15, both_sr ? 17 : 20, 24);
+    group.save[0] = offset % 2 == 0;
+    group.restore[0] = offset % 2 == 1;
+    if (both_sr) begin
+      group.save[1] = offset % 2 == 1;
+      group.restore[1] = offset % 2 == 0;
+    end
+    group.label = 880 + offset;
+    directed.push_back(group);
+    group = pair(22, 20, 21, 8, 15, 25);
+    group.label = 890 + offset;
+    directed.push_back(group);
+
+    limit = 0;
+    while (no_checkpoint(find_checkpoint_label(880 + offset)) && limit < 40) begin
+      cycles(1);
+      limit++;
+    end
+    checkpoint = find_checkpoint_label(880 + offset);
+    if (no_checkpoint(checkpoint)) begin
+      bench_fail("split group took no checkpoint");
+      mispredict_percent = 0;
+      return;
+    end
+    if (checkpoint.id != taken_id) bench_fail($sformatf("split group took checkpoint %0d, expected %0d", checkpoint.id, taken_id));
+    first = find_live(880 + offset, 0);
+    mispredict_percent = 0;
+    limit = 0;
+    while (!no_checkpoint(find_checkpoint_label(880 + offset)) && limit < 20) begin
+      cycles(1);
+      limit++;
+    end
+
+    // Check that both parts and the younger group died and the pointer went back
+    if (!no_checkpoint(find_checkpoint_label(880 + offset))) bench_fail("split group's checkpoint was not flushed");
+    if (!no_operation(find_live(880 + offset, 0)) || !no_operation(find_live(880 + offset, 1)) || !no_operation(find_live(890 + offset, 0)))
+      bench_fail("an operation of the flushed split group or its successor is still live");
+    if (!no_operation(first) && !first.killed) bench_fail("first part of the split group survived the flush");
+    if (model.rename_window != window_before)
+      bench_fail($sformatf("window pointer %0d after the flush, expected %0d", model.rename_window, window_before));
+    if (model.next_checkpoint != taken_id)
+      bench_fail($sformatf("next checkpoint %0d after the flush, expected %0d", model.next_checkpoint, taken_id));
+
+    // Read the names the group wrote and take the same checkpoint number again
+    group = pair(-1, 20, 21, -1, 15, 22);
+    group.checkpoint = 1;
+    directed.push_back(group);
+    directed.push_back(pair(-1, 16, 17, -1, 8, 9));
+    wait_idle(4);
+  endtask
+
   task automatic test_checkpoints();
     rwf_group group;
     rwf_operation producer;
@@ -1607,6 +1679,14 @@ module rwf_tb;
     end
     expect_state(model.state_value());
 
+    for (int offset = 0; offset < 4; offset++) begin
+      flush_split_group(offset, 1);
+      flush_split_group(offset, 0);
+    end
+    flush_min = 1;
+    flush_max = 3;
+    expect_state(model.state_value());
+
     $display("PHASE DR-02: back-to-back SAVE/RESTORE groups");
     two_op_percent = 100;
     sr_percent = 100;
@@ -1614,10 +1694,8 @@ module rwf_tb;
     split_percent = 0;
     mispredict_percent = 0;
 
-    // Release one cycle after presentation, because a release two cycles later leaves one free
-    // checkpoint at the decision edge and dec_ready needs two
-    release_min = 1;
-    release_max = 1;
+    release_min = 2;
+    release_max = 2;
     stalls = model.stalled_cycles - model.offered_tight_cycles;
     for (int i = 0; i < 48; i++) directed.push_back(random_group());
     wait_presented();
@@ -2452,8 +2530,11 @@ module rwf_tb;
 
     for (int latency = 1; latency <= 3; latency++) begin
       $display("PHASE DR-04 back-to-back SAVE/RESTORE groups, release %0d cycles after presentation", latency);
+
+      // Give a quarter of the operations a destination, so that about ten entries are in use and
+      // every stall seen here comes from the checkpoints
       two_op_percent = 100;
-      dst_percent = 50;
+      dst_percent = 25;
       sr_percent = 100;
       both_sr_percent = 0;
       split_percent = 0;
@@ -2472,14 +2553,14 @@ module rwf_tb;
                latency, model.accepted_operations - accepted, model.offered_cycles - offered,
                model.stalled_cycles - stalls, model.checkpoint_stalls - checkpoint_stalls);
       $display("FIGURE checkpoint_stall_cycles_release_%0d %0d", latency, model.checkpoint_stalls - checkpoint_stalls);
-      // Expect no stall only for a release one cycle after presentation. Two cycles later leave one
-      // checkpoint free at the decision edge, and dec_ready needs two.
-      if (latency == 1 && model.stalled_cycles != stalls)
+      // Expect no stall for releases up to two cycles after presentation. A group then holds its
+      // checkpoint for at most seven accepting edges, so one of the eight stays free.
+      if (latency <= 2 && model.stalled_cycles != stalls)
         bench_fail($sformatf("decode stalled %0d cycles with releases %0d cycles after presentation", model.stalled_cycles - stalls, latency));
     end
     wait_idle(10);
 
-    // Expect seven, because dec_ready needs two free checkpoints and each of these groups takes one
+    // Expect all eight, because dec_ready needs one free checkpoint and each of these groups takes one
     $display("PHASE checkpoints held until decode stops, then released one at a time");
     auto_release = 0;
     sr_percent = 0;
@@ -2489,7 +2570,7 @@ module rwf_tb;
       directed.push_back(group);
     end
     cycles(40);
-    if (model.checkpoints.size() != 7) bench_fail($sformatf("%0d checkpoints live, expected 7", model.checkpoints.size()));
+    if (model.checkpoints.size() != 8) bench_fail($sformatf("%0d checkpoints live, expected 8", model.checkpoints.size()));
     expect_state(model.state_value());
     while (model.checkpoints.size() > 0) begin
       release_request = 1;
@@ -2561,8 +2642,9 @@ module rwf_tb;
     wait_presented();
     wait_idle(4);
 
-    $display("PHASE latency: all eight checkpoints live, a SAVE group offered, releases 10 and 20 cycles later");
-    for (int i = 0; i < 6; i++) begin
+    // Fill the eighth checkpoint with a split group of two SAVEs, which takes one
+    $display("PHASE latency: all eight checkpoints live, a SAVE group offered, a release 10 cycles later");
+    for (int i = 0; i < 7; i++) begin
       group = pair(-1, 3 + i % 4, -1, -1, 8 + i, -1);
       group.checkpoint = 1;
       group.hold_checkpoint = 1;
@@ -2585,12 +2667,13 @@ module rwf_tb;
       limit++;
     end
     if (model.checkpoints.size() != 8) bench_fail($sformatf("%0d checkpoints live, expected 8", model.checkpoints.size()));
-    for (int k = 0; k < 2; k++) begin
-      cycles(10);
-      $display("release %0d of a held checkpoint, SAVE group %0s", k + 1, no_group(offer) ? "accepted" : "still offered");
-      if (no_group(offer)) bench_fail("SAVE group accepted with fewer than two free checkpoints");
-      release_request = 1;
-    end
+    cycles(10);
+    $display("all eight checkpoints held for 10 cycles, SAVE group %0s", no_group(offer) ? "accepted" : "still offered");
+    if (no_group(offer)) bench_fail("SAVE group accepted with no free checkpoint");
+    release_request = 1;
+    cycles(10);
+    $display("one checkpoint released, SAVE group %0s", no_group(offer) ? "accepted" : "still offered");
+    if (!no_group(offer)) bench_fail("SAVE group still refused 10 cycles after a checkpoint was released");
     wait_presented();
     while (model.checkpoints.size() > 0) begin
       release_request = 1;
