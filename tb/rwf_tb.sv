@@ -1707,7 +1707,7 @@ module rwf_tb;
     expect_state(model.state_value());
     release_max = 2;
 
-    for (int variant = 0; variant < 3; variant++) full_flush_window(variant);
+    for (int variant = 0; variant < 4; variant++) full_flush_window(variant);
     expect_status(0);
   endtask
 
@@ -1715,6 +1715,8 @@ module rwf_tb;
   // Variant 0: the load in slot 0 traps after the SAVE's checkpoint was released.
   // Variant 1: the load commits after that release, and the SAVE in slot 1 traps.
   // Variant 2: the load commits in a group of its own, and the SAVE traps with its checkpoint live.
+  // Variant 3: a split group of two SAVEs, the first commits after the release and the second traps
+  // in window 2.
   task automatic full_flush_window(int variant);
     rwf_group group;
     rwf_operation load;
@@ -1722,7 +1724,7 @@ module rwf_tb;
     int differing;
     int limit;
 
-    $display("PHASE full flush to window 3 after a SAVE, variant %0d", variant);
+    $display("PHASE full flush to window %0d after a SAVE, variant %0d", variant == 3 ? 2 : 3, variant);
 
     // step the pointer to 3 with RESTORE groups
     while (model.rename_window != 3) begin
@@ -1739,17 +1741,17 @@ module rwf_tb;
       limit++;
     end
 
-    // check that windows 2 and 3 hold different values
+    // check that window 2 differs from its neighbours
     differing = 0;
     for (int name = 8; name < 32; name++) begin
       int in_two;
       int in_three;
       in_two = register_of(name, 2);
-      in_three = register_of(name, 3);
-      if (!model.known[in_two] || !model.known[in_three]) bench_fail($sformatf("name %0d not initialized in window 2 or 3", name));
+      in_three = register_of(name, variant == 3 ? 1 : 3);
+      if (!model.known[in_two] || !model.known[in_three]) bench_fail($sformatf("name %0d not initialized in window 2 or its neighbour", name));
       else if (model.value[in_two] != model.value[in_three]) differing++;
     end
-    if (differing < 24) bench_fail($sformatf("only %0d of 24 names differ between windows 2 and 3", differing));
+    if (differing < 24) bench_fail($sformatf("only %0d of 24 names differ between window 2 and its neighbour", differing));
 
     // rename the load and the SAVE
     group = empty_group();
@@ -1757,6 +1759,12 @@ module rwf_tb;
     group.label = 850 + variant;
     if (variant < 2) begin
       set_op(group, 1, 14, 14, -1, -1);
+      group.save[1] = 1;
+      group.hold_checkpoint = 1;
+    end
+    if (variant == 3) begin
+      group.save[0] = 1;
+      set_op(group, 1, 14, 17, -1, -1);
       group.save[1] = 1;
       group.hold_checkpoint = 1;
     end
@@ -1776,10 +1784,11 @@ module rwf_tb;
       bench_fail("full-flush set-up groups not found");
       return;
     end
-    if (model.rename_window != 2) bench_fail($sformatf("window pointer %0d after the SAVE, expected 2", model.rename_window));
+    if (model.rename_window != (variant == 3 ? 1 : 2))
+      bench_fail($sformatf("window pointer %0d after the SAVE, expected %0d", model.rename_window, variant == 3 ? 1 : 2));
 
     // release the SAVE's checkpoint or let the load commit under it
-    if (variant < 2) begin
+    if (variant != 2) begin
       cycles(2);
       release_request = 1;
       cycles(2);
@@ -1793,7 +1802,7 @@ module rwf_tb;
     cycles(1);
 
     // trap and read every windowed name
-    full_flush(3);
+    full_flush(variant == 3 ? 2 : 3);
     wait_until_ready();
     for (int name = 8; name < 32; name += 4) directed.push_back(pair(-1, name, name + 1, -1, name + 2, name + 3));
     wait_idle(4);
