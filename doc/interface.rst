@@ -217,7 +217,10 @@ were accepted, and a presented cycle never holds operations of two groups.
 - unless at least two free rename-buffer entries and one free checkpoint
   remain once every group accepted before has renamed
 
-Otherwise it is high. A checkpoint flush does not lower it.
+Otherwise it is high. A checkpoint whose release is sampled at an edge counts
+as free at that edge, so back-to-back checkpoint groups pass without a bubble
+when the core releases each checkpoint at most two cycles after its group is
+presented. A checkpoint flush does not lower it.
 
 Dependences inside a group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -499,8 +502,8 @@ accept each of them:
 ===============================================  ==============================
 Event                                            Allowed timing
 ===============================================  ==============================
-``dec_ready`` after resources free up            may stay low one more cycle,
-                                                 because it is a register
+``dec_ready`` after rename-buffer entries free   may stay low one more cycle,
+up                                               because it is a register
 reuse of a released checkpoint or a flushed      from the edge after the
 entry                                            release or flush, or one edge
                                                  later
