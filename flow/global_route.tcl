@@ -13,7 +13,6 @@ set_global_routing_layer_adjustment M6 0.1
 set_global_routing_layer_adjustment M7 0.15
 
 # Keep a fifth of each slew limit in hand in the repair after global routing
-# Sign-off's extraction reads slews up to 11% above the router's own. The one net that sign-off still
-# finds over its limit lies in the scan_en tree, which this repair leaves alone because scan_en is
-# held by case analysis.
+# Sign-off's extraction reads slews up to 11% above the router's own. This repair leaves the scan_en
+# tree alone, because scan_en is held by case analysis, so the placement repair buffers it.
 set ::env(SLEW_MARGIN) 20

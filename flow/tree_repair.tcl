@@ -167,6 +167,14 @@ puts [format "Clock tree: pclk delayed by %d buffers, mean arrival %.1f ps again
 report_worst_slack -max
 report_worst_slack -min
 
+# Buffer the scan enable for slew again
+# The placement repair left the scan_en tree 2% over its slew limit at sign-off after routing (an
+# INVx1 driving four INVx4), so the tree is repaired once more here with a third of the limit in
+# hand, with the case on scan_en lifted as at placement.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 35 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
