@@ -32,7 +32,7 @@ step() {
 step macro_views make macro-views
 
 # Start the function checks beside the flow
-function_checks=${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 echo "ci: function ($function_checks) started at $(date +%T)"
 signoff run signoff/rwf.toml --only "$function_checks" -j 6 --out build/signoff/ci-function >build/ci/function.log 2>&1 &
 function_job=$!
