@@ -175,6 +175,25 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 35 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
+# Keep the scan_en tree as repaired
+# Under the case on scan_en its cells have no timing, so the later sizing for area shrank them again
+# (an INVx2 drove 28 pins at 0.379 ns at sign-off). Marking them dont_touch keeps their sizes.
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enable_cells 0
+while { [llength $enable_nets] } {
+  set net [lindex $enable_nets 0]
+  set enable_nets [lrange $enable_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    set inst [$iterm getInst]
+    if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] } continue
+    $inst setDoNotTouch 1
+    incr enable_cells
+    lappend enable_nets [[$inst findITerm Y] getNet]
+  }
+}
+puts "Scan enable: $enable_cells buffers and inverters kept as repaired"
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
