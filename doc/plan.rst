@@ -313,6 +313,18 @@ cells take about 8,190 um2. The core then needs (8,190 + 1,873) / 0.48 =
 20,960 um2, which at 1.3:1 is about 165 um x 127 um. The flow computes the
 outline from the synthesized cell area in the same way.
 
+The A0 layout at RTL freeze (``runs/a0-signoff-2.rst``) has this outline:
+
+==========================  ==========================================
+Figure                      A0
+==========================  ==========================================
+die                         171.288 um x 132.840 um (22,754 um2)
+core                        166.968 um x 128.520 um (21,459 um2)
+core margin                 2.16 um on every side
+utilization, floorplan      48.0 % (synthesized cells and macros)
+utilization, routed         54 % (11,502 um2 of cells and macros)
+==========================  ==========================================
+
 Power grid
 ~~~~~~~~~~
 
