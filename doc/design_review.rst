@@ -171,5 +171,6 @@ reset (``test=reset_clk``, a sweep of four-cycle resets over the pclk phase).
      - medium
      - Capture pulses ``clk`` and ``pclk`` in separate tester cycles, as
        :doc:`integration` states for pattern generation.
-     - ``make capture-report``: with one pulse on both, 35 clk-to-pclk
-       endpoints miss hold by up to 15.8 ps at FF on the A0 layout
+     - ``make capture-report``: with one pulse on both, 36 clk-to-pclk
+       endpoints miss hold by up to 37.3 ps at FF on the A0 layout at RTL
+       freeze
