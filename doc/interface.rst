@@ -137,22 +137,22 @@ There is no backpressure on ``opd_*``. Every output is driven from a register.
 Spill and fill (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==============  ====  =====  ================================================
-Port            Dir   Width  Function
-==============  ====  =====  ================================================
-sf_cmd_valid    in    1      a spill or fill command is offered
-sf_cmd_ready    out   1      the engine accepts the command
-sf_cmd_fill     in    1      1: fill, 0: spill
-sf_cmd_window   in    3      window to spill or fill
-sf_wdata_valid  out   1      a spill beat is offered to the data cache
-sf_wdata_ready  in    1      the data cache takes the beat
-sf_wdata        out   128    spill beat
-sf_rdata_valid  in    1      a fill beat is offered by the data cache
-sf_rdata_ready  out   1      the engine takes the beat
-sf_rdata        in    128    fill beat
-sf_rdata_poison in    1      the fill beat is poisoned
-sf_done         out   1      one-cycle pulse: the command has finished
-==============  ====  =====  ================================================
+===============  ====  =====  ================================================
+Port             Dir   Width  Function
+===============  ====  =====  ================================================
+sf_cmd_valid     in    1      a spill or fill command is offered
+sf_cmd_ready     out   1      the engine accepts the command
+sf_cmd_fill      in    1      1: fill, 0: spill
+sf_cmd_window    in    3      window to spill or fill
+sf_wdata_valid   out   1      a spill beat is offered to the data cache
+sf_wdata_ready   in    1      the data cache takes the beat
+sf_wdata         out   128    spill beat
+sf_rdata_valid   in    1      a fill beat is offered by the data cache
+sf_rdata_ready   out   1      the engine takes the beat
+sf_rdata         in    128    fill beat
+sf_rdata_poison  in    1      the fill beat is poisoned
+sf_done          out   1      one-cycle pulse: the command has finished
+===============  ====  =====  ================================================
 
 APB (north edge, pclk)
 ~~~~~~~~~~~~~~~~~~~~~~
