@@ -8,3 +8,7 @@ a0-route-1,"fe2edaf, RB_DEPTH 24",detailed route (no macro gaps; M6 not held bac
 a0-route-2,"fe2edaf, RB_DEPTH 24",final (4.32 um macro gaps; M6 0.1; M8/M9 straps 1.0 apart),0 (worst +74.3 extracted),0,+15.1 (FF extracted),GRT 3 tracks,14 (M8/M9 straps) then 0,21473,42640,49368,1.5,a0-route-1.rst
 a0-signoff-1,"84c98ba, RB_DEPTH 25",GDS and full sign-off (FAIL: ir; electrical; structure; crossings),0 (worst +86.2 sign-off),0,+14.6 (FF sign-off),GRT 1 track,0 router; 0 drc,21681,43718,50920,1.9,a0-signoff-1.rst
 a0-final-24,"f759c0c, RB_DEPTH 24",GDS; sign-off placement slack electrical (pass),0 (worst +74.3 extracted; sign-off slack pass),0,+15.1 (FF extracted; sign-off slack pass),GRT 3 tracks,0 router,21473,42640,49368,1.5,a0-signoff-1.rst
+a0-ir-1,"f759c0c, RB_DEPTH 24",sign-off ir only (feed points and macro model varied),not judged,not judged,not judged,not judged,not judged,21473,42640,49368,1.5,a0-ir-1.rst
+a0-signoff-2a,"ebc4a00, RB_DEPTH 24",GDS and full sign-off (FAIL: electrical; bench and its followers on the old bench),0 (worst +93.7 sign-off),0,+12.5 (FF sign-off),GRT 6 tracks,0 router; 0 drc,21459,42510,49503,2.4,a0-signoff-2.rst
+a0-signoff-2b,"4963583, RB_DEPTH 24",GDS and full sign-off (FAIL: electrical scan_en slew),0 (worst +34.1 sign-off),0,+13.8 (FF sign-off),GRT 2 tracks,0 router; 0 drc,21459,42510,49607,0.6,a0-signoff-2.rst
+a0-signoff-2,"9d0ec2e, RB_DEPTH 24 (RTL freeze)",GDS and full sign-off (SIGNOFF PASS),0 (worst +47.4 sign-off),0,+14.6 (FF sign-off),GRT 3 tracks,0 router; 0 drc,21459,42510,49607,0.4,a0-signoff-2.rst
