@@ -379,7 +379,7 @@ must satisfy sqrt(15.5^2 + (v/2)^2) <= 20 um, that is v <= 25 um. The store
 reaches to within a grid pitch of the south and north core edges, so these
 columns run on to the core edge, and the ends of the channel are reached as
 well as its middle. Each cluster has one or two spare flops on an ungated clk
-leaf, so a B0 sticky bit never misses a clear, and they are in the scan chains
+leaf, for a B0 change that needs a register, and they are in the scan chains
 from A0 on. Two more spare scan flops are clocked by pclk and placed beside the
 bridge's pclk flops, for a change on the APB side.
 
