@@ -149,6 +149,27 @@ run-final:
 	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
 
+# Hand-off views of the final layout
+# The timing models are written from the function constraints without the inputs' driving cell,
+# which the model would otherwise count into every arc from an input.
+VIEWS := $(BUILD)/handoff
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) $(LIB_DIR)/fakeregfile_64x64.lib
+.PHONY: views
+views: final
+	mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" constraints/rwf_func.sdc > $(VIEWS)/rwf_model.sdc
+	cp constraints/rwf_func.sdc constraints/rwf_shift.sdc $(VIEWS)/
+	cp $(BUILD)/final.gds $(VIEWS)/rwf.gds
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  RWF_LIBS="$$libs" RWF_IN=$(BUILD)/final.odb RWF_VIEW_SDC=$(VIEWS)/rwf_model.sdc RWF_VIEWS=$(VIEWS) \
+	    RWF_CORNER=$$corner RWF_SHARED_VIEWS=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	    $(call run_layout,flow/write_views.tcl) > $(VIEWS)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
+	  tail -n 1 $(VIEWS)/$$corner.log; \
+	done
+	python3 scripts/spare_map.py --def $(BUILD)/final.def --out $(VIEWS)/rwf_spares.csv
+
 # timing_report DATABASE WIRES NAME: timing at SS and FF in both modes, into reports/NAME_timing.txt
 define timing_report
 	rm -f $(BUILD)/reports/$(3)_timing.txt

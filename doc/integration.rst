@@ -75,6 +75,35 @@ The core must keep the rules listed under *Rules for the core* in
 - The issue side must match writebacks from the cycle in which ``opd_*`` is
   presented, because earlier writebacks are already inside ``opd_*``.
 
+Views
+-----
+
+``make views`` writes the A0 views from the routed block into
+``build/rwf/handoff``:
+
+======================  =====================================================
+File                    Contents
+======================  =====================================================
+``rwf.gds``             the layout, with the cells merged in
+``rwf.lef``             the abstract: outline, pins and obstructions
+``rwf.v``               the routed netlist, with scan, spares and tree
+``rwf_slow.lib``        timing model at SS, 0.63 V, 100 C
+``rwf_typical.lib``     timing model at TT
+``rwf_fast.lib``        timing model at FF
+``rwf.spef``            parasitics of the routed block (the kit has one set
+                        of extraction rules, so one file serves every corner)
+``rwf_func.sdc``        constraints of function
+``rwf_shift.sdc``       constraints of scan shift
+``rwf_spares.csv``      every spare cell with its cluster, kind and place
+======================  =====================================================
+
+Each timing model is written in a session of its own, with only that
+corner's libraries loaded, and from the function constraints without the
+inputs' driving cell, so that no arc carries the driver's delay. The models
+leave out the path exceptions that use ``-through`` or ``-to``. The store
+macros are the kit's register-file models, which have a typical view only, so
+every figure that passes through them is an estimate.
+
 Test
 ----
 
