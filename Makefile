@@ -23,7 +23,7 @@ RECIPES := tools/tools.mk
 EARLY_DEF ?= $(BUILD)/global_place.def
 CHECK_DEF ?= $(BUILD)/global_place.def
 
-.PHONY: all synth floorplan global-place place cts global-route route final signoff picture congestion ci-flow eqcheck
+.PHONY: all synth floorplan global-place place cts global-route route final signoff picture congestion ci-flow equivalence
 .PHONY: early check-floorplan check-floorplan-bad
 all: final
 
@@ -201,9 +201,11 @@ congestion:
 ci-flow: global-place
 	RWF_IN=$(BUILD)/global_place.odb $(call run_layout,flow/check_ci.tcl)
 
-eqcheck:
-	RWF_IN=$(BUILD)/global_place.odb RWF_OUT=$(BUILD)/eqcheck_net.v $(call run_layout,flow/export_netlist.tcl)
-	$(call run_eqcheck,$(abspath $(BUILD))/eqcheck,$(abspath $(BUILD))/eqcheck_net.v)
+# Equivalence of a layout's netlist with the RTL, by default the last netlist of the CI flow
+EQUIVALENCE_ODB ?= $(BUILD)/global_place.odb
+equivalence:
+	RWF_IN=$(EQUIVALENCE_ODB) RWF_OUT=$(BUILD)/equivalence_net.v $(call run_layout,flow/export_netlist.tcl)
+	$(call run_eqcheck,$(abspath $(BUILD))/equivalence,$(abspath $(BUILD))/equivalence_net.v)
 
 early:
 	signoff run signoff/rwf.toml --early $(EARLY_DEF)

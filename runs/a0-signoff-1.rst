@@ -161,6 +161,6 @@ PICTURE_DEF=build/rwf/final.def``, reduced to 8 colours).
 Not checked
 -----------
 
-The scan chains were not flushed in simulation, and the equivalence job of ``make eqcheck`` was not
+The scan chains were not flushed in simulation, and the equivalence job of ``make equivalence`` (then named after its tool) was not
 run on the new netlist with its lockup latch. The idle power target needs a parked workload, which
 sign-off does not run. Antennas have no rules in the kit; ``check_antennas`` found none.

@@ -32,14 +32,14 @@ step() {
 step macro_views make macro-views
 
 # Start the function checks beside the flow
-function_checks=${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
+function_checks=lock,design,bench,coverage,mutants
 echo "ci: function ($function_checks) started at $(date +%T)"
 signoff run signoff/rwf.toml --only "$function_checks" -j 6 --out build/signoff/ci-function >build/ci/function.log 2>&1 &
 function_job=$!
 
 # Run the flow through global placement and hold it to the floorplan
 step flow make ci-flow
-step eqcheck make eqcheck
+step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad

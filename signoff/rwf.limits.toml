@@ -92,3 +92,8 @@ min = 2.0
 [[goal]]
 figure = "bench_operand_latency_max"
 max = 5
+
+# Outline frozen at RTL freeze: die 171.288 x 132.840 um (core 166.968 x 128.520 um at 48 %)
+[[goal]]
+figure = "die_area_um2"
+max = 22754
