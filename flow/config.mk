@@ -44,6 +44,8 @@ export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares_and_chains.tcl
 export RWF_SCAN_CHAINS = 16
 export RWF_SPARE_SHARE = 0.02
+# Final standard-cell area over the area at global placement, without spares, in run a0-signoff-2
+export RWF_SPARE_GROWTH = 1.114
 export RWF_SPARE_PITCH_MAX = 24
 export RWF_SPARE_REACH = 20
 export GPL_TIMING_DRIVEN = 1

@@ -3,7 +3,7 @@
 # Both follow the first global placement: spares go on a grid of clusters, and the chains are then
 # stitched by location so that the spare flops join them.
 
-global block db dbu fixed taken nearby
+global block db dbu fixed taken nearby core_lx core_ly core_ux core_uy store_lx store_ly store_ux store_uy side_gap
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,11 +12,13 @@ proc dbu { value } { expr { round($value * $::dbu) } }
 
 # Spare cluster recipe
 # Each cluster holds the gates that a small change of logic needs, one tie cell for their inputs,
-# and one or two scan flops on the ungated clock.
+# and one or two scan flops on the ungated clock. The share grows by gates rather than flops,
+# because every spare flop adds clock power at idle.
 set spare_gates {
   NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
   INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
-  AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L XOR2x1_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L NAND3x1_ASAP7_75t_L
+  AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L BUFx4_ASAP7_75t_L
 }
 set spare_flop SDFHx1_ASAP7_75t_L
 set spare_tie TIELOx1_ASAP7_75t_L
@@ -45,13 +47,17 @@ set core_ly [um [$core yMin]]
 set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 
-# Work out the cluster pitch from the 2% share
+# Work out the spare area from the final cell area
+# The clock tree, hold buffers and repair add to the cell area after this point, so the share is
+# taken of the cell area grown by the factor seen between global placement and the final layout.
 set cluster_area [master_area $spare_tie]
 foreach name $spare_gates { set cluster_area [expr { $cluster_area + [master_area $name] }] }
 set cluster_area [expr { $cluster_area + 1.5 * [master_area $spare_flop] }]
-set clusters_wanted [expr { $::env(RWF_SPARE_SHARE) * $cell_area / $cluster_area }]
+set share $::env(RWF_SPARE_SHARE)
+set final_area [expr { $::env(RWF_SPARE_GROWTH) * $cell_area }]
+set spare_wanted [expr { $share * $final_area / (1.0 - $share) }]
+set clusters_wanted [expr { $spare_wanted / $cluster_area }]
 set core_area [expr { ($core_ux - $core_lx) * ($core_uy - $core_ly) }]
-set pitch [expr { min($::env(RWF_SPARE_PITCH_MAX), sqrt($core_area / $clusters_wanted)) }]
 
 # Bound the store block
 set store_lx 1e9
@@ -66,39 +72,57 @@ foreach box $macro_boxes {
   set store_uy [expr { max($store_uy, $uy) }]
 }
 
-# Lay out the cluster centres
+# Lay out the cluster centres for a pitch
 # Grid points that fall on the store are left out. Instead, columns of clusters run down both sides
 # of the store, 3 um off the macros (the rows stop 2 um short of them), at a vertical pitch that
-# keeps the middle of the channel within reach with a 10% margin.
-set columns [expr { max(1, round(($core_ux - $core_lx) / $pitch)) }]
-set rows [expr { max(1, round(($core_uy - $core_ly) / $pitch)) }]
-set step_x [expr { ($core_ux - $core_lx) / $columns }]
-set step_y [expr { ($core_uy - $core_ly) / $rows }]
+# keeps the middle of the channel within reach with a 10% margin. The side columns run on to the
+# core edge where the store comes within a grid pitch of it, so that the ends of the channel are
+# reached as well as its middle.
 set side_gap 3.0
-set centres {}
-for { set j 0 } { $j < $rows } { incr j } {
-  set y [expr { $core_ly + ($j + 0.5) * $step_y }]
-  for { set i 0 } { $i < $columns } { incr i } {
-    set x [expr { $core_lx + ($i + 0.5) * $step_x }]
-    if { $x < $store_lx - $side_gap || $x > $store_ux + $side_gap \
-      || $y < $store_ly - $side_gap || $y > $store_uy + $side_gap } {
-      lappend centres [list $x $y]
+proc cluster_centres { pitch } {
+  global core_lx core_ly core_ux core_uy store_lx store_ly store_ux store_uy side_gap
+  set columns [expr { max(1, round(($core_ux - $core_lx) / $pitch)) }]
+  set rows [expr { max(1, round(($core_uy - $core_ly) / $pitch)) }]
+  set step_x [expr { ($core_ux - $core_lx) / $columns }]
+  set step_y [expr { ($core_uy - $core_ly) / $rows }]
+  set centres {}
+  for { set j 0 } { $j < $rows } { incr j } {
+    set y [expr { $core_ly + ($j + 0.5) * $step_y }]
+    for { set i 0 } { $i < $columns } { incr i } {
+      set x [expr { $core_lx + ($i + 0.5) * $step_x }]
+      if { $x < $store_lx - $side_gap || $x > $store_ux + $side_gap \
+        || $y < $store_ly - $side_gap || $y > $store_uy + $side_gap } {
+        lappend centres [list $x $y]
+      }
     }
   }
+  set across [expr { ($store_ux - $store_lx) / 2 + $side_gap }]
+  set side_pitch [expr { min($pitch, 0.9 * 2 * sqrt($::env(RWF_SPARE_REACH) ** 2 - $across ** 2)) }]
+  set side_ly [expr { $store_ly - $core_ly < $pitch ? $core_ly : $store_ly }]
+  set side_uy [expr { $core_uy - $store_uy < $pitch ? $core_uy : $store_uy }]
+  set side_rows [expr { int(ceil(($side_uy - $side_ly) / $side_pitch)) }]
+  set side_step [expr { ($side_uy - $side_ly) / $side_rows }]
+  for { set j 0 } { $j < $side_rows } { incr j } {
+    set y [expr { $side_ly + ($j + 0.5) * $side_step }]
+    lappend centres [list [expr { $store_lx - $side_gap }] $y] [list [expr { $store_ux + $side_gap }] $y]
+  }
+  return $centres
 }
-set across [expr { ($store_ux - $store_lx) / 2 + $side_gap }]
-set side_pitch [expr { min($pitch, 0.9 * 2 * sqrt($::env(RWF_SPARE_REACH) ** 2 - $across ** 2)) }]
 
-# Run the side columns on to the core edge where the store comes within a grid pitch of it, so that
-# the ends of the channel are reached as well as its middle.
+# Pick the pitch whose cluster count comes nearest the spare area
+# The store and the side columns make the count differ from core area over pitch squared, so
+# pitches are tried in small steps up to the largest allowed.
+set pitch $::env(RWF_SPARE_PITCH_MAX)
+set centres [cluster_centres $pitch]
+for { set trial 8.0 } { $trial <= $::env(RWF_SPARE_PITCH_MAX) } { set trial [expr { $trial + 0.05 }] } {
+  set trial_centres [cluster_centres $trial]
+  if { abs([llength $trial_centres] - $clusters_wanted) < abs([llength $centres] - $clusters_wanted) } {
+    set pitch $trial
+    set centres $trial_centres
+  }
+}
 set side_ly [expr { $store_ly - $core_ly < $pitch ? $core_ly : $store_ly }]
 set side_uy [expr { $core_uy - $store_uy < $pitch ? $core_uy : $store_uy }]
-set side_rows [expr { int(ceil(($side_uy - $side_ly) / $side_pitch)) }]
-set side_step [expr { ($side_uy - $side_ly) / $side_rows }]
-for { set j 0 } { $j < $side_rows } { incr j } {
-  set y [expr { $side_ly + ($j + 0.5) * $side_step }]
-  lappend centres [list [expr { $store_lx - $side_gap }] $y] [list [expr { $store_ux + $side_gap }] $y]
-}
 
 # Collect what spares must not overlap
 set fixed {}
@@ -285,8 +309,8 @@ foreach inst [$block getInsts] {
     set spare_area [expr { $spare_area + [master_area [[$inst getMaster] getName]] }]
   }
 }
-puts [format "Spares: %d clusters at a pitch of %.2f um, %d cells, %.1f um2 (%.2f%% of cell area)" \
-  $cluster $pitch $spare_count $spare_area [expr { 100 * $spare_area / $cell_area }]]
+puts [format "Spares: %d clusters at a pitch of %.2f um, %d cells, %.1f um2 (%.1f um2 wanted, %.2f%% of the expected final cell area)" \
+  $cluster $pitch $spare_count $spare_area $spare_wanted [expr { 100 * $spare_area / ($final_area + $spare_area) }]]
 puts [format "Spares: the farthest channel point is %.2f um from a cluster" $worst]
 if { $worst > $::env(RWF_SPARE_REACH) } {
   utl::error FLW 923 [format "a channel point lies %.2f um from the nearest spare cluster" $worst]

@@ -1,6 +1,7 @@
 # Own checks that the sign-off command does not make
 
-CHECKS := build/checks
+CHECKS ?= $(BUILD)/checks
+DESIGN_JSON ?= design.json
 CHECK_THREADS := 4
 
 # Latest layout with stitched chains, and the chain list that belongs to it
@@ -74,7 +75,7 @@ xcheck: check-layout check-cells
 	@$(MAKE) --no-print-directory xcheck-run XCHECK_DIR=$(CHECKS)/xcheck/rtl
 
 xcheck-run:
-	python3 scripts/xcheck.py prepare --design design.json --models $(RTL_MODELS) --out $(XCHECK_DIR) \
+	python3 scripts/xcheck.py prepare --design $(DESIGN_JSON) --models $(RTL_MODELS) --out $(XCHECK_DIR) \
 	  $(if $(XCHECK_REPLACE),--replace $(XCHECK_REPLACE))
 	$(call run_sim,xcheck_bench,$(XCHECK_DIR)/files.f,$(XCHECK_DIR)/simulation.log)
 	python3 scripts/xcheck.py judge --log $(XCHECK_DIR)/simulation.log
@@ -98,7 +99,7 @@ slvt-bad:
 # Spare-cell share and reach
 .PHONY: spares spares-bad
 spares: check-layout
-	python3 scripts/spares.py --def $(LAYOUT)/layout.def --lefs $(LEFS)
+	python3 scripts/spares.py --def $(LAYOUT)/layout.def --lefs $(LEFS) $(SPARE_USED)
 
 spares-bad:
 	@echo "spares on tests/cases/spares_bad: the check must fail"
@@ -112,7 +113,7 @@ POWER_SDC ?= $(SDC)
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) $(LIB_DIR)/fakeregfile_64x64.lib
 idle-power: check-layout check-cells
 	python3 scripts/activity.py prepare --netlist $(LAYOUT)/netlist.v --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
-	  --out $(POWER)
+	  --design $(DESIGN_JSON) --out $(POWER)
 	$(call run_sim,rwf_tb activity_dump,$(POWER)/files.f,$(POWER)/workload.log,+test=workload +activity_vcd=$(POWER)/workload.vcd)
 	$(call run_sim,rwf_tb activity_dump,$(POWER)/files.f,$(POWER)/parked.log,+test=parked +activity_vcd=$(POWER)/parked.vcd)
 	@$(MAKE) --no-print-directory idle-power-report POWER_DIR=$(POWER) POWER_NETLIST=$(LAYOUT)/netlist.v \

@@ -52,12 +52,21 @@ def main():
     parser = argparse.ArgumentParser(description="Spare-cell share and reach")
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
     parser.add_argument("--lefs", nargs="+", required=True)
-    parser.add_argument("--share-min", type=float, default=1.5, help="smallest spare share of cell area, in percent")
-    parser.add_argument("--share-max", type=float, default=3.0, help="largest spare share of cell area, in percent")
+    parser.add_argument("--used", help="CSV of spares that a change took (change,instance,...), counted as logic")
+    parser.add_argument("--share-min", type=float, default=1.8, help="smallest spare share of cell area, in percent")
+    parser.add_argument("--share-max", type=float, default=2.2, help="largest spare share of cell area, in percent")
     parser.add_argument("--reach", type=float, default=20.0, help="largest distance to a cluster, in um")
     args = parser.parse_args()
     problems = []
+    used = set()
     try:
+        if args.used:
+            with open(args.used) as rows:
+                for line in rows:
+                    fields = line.strip().split(",")
+                    if len(fields) < 3:
+                        raise ValueError(f"{args.used}: unparsed line {line.strip()!r}")
+                    used.add(fields[1])
         masters, sites = read_lefs(args.lefs)
         layout = Def(args.def_path)
         core = layout.core(sites)
@@ -83,6 +92,8 @@ def main():
         width, height = master["size"]
         cell_area += width * height
         spare = SPARE.match(component["name"])
+        if component["name"] in used:
+            continue
         if SPARE_FLOPS.match(component["name"]):
             spare_area += width * height
             loose += 1
@@ -107,6 +118,8 @@ def main():
     # Hold the share and the reach to their limits
     share = 100 * spare_area / cell_area
     cells = sum(len(points) for points in members.values()) + loose
+    if used:
+        say(f"{len(used)} cells taken by changes from {args.used} count as logic")
     say(f"{len(members)} clusters and {loose} cells beside the bridge, {cells} spare cells, {spare_area:.1f} um2 of {cell_area:.1f} um2 of standard cells: "
         f"{share:.2f}% (limits {args.share_min:g}% to {args.share_max:g}%)")
     if not args.share_min <= share <= args.share_max:
