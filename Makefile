@@ -149,6 +149,58 @@ run-final:
 	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
 
+# B0 stepping
+# Each change is a metal-only script on a copy of the A0 layout: spares are connected, the changed
+# nets routed again, and no cell is added, moved or resized. The final stage then writes B0's
+# database and GDS as it does A0's.
+B0_BUILD ?= build/b0
+ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/eco_lib.tcl flow/global_route.tcl
+.PHONY: b0-cross-window b0-fill-error b0-final run-eco
+
+b0-cross-window: final
+	@$(STAGE) b0-cross-window $(B0_BUILD)/cross_window.stamp \
+	  "$(BUILD)/final.odb flow/eco_cross_window.tcl $(ECO_SCRIPTS) $(RECIPES)" "$(B0_BUILD)/cross_window.odb" \
+	  $(MAKE) --no-print-directory run-eco ECO_CHANGE=cross_window ECO_IN=$(BUILD)/final.odb
+
+b0-fill-error: b0-cross-window
+	@$(STAGE) b0-fill-error $(B0_BUILD)/fill_error.stamp \
+	  "$(B0_BUILD)/cross_window.odb flow/eco_fill_error.tcl $(ECO_SCRIPTS) $(RECIPES)" "$(B0_BUILD)/fill_error.odb" \
+	  $(MAKE) --no-print-directory run-eco ECO_CHANGE=fill_error ECO_IN=$(B0_BUILD)/cross_window.odb
+
+b0-final: b0-fill-error
+	@$(STAGE) b0-final $(B0_BUILD)/final.stamp "$(B0_BUILD)/fill_error.odb $(BUILD)/routed.sdc $(FINAL_SCRIPTS) $(RECIPES)" \
+	  "$(B0_BUILD)/final.odb $(B0_BUILD)/final.def $(B0_BUILD)/final.gds" $(MAKE) --no-print-directory run-b0-final
+
+# A change's spares are listed in reports/eco_spares.csv, which the first change starts afresh
+run-eco:
+	mkdir -p $(B0_BUILD)/reports
+	$(if $(filter cross_window,$(ECO_CHANGE)),rm -f $(B0_BUILD)/reports/eco_spares.csv)
+	RWF_IN=$(ECO_IN) RWF_OUT=$(B0_BUILD)/$(ECO_CHANGE).odb RWF_CHANGE=flow/eco_$(ECO_CHANGE).tcl \
+	  RWF_REPORTS=$(B0_BUILD)/reports RWF_NAME=eco_$(ECO_CHANGE) RWF_SPARE_LOG=$(B0_BUILD)/reports/eco_spares.csv \
+	  $(call run_layout,flow/eco.tcl) > $(B0_BUILD)/reports/eco_$(ECO_CHANGE).log 2>&1 \
+	  || { tail -n 30 $(B0_BUILD)/reports/eco_$(ECO_CHANGE).log; exit 1; }
+	grep -E "^ECO" $(B0_BUILD)/reports/eco_$(ECO_CHANGE).log
+
+run-b0-final:
+	cp $(B0_BUILD)/fill_error.odb $(B0_BUILD)/routed.odb
+	cp $(BUILD)/routed.sdc $(B0_BUILD)/routed.sdc
+	cp $(BUILD)/scan_chains_cts.txt $(B0_BUILD)/scan_chains_cts.txt
+	$(MAKE) --no-print-directory run-final BUILD=$(B0_BUILD)
+
+# Worst paths of a layout: ten for setup at SS, five for hold at FF, in function mode
+PATHS_DB ?= $(BUILD)/final.odb
+.PHONY: paths
+paths:
+	mkdir -p $(BUILD)/reports
+	RWF_LIBS="$(SLOW_LIBS)" RWF_IN=$(PATHS_DB) RWF_MODE_SDC=$(CURDIR)/constraints/rwf_func.sdc RWF_DELAY=max \
+	  RWF_COUNT=10 $(call run_layout,flow/report_paths.tcl) > $(BUILD)/reports/paths_setup.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reports/paths_setup.log; exit 1; }
+	RWF_LIBS="$(FAST_LIBS)" RWF_IN=$(PATHS_DB) RWF_MODE_SDC=$(CURDIR)/constraints/rwf_func.sdc RWF_DELAY=min \
+	  RWF_COUNT=5 $(call run_layout,flow/report_paths.tcl) > $(BUILD)/reports/paths_hold.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reports/paths_hold.log; exit 1; }
+	sed -n '/^Paths:/,/^$$/p' $(BUILD)/reports/paths_setup.log $(BUILD)/reports/paths_hold.log \
+	  | grep -E "^(Paths|  +(-?[0-9]|slack|none))" | tee $(BUILD)/reports/paths.txt
+
 # Hand-off views of the final layout
 # The timing models are written from the function constraints without the inputs' driving cell,
 # which the model would otherwise count into every arc from an input.
