@@ -174,3 +174,17 @@ reset (``test=reset_clk``, a sweep of four-cycle resets over the pclk phase).
      - ``make capture-report``: with one pulse on both, 36 clk-to-pclk
        endpoints miss hold by up to 37.3 ps at FF on the A0 layout at RTL
        freeze
+   * - DR-16
+     - The plan keeps 60 ps of setup slack at SS on the rename loop's
+       group-compare path for the compare that B0 adds. On the A0 layout with
+       the resized spares that path keeps 51.3 ps, so by the plan's own margin
+       B0's match would not fit in one cycle.
+     - medium
+     - A trial of change 1 on the A0 routed database shows that B0 adds no
+       gate to the loop: A0's loop already compares slot 1's sources with
+       slot 0's destination and selects slot 0's tag for every group, so B0
+       only moves one input of the gate that forms the split bit at C0. The
+       margin moves to that capture path, which keeps 126 ps in A0 and 220 ps
+       in B0. The plan's Margins section is derived again on this basis.
+     - ``runs/b0-eco-trial-1.rst``; ``make paths`` on A0 and B0; B0's
+       ``test=cross_window`` and equivalence of B0's layout with its RTL

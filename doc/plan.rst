@@ -102,9 +102,10 @@ of the one-hot word, so it costs one mux level on the loop.
 Only the youngest writer of a register updates the map. Slot 1's sources are
 compared with slot 0's destination by name. When slot 0 is a SAVE or RESTORE
 and slot 1 reads its destination, the group is split at C0 and slot 1 renames
-in the next cycle. In B0 this cross-window match is added to the group
-compare, which costs about 20 gates on the loop. A0 keeps setup slack on the
-compare path for it, as derived under Margins.
+in the next cycle. B0 adds this cross-window match and no longer splits such
+a group. The compare and the select of slot 0's tag are already on the loop
+for every group, so B0 only changes the split decision at C0, as derived
+under Margins.
 
 ``dec_ready`` comes straight from a flop, so a group is accepted only when
 it can rename in the next cycle. Besides reset, full-flush recovery and the
@@ -386,11 +387,17 @@ bridge's pclk flops, for a change on the APB side.
 Margins
 ~~~~~~~
 
-The cross-window match that B0 adds to the group compare is two 5-bit
-equality compares (one per source of slot 1) and one more select level on
-each source tag, about 20 gates. At SS that is about three gate levels, or
-roughly 60 ps, so A0 keeps at least 60 ps of setup slack on the group-compare
-path of the rename loop.
+B0's cross-window match needs no gate on the rename loop. For every group the
+loop already compares both sources of slot 1 with slot 0's destination,
+selects slot 0's tag when they match, and reads slot 1 in the window that
+slot 0 leaves. A0 stops short of this only by splitting the group, and the
+split is decided at C0 from the decode inputs. B0 therefore moves one input
+of the gate that forms the split bit, and the margin that the change needs
+lies on the path from the decode inputs (500 ps into the cycle) to the C0
+register. On the A0 layout that path keeps 126 ps at SS with A0's compare
+and 220 ps with B0's rewiring, against about 60 ps for three gate levels
+(``runs/b0-eco-trial-1.rst``). The rename loop itself keeps 51 ps in both
+steppings.
 
 B0 stepping
 -----------

@@ -56,16 +56,16 @@ set rename_registers [get_cells -filter "is_sequential == true" u_rename.*]
 set head_registers [get_cells -filter "is_sequential == true" u_rename.head*]
 set location_registers [get_cells -filter "is_sequential == true" u_rename.result_location*]
 print_paths "rename loop" [find_timing_paths -path_delay $delay -from $rename_registers -to $rename_registers \
-  -group_path_count 1 -endpoint_path_count 1] 1
+  -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 1
 print_paths "group compare" [find_timing_paths -path_delay $delay -from $head_registers -to $location_registers \
-  -group_path_count 1 -endpoint_path_count 1] 1
+  -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 1
 
 # Report paths through the nets of a change
 if { [info exists ::env(RWF_THROUGH)] } {
   foreach name $::env(RWF_THROUGH) {
     set net [get_nets -quiet $name]
     if { [llength $net] == 0 } { error "no net $name to report through" }
-    print_paths "through $name" [find_timing_paths -path_delay $delay -through $net -group_path_count 1 \
+    print_paths "through $name" [find_timing_paths -path_delay $delay -through $net -group_path_count 1 -sort_by_slack \
       -endpoint_path_count 1] 1
   }
 }
@@ -73,7 +73,7 @@ if { [info exists ::env(RWF_TO)] } {
   foreach name $::env(RWF_TO) {
     set pin [get_pins -quiet $name]
     if { [llength $pin] == 0 } { error "no pin $name to report to" }
-    set paths [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     print_paths "to $name" $paths 1
     if { [llength $paths] } { report_checks -path_delay $delay -to $pin -fields {slew cap fanout} -format full_clock_expanded -digits 1 }
   }
