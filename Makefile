@@ -152,22 +152,34 @@ run-final:
 # Hand-off views of the final layout
 # The timing models are written from the function constraints without the inputs' driving cell,
 # which the model would otherwise count into every arc from an input.
+# Every hand-off SDC is written back by the router with the budgets resolved, because the project's
+# SDCs source the sign-off command's helper, which a core's integrator does not have.
 VIEWS := $(BUILD)/handoff
+MODEL_SOURCE_SDC := $(BUILD)/rwf_model_source.sdc
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) $(LIB_DIR)/fakeregfile_64x64.lib
 .PHONY: views
 views: final
 	mkdir -p $(VIEWS)
-	grep -v "^set_driving_cell" constraints/rwf_func.sdc > $(VIEWS)/rwf_model.sdc
-	cp constraints/rwf_func.sdc constraints/rwf_shift.sdc $(VIEWS)/
+	rm -f $(VIEWS)/rwf_model.sdc $(VIEWS)/rwf_func.sdc $(VIEWS)/rwf_shift.sdc
+	grep -v "^set_driving_cell" constraints/rwf_func.sdc > $(MODEL_SOURCE_SDC)
 	cp $(BUILD)/final.gds $(VIEWS)/rwf.gds
 	for corner in slow typical fast; do \
 	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-	  RWF_LIBS="$$libs" RWF_IN=$(BUILD)/final.odb RWF_VIEW_SDC=$(VIEWS)/rwf_model.sdc RWF_VIEWS=$(VIEWS) \
-	    RWF_CORNER=$$corner RWF_SHARED_VIEWS=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  if [ $$corner = slow ]; then shared=1; sdc=$(MODEL_SOURCE_SDC); else shared=0; sdc=$(VIEWS)/rwf_model.sdc; fi; \
+	  RWF_LIBS="$$libs" RWF_IN=$(BUILD)/final.odb RWF_VIEW_SDC=$$sdc RWF_VIEWS=$(VIEWS) \
+	    RWF_CORNER=$$corner RWF_SHARED_VIEWS=$$shared \
 	    $(call run_layout,flow/write_views.tcl) > $(VIEWS)/$$corner.log 2>&1 \
 	    || { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
 	  tail -n 1 $(VIEWS)/$$corner.log; \
 	done
+	for mode in func shift; do \
+	  RWF_IN=$(BUILD)/final.odb RWF_MODE_SDC=constraints/rwf_$$mode.sdc RWF_SPEF=$(VIEWS)/rwf.spef \
+	    RWF_OUT=$(VIEWS)/rwf_$$mode.sdc $(call run_layout,flow/write_sdc.tcl) > $(VIEWS)/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	  tail -n 1 $(VIEWS)/sdc_$$mode.log; \
+	done
+	python3 scripts/views_check.py standalone --source $(MODE_SDCS) \
+	  --written $(VIEWS)/rwf_func.sdc $(VIEWS)/rwf_shift.sdc $(VIEWS)/rwf_model.sdc
 	python3 scripts/spare_map.py --def $(BUILD)/final.def --out $(VIEWS)/rwf_spares.csv
 
 # timing_report DATABASE WIRES NAME: timing at SS and FF in both modes, into reports/NAME_timing.txt

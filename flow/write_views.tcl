@@ -22,6 +22,12 @@ read_spef $spef
 # The mean clock arrival, from which port budgets count, is found while they are read.
 read_sdc $::env(RWF_VIEW_SDC)
 
+# Keep the model's constraints as plain commands
+# The other corners read this file, so every model is written from one choice of reference register.
+if { $::env(RWF_SHARED_VIEWS) } {
+  write_sdc -digits 4 $::env(RWF_VIEWS)/rwf_model.sdc
+}
+
 # Write the timing model
 write_timing_model -library_name rwf_$::env(RWF_CORNER) $stem.lib
 
