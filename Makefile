@@ -182,6 +182,70 @@ views: final
 	  --written $(VIEWS)/rwf_func.sdc $(VIEWS)/rwf_shift.sdc $(VIEWS)/rwf_model.sdc
 	python3 scripts/spare_map.py --def $(BUILD)/final.def --out $(VIEWS)/rwf_spares.csv
 
+# Read-back of the hand-off views
+# The model is timed in a wrapper and the netlist flat with its SPEF, at each corner and from the same
+# ports. Model and flat setup slack must agree within VIEW_TOLERANCE (ps).
+# The model cannot credit the clock path that an output's launching register shares with the reference
+# register (9.6 ps at SS on dec_ready), so its outputs read up to 13.3 ps tighter than flat timing.
+READBACK := $(BUILD)/readback
+VIEW_CORNERS := slow typical fast
+VIEW_INPUTS := dec_valid dec_src_name[0] cmt_release wb_valid[0] sf_rdata_valid
+VIEW_OUTPUTS := dec_ready opd_data[0] sf_wdata_valid sf_cmd_ready opd_valid[0]
+VIEW_TOLERANCE := 15
+VIEW_CHECK := python3 scripts/views_check.py
+GDS_CHECK := $(or $(PYTHON_EXE),python3) scripts/views_check.py
+.PHONY: views-check views-check-bad
+views-check: THREADS := $(CHECK_THREADS)
+views-check: macro-views
+	@rm -rf $(READBACK) && mkdir -p $(READBACK)
+	@report=$(VIEWS)/readback.txt; status=0; \
+	step() { echo "views-check: $$1"; shift; "$$@" >> $$report 2>&1 || status=1; }; \
+	echo "views-check: $(VIEWS), commit $$(git rev-parse --short HEAD)" > $$report; \
+	for file in rwf.gds rwf.lef rwf.v rwf.spef rwf_func.sdc rwf_shift.sdc rwf_model.sdc rwf_spares.csv \
+	  $(foreach corner,$(VIEW_CORNERS),rwf_$(corner).lib); do \
+	  test -s $(VIEWS)/$$file || { echo "views-check: FAIL $(VIEWS)/$$file is missing" | tee -a $$report; status=1; }; \
+	done; \
+	step "hand-off SDCs" $(VIEW_CHECK) standalone --source $(MODE_SDCS) \
+	  --written $(VIEWS)/rwf_func.sdc $(VIEWS)/rwf_shift.sdc $(VIEWS)/rwf_model.sdc; \
+	step "wrapper" $(VIEW_CHECK) wrapper --netlist $(VIEWS)/rwf.v --out $(READBACK)/rwf_wrapper.v; \
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  cells=$$(echo $$libs | tr ' ' '\n' | grep -v fakeregfile_64x64 | tr '\n' ' '); \
+	  echo "views-check: flat $$corner"; \
+	  RWF_LIBS="$$cells $(MACRO_VIEW)" RWF_NETLIST=$(VIEWS)/rwf.v RWF_SPEF=$(VIEWS)/rwf.spef \
+	    RWF_CHECK_SDC=$(VIEWS)/rwf_func.sdc RWF_INPUTS="$(VIEW_INPUTS)" RWF_OUTPUTS="$(VIEW_OUTPUTS)" \
+	    $(call run_layout,scripts/views_flat.tcl) > $(READBACK)/flat_$$corner.log 2>&1 || status=1; \
+	  grep "^flat:" $(READBACK)/flat_$$corner.log | sed "s/^/$$corner /" >> $$report; \
+	  step "wrapper SDC $$corner" $(VIEW_CHECK) wrapper-sdc --sdc $(VIEWS)/rwf_func.sdc \
+	    --flat $(READBACK)/flat_$$corner.log --out $(READBACK)/wrapper_$$corner.sdc; \
+	  echo "views-check: model $$corner"; \
+	  RWF_LIBS="$$libs" RWF_BLOCK_LEF=$(VIEWS)/rwf.lef RWF_MODEL=$(VIEWS)/rwf_$$corner.lib \
+	    RWF_WRAPPER=$(READBACK)/rwf_wrapper.v RWF_CHECK_SDC=$(READBACK)/wrapper_$$corner.sdc \
+	    RWF_INPUTS="$(VIEW_INPUTS)" RWF_OUTPUTS="$(VIEW_OUTPUTS)" \
+	    $(call run_layout,scripts/views_model.tcl) > $(READBACK)/model_$$corner.log 2>&1 || status=1; \
+	  grep "^model:" $(READBACK)/model_$$corner.log | sed "s/^/$$corner /" >> $$report; \
+	done; \
+	step "model against flat" $(VIEW_CHECK) judge --corners $(VIEW_CORNERS) \
+	  --model $(foreach corner,$(VIEW_CORNERS),$(READBACK)/model_$(corner).log) \
+	  --flat $(foreach corner,$(VIEW_CORNERS),$(READBACK)/flat_$(corner).log) \
+	  --ports $(VIEW_INPUTS) $(VIEW_OUTPUTS) --tolerance $(VIEW_TOLERANCE); \
+	step "Liberty by corner" $(VIEW_CHECK) liberty --slow $(VIEWS)/rwf_slow.lib --typical $(VIEWS)/rwf_typical.lib \
+	  --fast $(VIEWS)/rwf_fast.lib; \
+	step "GDS" $(GDS_CHECK) gds --gds $(VIEWS)/rwf.gds --lef $(VIEWS)/rwf.lef --allow-empty fakeregfile_64x64; \
+	if [ $$status = 0 ]; then echo "views-check: PASS" >> $$report; else echo "views-check: FAIL" >> $$report; fi; \
+	cat $$report; exit $$status
+
+views-check-bad:
+	@echo "views-check on tests/cases/views_bad: each part must fail"
+	@if $(VIEW_CHECK) liberty --slow tests/cases/views_bad/rwf_slow.lib --typical tests/cases/views_bad/rwf_typical.lib \
+	  --fast tests/cases/views_bad/rwf_fast.lib; \
+	then echo "the check passed a fast view with slow delays"; exit 1; \
+	else echo "the check failed on the fast view with slow delays, as it must"; fi
+	@if $(VIEW_CHECK) judge --corners slow --model tests/cases/views_bad/model_slow.log \
+	  --flat tests/cases/views_bad/flat_slow.log --ports $(VIEW_INPUTS) $(VIEW_OUTPUTS) --tolerance $(VIEW_TOLERANCE); \
+	then echo "the check passed a model that disagrees with flat timing"; exit 1; \
+	else echo "the check failed on the model that disagrees with flat timing, as it must"; fi
+
 # timing_report DATABASE WIRES NAME: timing at SS and FF in both modes, into reports/NAME_timing.txt
 define timing_report
 	rm -f $(BUILD)/reports/$(3)_timing.txt

@@ -8,12 +8,25 @@ read_sdc $::env(RWF_CHECK_SDC)
 read_spef $::env(RWF_SPEF)
 
 # Count the drivers that the SPEF left without wires
+# A spare gate or an unused carry output drives a net with no load, which has no wire to extract,
+# so only the unannotated drivers with a load count as misses.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-puts $annotation
-if { [regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
-  puts "flat: unannotated $unannotated"
-} else {
+if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
   puts "flat: unannotated unknown"
+} else {
+  set loaded {}
+  foreach line [split $annotation "\n"] {
+    if { ![regexp {^\s+(\S+/\S+)$} $line -> name] } continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if { [llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] } {
+      lappend loaded $name
+    } elseif { [llength $net] && [llength [get_ports -quiet -of_objects $net]] } {
+      lappend loaded $name
+    }
+  }
+  puts "flat: unloaded [expr { $unannotated - [llength $loaded] }]"
+  puts "flat: unannotated [llength $loaded]"
+  foreach name [lrange $loaded 0 9] { puts "flat: unannotated driver $name" }
 }
 if { [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
   puts "flat: partial $partial"
@@ -27,8 +40,8 @@ foreach line [split [read $sdc] "\n"] {
   if { [regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin] } {
     if { [dict exists $seen $clock] } continue
     dict set seen $clock $pin
-    set max [get_property [get_pins $pin] arrival_max]
-    set min [get_property [get_pins $pin] arrival_min]
+    set max [get_property [get_pins $pin] arrival_max_rise]
+    set min [get_property [get_pins $pin] arrival_min_rise]
     puts [format "flat: reference %s %s max %.2f min %.2f" $clock $pin $max $min]
   }
 }
@@ -45,3 +58,5 @@ foreach {side ports} [list from $::env(RWF_INPUTS) to $::env(RWF_OUTPUTS)] {
     }
   }
 }
+report_checks -path_delay max -from [get_ports [lindex $::env(RWF_INPUTS) 0]] -digits 1
+report_checks -path_delay max -to [get_ports [lindex $::env(RWF_OUTPUTS) 0]] -digits 1
