@@ -236,7 +236,10 @@ views-check: macro-views
 	cat $$report; exit $$status
 
 views-check-bad:
-	@echo "views-check on tests/cases/views_bad: each part must fail"
+	@echo "views-check on tests/cases/views_bad and on a source SDC: each part must fail"
+	@if $(VIEW_CHECK) standalone --source $(MODE_SDCS) --written constraints/rwf_func.sdc; \
+	then echo "the check passed an SDC that sources the helper"; exit 1; \
+	else echo "the check failed on the SDC that sources the helper, as it must"; fi
 	@if $(VIEW_CHECK) liberty --slow tests/cases/views_bad/rwf_slow.lib --typical tests/cases/views_bad/rwf_typical.lib \
 	  --fast tests/cases/views_bad/rwf_fast.lib; \
 	then echo "the check passed a fast view with slow delays"; exit 1; \

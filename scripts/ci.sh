@@ -43,6 +43,7 @@ step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad
+step views_bad_input make views-check-bad
 
 # Collect the function checks
 wait "$function_job"
