@@ -232,6 +232,7 @@ views-check: macro-views
 	step "Liberty by corner" $(VIEW_CHECK) liberty --slow $(VIEWS)/rwf_slow.lib --typical $(VIEWS)/rwf_typical.lib \
 	  --fast $(VIEWS)/rwf_fast.lib; \
 	step "GDS" $(GDS_CHECK) gds --gds $(VIEWS)/rwf.gds --lef $(VIEWS)/rwf.lef --allow-empty fakeregfile_64x64; \
+	step "spare map" $(VIEW_CHECK) spares --map $(VIEWS)/rwf_spares.csv --netlist $(VIEWS)/rwf.v --lef $(VIEWS)/rwf.lef; \
 	if [ $$status = 0 ]; then echo "views-check: PASS" >> $$report; else echo "views-check: FAIL" >> $$report; fi; \
 	cat $$report; exit $$status
 

@@ -228,6 +228,35 @@ def gds(args):
     return status
 
 
+# Spare map against the netlist and the outline
+
+def spares(args):
+    import csv
+
+    cells = dict((name, cell) for cell, name in
+                 re.findall(r"^\s*(\w+)\s+(\S+)\s*\(", Path(args.netlist).read_text(), re.M))
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", Path(args.lef).read_text(), re.M)
+    if not size:
+        return fail(f"no SIZE in {args.lef}")
+    width, height = float(size.group(1)), float(size.group(2))
+    with open(args.map, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    misses = []
+    for row in rows:
+        if cells.get(row["instance"]) != row["cell"]:
+            misses.append(f"{row['instance']} is no {row['cell']} of the netlist")
+        elif not (0 <= float(row["x_um"]) < width and 0 <= float(row["y_um"]) < height):
+            misses.append(f"{row['instance']} lies outside the die")
+    for miss in misses[:5]:
+        print(f"spares: {miss}")
+    if not rows:
+        return fail(f"no spare cell in {args.map}")
+    if misses:
+        return fail(f"{len(misses)} of {len(rows)} spare cells do not match the netlist and the outline")
+    print(f"spares: {len(rows)} spare cells, each in the netlist as listed and inside the die")
+    return 0
+
+
 # Model against flat timing
 
 def slacks(log, prefix):
@@ -314,6 +343,12 @@ def main():
     command.add_argument("--top", default="rwf")
     command.add_argument("--allow-empty", nargs="*", default=[])
     command.set_defaults(run=gds)
+
+    command = commands.add_parser("spares")
+    command.add_argument("--map", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--lef", required=True)
+    command.set_defaults(run=spares)
 
     command = commands.add_parser("judge")
     command.add_argument("--corners", nargs="+", required=True)
