@@ -197,7 +197,7 @@ GDS_CHECK := $(or $(PYTHON_EXE),python3) scripts/views_check.py
 .PHONY: views-check views-check-bad
 views-check: THREADS := $(CHECK_THREADS)
 views-check: macro-views
-	@rm -rf $(READBACK) && mkdir -p $(READBACK)
+	@rm -rf $(READBACK) && mkdir -p $(READBACK) $(VIEWS)
 	@report=$(VIEWS)/readback.txt; status=0; \
 	step() { echo "views-check: $$1"; shift; "$$@" >> $$report 2>&1 || status=1; }; \
 	echo "views-check: $(VIEWS), commit $$(git rev-parse --short HEAD)" > $$report; \
