@@ -79,7 +79,7 @@ Views
 -----
 
 ``make views`` writes the A0 views from the routed block into
-``build/rwf/handoff``:
+``build/rwf/handoff``, and ``make views-check`` reads them back:
 
 ======================  =====================================================
 File                    Contents
@@ -87,22 +87,70 @@ File                    Contents
 ``rwf.gds``             the layout, with the cells merged in
 ``rwf.lef``             the abstract: outline, pins and obstructions
 ``rwf.v``               the routed netlist, with scan, spares and tree
+``rwf.spef``            parasitics of the routed block (the kit has one set
+                        of extraction rules, so one file serves every corner)
 ``rwf_slow.lib``        timing model at SS, 0.63 V, 100 C
 ``rwf_typical.lib``     timing model at TT
 ``rwf_fast.lib``        timing model at FF
-``rwf.spef``            parasitics of the routed block (the kit has one set
-                        of extraction rules, so one file serves every corner)
 ``rwf_func.sdc``        constraints of function
 ``rwf_shift.sdc``       constraints of scan shift
+``rwf_model.sdc``       the function constraints that the models were
+                        written from
 ``rwf_spares.csv``      every spare cell with its cluster, kind and place
+``readback.txt``        the result of ``make views-check``
 ======================  =====================================================
 
-Each timing model is written in a session of its own, with only that
-corner's libraries loaded, and from the function constraints without the
-inputs' driving cell, so that no arc carries the driver's delay. The models
-leave out the path exceptions that use ``-through`` or ``-to``. The store
-macros are the kit's register-file models, which have a typical view only, so
-every figure that passes through them is an estimate.
+What you read depends on how you time the core:
+
+- To place and route the core, read the kit's technology and cell LEFs, then
+  ``rwf.lef`` and ``rwf.gds`` for the stream-out.
+- To time the core with the block as a macro, read the Liberty view of your
+  corner. Each one is written in a session of its own, with only that
+  corner's libraries loaded.
+- To time the core flat, read ``rwf.v`` with ``rwf.spef``, the kit's
+  libraries of your corner and the store macro's view. Every net with a load
+  is annotated. The 1,057 drivers that the SPEF leaves out are spare gates
+  and the unused carry outputs of full adders, which drive no load.
+- To time the block alone in a mode, read ``rwf_func.sdc`` or
+  ``rwf_shift.sdc`` with the netlist.
+- To find or reconnect a spare cell for a metal-only change, read
+  ``rwf_spares.csv``.
+
+The SDCs hold plain commands only and can be read without the sign-off
+command that the project's own constraints source. They were read on the
+routed block and written back by the router. Every port delay counts from
+the clock arrival at one register near the mean (``-reference_pin``), which
+is how the port budgets above are meant. That register exists in the
+netlist, not in the model. When you time the model, add the register's clock
+arrival to each input delay and subtract it from each output delay. The
+arrivals at each corner are listed in ``readback.txt``:
+
+=======  ==================  ==================
+Corner   clk, early to late  pclk, early to late
+=======  ==================  ==================
+SS       357.5 to 418.4 ps   369.2 to 428.5 ps
+TT       251.7 to 293.7 ps   254.4 to 293.9 ps
+FF       191.2 to 222.5 ps   188.0 to 216.0 ps
+=======  ==================  ==================
+
+Take the late arrival for input delays and the early one for output delays
+in setup, and the other way round in hold. Only setup through the model has
+been compared with flat timing so far.
+
+The models are written from the function constraints without the inputs'
+driving cell, so that no arc carries the driver's delay. They leave out the
+path exceptions that use ``-through`` or ``-to``. The store macros are the
+kit's register-file models, which have a typical view only, so every figure
+that passes through them is an estimate.
+
+The read-back times five inputs and five outputs at every corner, once with
+the model in a wrapper and once flat. Setup slack agrees within 2.1 ps on
+inputs. On outputs the model is 7.5 ps (FF) to 13.3 ps (SS) tighter than flat
+timing, because it cannot credit the clock path that the launching register
+shares with the reference register. The check allows 15 ps either way. It
+also requires every clock-to-output arc to be faster at FF than at TT and at
+TT than at SS, and the GDS to have the top cell ``rwf`` alone, the outline of
+the LEF (171.288 x 132.840 um) and no empty cell other than the store macro.
 
 Test
 ----
