@@ -153,7 +153,7 @@ run-final:
 # The timing models are written from the function constraints without the inputs' driving cell,
 # which the model would otherwise count into every arc from an input.
 # Every hand-off SDC is written back by the router with the budgets resolved, because the project's
-# SDCs source the sign-off command's helper, which a core's integrator does not have.
+# SDCs source the sign-off command's sdc.tcl, which a core's integrator does not have.
 VIEWS := $(BUILD)/handoff
 MODEL_SOURCE_SDC := $(BUILD)/rwf_model_source.sdc
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) $(LIB_DIR)/fakeregfile_64x64.lib
@@ -239,8 +239,8 @@ views-check: macro-views
 views-check-bad:
 	@echo "views-check on tests/cases/views_bad and on a source SDC: each part must fail"
 	@if $(VIEW_CHECK) standalone --source $(MODE_SDCS) --written constraints/rwf_func.sdc; \
-	then echo "the check passed an SDC that sources the helper"; exit 1; \
-	else echo "the check failed on the SDC that sources the helper, as it must"; fi
+	then echo "the check passed an SDC that sources sdc.tcl"; exit 1; \
+	else echo "the check failed on the SDC that sources sdc.tcl, as it must"; fi
 	@if $(VIEW_CHECK) liberty --slow tests/cases/views_bad/rwf_slow.lib --typical tests/cases/views_bad/rwf_typical.lib \
 	  --fast tests/cases/views_bad/rwf_fast.lib; \
 	then echo "the check passed a fast view with slow delays"; exit 1; \

@@ -13,7 +13,7 @@ Cause
 -----
 
 The hand-off SDCs were copies of ``constraints/rwf_func.sdc`` and ``rwf_shift.sdc``. Both source
-the sign-off command's helper by its install path and take every port budget from its
+the sign-off command's ``sdc.tcl`` by its install path and take every port budget from its
 ``at_mean_arrival``, so neither could be read on a machine without that command. The timing
 models were written from a copy of the same kind.
 
@@ -21,11 +21,11 @@ Fix
 ---
 
 ``make views`` now reads each mode's constraints on the extracted layout in the router and writes
-them back with ``write_sdc``. The helper's choice of reference register is kept as a
+them back with ``write_sdc``. The choice of reference register made by ``at_mean_arrival`` is kept as a
 ``-reference_pin`` to a register of the netlist, and every other value is a number. The model
 constraints are written back the same way in the SS session, and the TT and FF models are written
 from that file. ``views_check.py standalone`` fails a hand-off SDC that sources a file, holds a Tcl
-variable or expansion, or names the helper's path or one of its 14 procs and namespaces:
+variable or expansion, or names the path of ``sdc.tcl`` or one of the 14 procs and namespaces it defines:
 
 ====================  =====================================  ==============================
 SDC                   Before                                 After

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Read-back of the hand-off views"""
+# Read-back of the hand-off views
 
 import argparse
 import re
@@ -15,7 +15,7 @@ def fail(message):
 
 # Stand-alone SDCs
 
-def helper_names(sources):
+def sourced_names(sources):
     """Paths sourced by the project's SDCs, and the procs and namespaces that those files define."""
     paths, names = set(), set()
     for source in sources:
@@ -23,18 +23,18 @@ def helper_names(sources):
             match = re.match(r"\s*source\s+(\S+)", line)
             if not match:
                 continue
-            helper = Path(match.group(1))
-            paths.update({str(helper), str(helper.parent)})
-            if helper.is_file():
-                text = helper.read_text()
+            sourced = Path(match.group(1))
+            paths.update({str(sourced), str(sourced.parent)})
+            if sourced.is_file():
+                text = sourced.read_text()
                 names.update(re.findall(r"^\s*proc\s+(?:::)?(?:\S+::)?([A-Za-z_]\w*)", text, re.M))
                 names.update(re.findall(r"namespace\s+eval\s+(?:::)?([A-Za-z_]\w*)", text))
     return paths, names
 
 
 def standalone(args):
-    paths, names = helper_names(args.source)
-    print(f"standalone: helper {' '.join(sorted(paths)) or 'none'}, {len(names)} names")
+    paths, names = sourced_names(args.source)
+    print(f"standalone: sourced {' '.join(sorted(paths)) or 'none'}, {len(names)} names")
     status = 0
     for written in args.written:
         text = Path(written).read_text() if Path(written).is_file() else None
@@ -312,7 +312,7 @@ def judge(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Read the hand-off views back")
     commands = parser.add_subparsers(dest="command", required=True)
 
     command = commands.add_parser("standalone")
