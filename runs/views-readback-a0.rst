@@ -2,10 +2,10 @@ Read-back of the A0 hand-off views
 ==================================
 
 This run reads back the hand-off views of the A0 block. The layout was built with ``make final``
-at commit 73885c3 (frozen RTL, ``RB_DEPTH`` 24, ``final.odb`` sha256 ``e3ff60d20aab``), copied into
-a build folder of its own, and ``make views views-check THREADS=4`` was run on it at commit
-c7ee6fc. ``make views-check`` was run again at 3b3b57a, which adds the spare map, and
-``handoff/readback.txt`` is the file of that run. It ends in::
+at commit 73885c3 (frozen RTL, ``RB_DEPTH`` 24, ``final.odb`` sha256 ``e3ff60d20aab``) and copied
+into a build folder of its own with its stage stamps, and ``make views views-check THREADS=4`` was
+run on it at commit 7afe8b5. ``handoff/readback.txt`` is the file of that run, which took about
+five minutes. It ends in::
 
     views-check: PASS
 
