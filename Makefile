@@ -204,23 +204,103 @@ paths:
 # Hand-off views of the final layout
 # The timing models are written from the function constraints without the inputs' driving cell,
 # which the model would otherwise count into every arc from an input.
+# Every hand-off SDC is written back by the router with the budgets resolved, because the project's
+# SDCs source the sign-off command's sdc.tcl, which a core's integrator does not have.
 VIEWS := $(BUILD)/handoff
+MODEL_SOURCE_SDC := $(BUILD)/rwf_model_source.sdc
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) $(LIB_DIR)/fakeregfile_64x64.lib
 .PHONY: views
 views: final
 	mkdir -p $(VIEWS)
-	grep -v "^set_driving_cell" constraints/rwf_func.sdc > $(VIEWS)/rwf_model.sdc
-	cp constraints/rwf_func.sdc constraints/rwf_shift.sdc $(VIEWS)/
+	rm -f $(VIEWS)/rwf_model.sdc $(VIEWS)/rwf_func.sdc $(VIEWS)/rwf_shift.sdc
+	grep -v "^set_driving_cell" constraints/rwf_func.sdc > $(MODEL_SOURCE_SDC)
 	cp $(BUILD)/final.gds $(VIEWS)/rwf.gds
 	for corner in slow typical fast; do \
 	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-	  RWF_LIBS="$$libs" RWF_IN=$(BUILD)/final.odb RWF_VIEW_SDC=$(VIEWS)/rwf_model.sdc RWF_VIEWS=$(VIEWS) \
-	    RWF_CORNER=$$corner RWF_SHARED_VIEWS=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  if [ $$corner = slow ]; then shared=1; sdc=$(MODEL_SOURCE_SDC); else shared=0; sdc=$(VIEWS)/rwf_model.sdc; fi; \
+	  RWF_LIBS="$$libs" RWF_IN=$(BUILD)/final.odb RWF_VIEW_SDC=$$sdc RWF_VIEWS=$(VIEWS) \
+	    RWF_CORNER=$$corner RWF_SHARED_VIEWS=$$shared \
 	    $(call run_layout,flow/write_views.tcl) > $(VIEWS)/$$corner.log 2>&1 \
 	    || { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
 	  tail -n 1 $(VIEWS)/$$corner.log; \
 	done
+	for mode in func shift; do \
+	  RWF_IN=$(BUILD)/final.odb RWF_MODE_SDC=constraints/rwf_$$mode.sdc RWF_SPEF=$(VIEWS)/rwf.spef \
+	    RWF_OUT=$(VIEWS)/rwf_$$mode.sdc $(call run_layout,flow/write_sdc.tcl) > $(VIEWS)/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	  tail -n 1 $(VIEWS)/sdc_$$mode.log; \
+	done
+	python3 scripts/views_check.py standalone --source $(MODE_SDCS) \
+	  --written $(VIEWS)/rwf_func.sdc $(VIEWS)/rwf_shift.sdc $(VIEWS)/rwf_model.sdc
 	python3 scripts/spare_map.py --def $(BUILD)/final.def --out $(VIEWS)/rwf_spares.csv
+
+# Read-back of the hand-off views
+# The model is timed in a wrapper and the netlist flat with its SPEF, at each corner and from the same
+# ports. Model and flat setup slack must agree within VIEW_TOLERANCE (ps).
+# The model cannot credit the clock path that an output's launching register shares with the reference
+# register (9.6 ps at SS on dec_ready), so its outputs read up to 13.3 ps tighter than flat timing.
+READBACK := $(BUILD)/readback
+VIEW_CORNERS := slow typical fast
+VIEW_INPUTS := dec_valid dec_src_name[0] cmt_release wb_valid[0] sf_rdata_valid
+VIEW_OUTPUTS := dec_ready opd_data[0] sf_wdata_valid sf_cmd_ready opd_valid[0]
+VIEW_TOLERANCE := 15
+VIEW_CHECK := python3 scripts/views_check.py
+GDS_CHECK := $(or $(PYTHON_EXE),python3) scripts/views_check.py
+.PHONY: views-check views-check-bad
+views-check: THREADS := $(CHECK_THREADS)
+views-check: macro-views
+	@rm -rf $(READBACK) && mkdir -p $(READBACK) $(VIEWS)
+	@report=$(VIEWS)/readback.txt; status=0; \
+	step() { echo "views-check: $$1"; shift; "$$@" >> $$report 2>&1 || status=1; }; \
+	echo "views-check: $(VIEWS), commit $$(git rev-parse --short HEAD)" > $$report; \
+	for file in rwf.gds rwf.lef rwf.v rwf.spef rwf_func.sdc rwf_shift.sdc rwf_model.sdc rwf_spares.csv \
+	  $(foreach corner,$(VIEW_CORNERS),rwf_$(corner).lib); do \
+	  test -s $(VIEWS)/$$file || { echo "views-check: FAIL $(VIEWS)/$$file is missing" | tee -a $$report; status=1; }; \
+	done; \
+	step "hand-off SDCs" $(VIEW_CHECK) standalone --source $(MODE_SDCS) \
+	  --written $(VIEWS)/rwf_func.sdc $(VIEWS)/rwf_shift.sdc $(VIEWS)/rwf_model.sdc; \
+	step "wrapper" $(VIEW_CHECK) wrapper --netlist $(VIEWS)/rwf.v --out $(READBACK)/rwf_wrapper.v; \
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  cells=$$(echo $$libs | tr ' ' '\n' | grep -v fakeregfile_64x64 | tr '\n' ' '); \
+	  echo "views-check: flat $$corner"; \
+	  RWF_LIBS="$$cells $(MACRO_VIEW)" RWF_NETLIST=$(VIEWS)/rwf.v RWF_SPEF=$(VIEWS)/rwf.spef \
+	    RWF_CHECK_SDC=$(VIEWS)/rwf_func.sdc RWF_INPUTS="$(VIEW_INPUTS)" RWF_OUTPUTS="$(VIEW_OUTPUTS)" \
+	    $(call run_layout,scripts/views_flat.tcl) > $(READBACK)/flat_$$corner.log 2>&1 || status=1; \
+	  grep "^flat:" $(READBACK)/flat_$$corner.log | sed "s/^/$$corner /" >> $$report; \
+	  step "wrapper SDC $$corner" $(VIEW_CHECK) wrapper-sdc --sdc $(VIEWS)/rwf_func.sdc \
+	    --flat $(READBACK)/flat_$$corner.log --out $(READBACK)/wrapper_$$corner.sdc; \
+	  echo "views-check: model $$corner"; \
+	  RWF_LIBS="$$libs" RWF_BLOCK_LEF=$(VIEWS)/rwf.lef RWF_MODEL=$(VIEWS)/rwf_$$corner.lib \
+	    RWF_WRAPPER=$(READBACK)/rwf_wrapper.v RWF_CHECK_SDC=$(READBACK)/wrapper_$$corner.sdc \
+	    RWF_INPUTS="$(VIEW_INPUTS)" RWF_OUTPUTS="$(VIEW_OUTPUTS)" \
+	    $(call run_layout,scripts/views_model.tcl) > $(READBACK)/model_$$corner.log 2>&1 || status=1; \
+	  grep "^model:" $(READBACK)/model_$$corner.log | sed "s/^/$$corner /" >> $$report; \
+	done; \
+	step "model against flat" $(VIEW_CHECK) judge --corners $(VIEW_CORNERS) \
+	  --model $(foreach corner,$(VIEW_CORNERS),$(READBACK)/model_$(corner).log) \
+	  --flat $(foreach corner,$(VIEW_CORNERS),$(READBACK)/flat_$(corner).log) \
+	  --ports $(VIEW_INPUTS) $(VIEW_OUTPUTS) --tolerance $(VIEW_TOLERANCE); \
+	step "Liberty by corner" $(VIEW_CHECK) liberty --slow $(VIEWS)/rwf_slow.lib --typical $(VIEWS)/rwf_typical.lib \
+	  --fast $(VIEWS)/rwf_fast.lib; \
+	step "GDS" $(GDS_CHECK) gds --gds $(VIEWS)/rwf.gds --lef $(VIEWS)/rwf.lef --allow-empty fakeregfile_64x64; \
+	step "spare map" $(VIEW_CHECK) spares --map $(VIEWS)/rwf_spares.csv --netlist $(VIEWS)/rwf.v --lef $(VIEWS)/rwf.lef; \
+	if [ $$status = 0 ]; then echo "views-check: PASS" >> $$report; else echo "views-check: FAIL" >> $$report; fi; \
+	cat $$report; exit $$status
+
+views-check-bad:
+	@echo "views-check on tests/cases/views_bad and on a source SDC: each part must fail"
+	@if $(VIEW_CHECK) standalone --source $(MODE_SDCS) --written constraints/rwf_func.sdc; \
+	then echo "the check passed an SDC that sources sdc.tcl"; exit 1; \
+	else echo "the check failed on the SDC that sources sdc.tcl, as it must"; fi
+	@if $(VIEW_CHECK) liberty --slow tests/cases/views_bad/rwf_slow.lib --typical tests/cases/views_bad/rwf_typical.lib \
+	  --fast tests/cases/views_bad/rwf_fast.lib; \
+	then echo "the check passed a fast view with slow delays"; exit 1; \
+	else echo "the check failed on the fast view with slow delays, as it must"; fi
+	@if $(VIEW_CHECK) judge --corners slow --model tests/cases/views_bad/model_slow.log \
+	  --flat tests/cases/views_bad/flat_slow.log --ports $(VIEW_INPUTS) $(VIEW_OUTPUTS) --tolerance $(VIEW_TOLERANCE); \
+	then echo "the check passed a model that disagrees with flat timing"; exit 1; \
+	else echo "the check failed on the model that disagrees with flat timing, as it must"; fi
 
 # timing_report DATABASE WIRES NAME: timing at SS and FF in both modes, into reports/NAME_timing.txt
 define timing_report
