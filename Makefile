@@ -209,8 +209,14 @@ paths:
 VIEWS := $(BUILD)/handoff
 MODEL_SOURCE_SDC := $(BUILD)/rwf_model_source.sdc
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) $(LIB_DIR)/fakeregfile_64x64.lib
-.PHONY: views
+.PHONY: views write-views b0-views
 views: final
+	@$(MAKE) --no-print-directory write-views
+
+b0-views: b0-final
+	@$(MAKE) --no-print-directory write-views BUILD=$(B0_BUILD)
+
+write-views:
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/rwf_model.sdc $(VIEWS)/rwf_func.sdc $(VIEWS)/rwf_shift.sdc
 	grep -v "^set_driving_cell" constraints/rwf_func.sdc > $(MODEL_SOURCE_SDC)
@@ -232,7 +238,8 @@ views: final
 	done
 	python3 scripts/views_check.py standalone --source $(MODE_SDCS) \
 	  --written $(VIEWS)/rwf_func.sdc $(VIEWS)/rwf_shift.sdc $(VIEWS)/rwf_model.sdc
-	python3 scripts/spare_map.py --def $(BUILD)/final.def --out $(VIEWS)/rwf_spares.csv
+	python3 scripts/spare_map.py --def $(BUILD)/final.def --out $(VIEWS)/rwf_spares.csv \
+	  $(if $(wildcard $(BUILD)/reports/eco_spares.csv),--used $(BUILD)/reports/eco_spares.csv)
 
 # Read-back of the hand-off views
 # The model is timed in a wrapper and the netlist flat with its SPEF, at each corner and from the same
