@@ -147,6 +147,30 @@ idle-power-bad: check-cells
 	  POWER_SDC=tests/cases/idle_power_bad/design.sdc POWER_SPEF=; \
 	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
 
+# Layer XOR of B0's frozen layers against A0
+.PHONY: layer-xor layer-xor-bad
+A0_GDS ?= build/rwf/final.gds
+B0_GDS ?= build/b0/final.gds
+LAYER_XOR_REPORT ?= build/b0/reports/layer_xor.txt
+LAYER_XOR_LAYERS ?= frozen
+LAYER_XOR = $(PYTHON_EXE) scripts/layer_xor.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --layers $(LAYER_XOR_LAYERS)
+layer-xor:
+	@test -n "$(PYTHON_EXE)" || { echo "layer-xor: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	@mkdir -p $(dir $(LAYER_XOR_REPORT))
+	$(LAYER_XOR) $(A0_GDS) $(B0_GDS) --report $(LAYER_XOR_REPORT)
+
+# Call the script itself rather than make, so that only its exit code for a difference counts as the expected failure
+LAYER_XOR_BAD := $(CHECKS)/layer_xor_bad
+layer-xor-bad:
+	@echo "layer-xor on $(A0_GDS) with one cell moved by a site (tests/cases/layer_xor_bad): the check must fail"
+	@test -n "$(PYTHON_EXE)" || { echo "layer-xor: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	@mkdir -p $(LAYER_XOR_BAD)
+	@$(PYTHON_EXE) tests/cases/layer_xor_bad/make_bad.py $(A0_GDS) $(LAYER_XOR_BAD)/moved.gds
+	@$(LAYER_XOR) $(A0_GDS) $(LAYER_XOR_BAD)/moved.gds --report $(LAYER_XOR_BAD)/layer_xor.txt; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "the check passed a bad input"; exit 1; \
+	elif [ $$status -ne 1 ]; then echo "the check could not run on the bad input (exit $$status)"; exit 1; \
+	else echo "the check failed on the bad input, as it must"; fi
+
 # Every check, and every check on its bad input
 .PHONY: checks checks-bad
 checks: scan-shift xcheck slvt spares idle-power
