@@ -3,6 +3,8 @@
 
 import argparse
 import os
+import re
+from collections import Counter
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
@@ -69,6 +71,11 @@ def read_map(tech_path):
         names[(int(layer), int(datatype))] = " ".join(words)
     if not names:
         raise XorError(f"no layers in {properties_file}")
+
+    # Name the layers that the DEF reader writes and the layer table leaves unnamed (the die area)
+    for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", tech.findtext("reader-options/lefdef/layer-map") or ""):
+        if not names.get((int(layer), int(datatype))):
+            names[(int(layer), int(datatype))] = name
     return names, properties_file
 
 
@@ -95,6 +102,17 @@ def region(layout, top, layer, datatype, store):
     if index is None:
         return db.Region()
     return db.Region(top.begin_shapes_rec(index), store)
+
+
+# Labels are no shapes to a region, so compare them as strings at points
+def labels(layout, top, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return Counter()
+    found = Counter()
+    for text in db.Texts(top.begin_shapes_rec(index)).each():
+        found[(text.string, text.trans.disp.x, text.trans.disp.y)] += 1
+    return found
 
 
 def main():
@@ -144,7 +162,7 @@ def main():
                 failures.append(f"{name} {layer}/{datatype} (not in the map as {name})")
     else:
         numbers = sorted(present_layers(layout_a) | present_layers(layout_b))
-        layers = [(names.get(number, "-").replace(" ", "."), *number) for number in numbers]
+        layers = [((names.get(number) or "-").replace(" ", "."), *number) for number in numbers]
 
     # Compare the flattened shapes through the cell hierarchy, which is far quicker than flat regions
     store = db.DeepShapeStore()
@@ -158,14 +176,24 @@ def main():
         count_a = shapes_a.count()
         count_b = shapes_b.count()
         xor_count = (shapes_a ^ shapes_b).count()
-        line = f"{name:<16} {f'{layer}/{datatype}':>7} {count_a:>10} {count_b:>10} {xor_count:>8}"
-        if count_a == 0 and count_b == 0:
+        labels_a = labels(layout_a, top_a, layer, datatype)
+        labels_b = labels(layout_b, top_b, layer, datatype)
+        number = f"{layer}/{datatype}"
+        line = f"{name:<16} {number:>7} {count_a:>10} {count_b:>10} {xor_count:>8}"
+        if count_a == 0 and count_b == 0 and not labels_a and not labels_b:
             line += "  absent from both files"
-            failures.append(f"{name} {layer}/{datatype} (absent from both)")
+            failures.append(f"{name} {number} (absent from both)")
         elif xor_count:
-            failures.append(f"{name} {layer}/{datatype}")
-        lines.append(line)
-        say(line)
+            failures.append(f"{name} {number}")
+        report = [line]
+        if labels_a or labels_b:
+            unmatched = sum(((labels_a - labels_b) + (labels_b - labels_a)).values())
+            report.append(f"{name + ' labels':<16} {number:>7} {labels_a.total():>10} {labels_b.total():>10} {unmatched:>8}")
+            if unmatched:
+                failures.append(f"{name} {number} labels")
+        for line in report:
+            lines.append(line)
+            say(line)
 
     elapsed = time.time() - started
     if failures:
