@@ -109,6 +109,11 @@ def labels(layout, top, layer, datatype):
     index = layout.find_layer(layer, datatype)
     if index is None:
         return Counter()
+
+    # Skip the flattening, about a second a layer, when no cell holds a label there
+    if all(next(iter(cell.shapes(index).each(db.Shapes.STexts)), None) is None for cell in layout.each_cell()):
+        return Counter()
+
     found = Counter()
     for text in db.Texts(top.begin_shapes_rec(index)).each():
         found[(text.string, text.trans.disp.x, text.trans.disp.y)] += 1
