@@ -120,6 +120,16 @@ def labels(layout, top, layer, datatype):
     return found
 
 
+# Place the cells that draw nothing, such as the kit's register-file macro, which has no GDS
+def empty_places(layout, top):
+    found = Counter()
+    for instance in top.each_inst():
+        if instance.cell.is_empty():
+            for trans in instance.cell_inst.each_cplx_trans():
+                found[(instance.cell.name, str(trans))] += 1
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Layer XOR of two GDS files")
     parser.add_argument("a_gds", help="GDS of the earlier stepping (A0)")
@@ -200,9 +210,19 @@ def main():
             lines.append(line)
             say(line)
 
+    # Compare where the empty cells stand, since no layer shows them
+    places_a = empty_places(layout_a, top_a)
+    places_b = empty_places(layout_b, top_b)
+    moved = sum(((places_a - places_b) + (places_b - places_a)).values())
+    line = f"{'empty cells':<16} {'-':>7} {places_a.total():>10} {places_b.total():>10} {moved:>8}"
+    lines.append(line)
+    say(line)
+    if moved:
+        failures.append("empty cells")
+
     elapsed = time.time() - started
     if failures:
-        finish(f"FAIL on {len(failures)} of {len(layers)} layers: {', '.join(failures)} ({elapsed:.0f} s)", 1)
+        finish(f"FAIL on {len(failures)} of {len(layers) + 1} rows: {', '.join(failures)} ({elapsed:.0f} s)", 1)
     finish(f"PASS {len(layers)} {args.layers} layers equal ({elapsed:.0f} s)", 0)
 
 
