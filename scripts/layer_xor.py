@@ -4,10 +4,10 @@
 import argparse
 import os
 import re
-from collections import Counter
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
+from collections import Counter
 from pathlib import Path
 
 import klayout.db as db
@@ -222,8 +222,8 @@ def main():
 
     elapsed = time.time() - started
     if failures:
-        finish(f"FAIL on {len(failures)} of {len(layers) + 1} rows: {', '.join(failures)} ({elapsed:.0f} s)", 1)
-    finish(f"PASS {len(layers)} {args.layers} layers equal ({elapsed:.0f} s)", 0)
+        finish(f"FAIL on {len(failures)} rows: {', '.join(failures)} ({elapsed:.0f} s)", 1)
+    finish(f"PASS {len(layers)} {args.layers} layers and the empty cells equal ({elapsed:.0f} s)", 0)
 
 
 if __name__ == "__main__":
