@@ -161,12 +161,10 @@ def main():
         say(f"reading {args.b_gds}")
         layout_b, top_b = read_gds(args.b_gds, args.top)
     except XorError as error:
-        lines.append(f"FAIL {error}")
         finish(f"FAIL {error}", 2)
 
     if abs(layout_a.dbu - layout_b.dbu) > 1e-12:
-        lines.append(f"FAIL database units differ: {layout_a.dbu} and {layout_b.dbu} um")
-        finish("FAIL the two files have different database units", 2)
+        finish(f"FAIL the database units differ: {layout_a.dbu} and {layout_b.dbu} um", 2)
 
     # Pick the layers
     if args.layers == "frozen":
