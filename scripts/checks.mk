@@ -172,6 +172,21 @@ layer-xor-bad:
 	elif [ $$status -ne 1 ]; then echo "the check could not run on the bad input (exit $$status)"; exit 1; \
 	else echo "the check failed on the bad input, as it must"; fi
 
+# Two builds of one layout compared record by record, header dates aside
+.PHONY: gds-compare gds-compare-bad
+GDS_FIRST ?= build/rwf/final.gds
+GDS_SECOND ?=
+gds-compare:
+	@test -n "$(GDS_SECOND)" || { echo "gds-compare: name the second GDS in GDS_SECOND"; exit 1; }
+	python3 scripts/gds_compare.py $(GDS_FIRST) $(GDS_SECOND)
+
+gds-compare-bad: layer-xor-bad
+	@echo "gds-compare on $(A0_GDS) with one cell moved by a site: the check must fail"
+	@python3 scripts/gds_compare.py $(A0_GDS) $(LAYER_XOR_BAD)/moved.gds; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "the check passed a bad input"; exit 1; \
+	elif [ $$status -ne 1 ]; then echo "the check could not run on the bad input (exit $$status)"; exit 1; \
+	else echo "the check failed on the bad input, as it must"; fi
+
 # Every check, and every check on its bad input
 .PHONY: checks checks-bad
 checks: scan-shift xcheck slvt spares idle-power
