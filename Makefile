@@ -225,3 +225,41 @@ check-floorplan-bad:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# B0 sources
+# The B0 tree is a fresh copy of rtl/, tb/ and models/ with eco/*.patch applied in order, and
+# B0's design.json names it. A patch must apply exactly, with no fuzz and no offset.
+B0_BUILD ?= build/b0
+B0_SOURCES = $(B0_BUILD)/src
+B0_PATCHES ?= $(sort $(wildcard eco/*.patch))
+
+# The sign-off command takes twelve runs at most, and A0 lists twelve. B0 leaves out the second
+# random seed and the parked run, whose function checks the other runs repeat.
+B0_RUNS := --run=+test=cross_window --run=+test=fill_error --drop="+test=random +seed=2" --drop=+test=parked
+B0_INPUTS = $(sort $(wildcard rtl/* tb/* models/*)) $(B0_PATCHES) design.json scripts/b0_design.py
+
+.PHONY: b0-sources run-b0-sources b0-sources-bad
+b0-sources:
+	@$(STAGE) b0-sources $(B0_BUILD)/src.stamp "$(B0_INPUTS)" "$(B0_BUILD)/design.json" \
+	  $(MAKE) --no-print-directory run-b0-sources
+
+run-b0-sources:
+	rm -rf $(B0_SOURCES) $(B0_BUILD)/design.json
+	mkdir -p $(B0_SOURCES)
+	cp -r rtl tb models $(B0_SOURCES)/
+	@for patch in $(B0_PATCHES); do \
+	  echo "b0-sources: applying $$patch"; \
+	  patch -p1 -d $(B0_SOURCES) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
+	    > $(B0_BUILD)/patch.log 2>&1; status=$$?; cat $(B0_BUILD)/patch.log; \
+	  if [ $$status -ne 0 ] || grep -q -E "offset|fuzz" $(B0_BUILD)/patch.log; then \
+	    echo "b0-sources: $$patch does not apply cleanly"; exit 1; fi; \
+	done
+	python3 scripts/b0_design.py --design design.json --sources $(B0_SOURCES) \
+	  $(B0_RUNS) --out $(B0_BUILD)/design.json
+
+# The bad patch was made against A0's rwf_apb.sv, on a line that 02 rewrites
+b0-sources-bad:
+	@echo "b0-sources with tests/cases/b0_patch_bad: the patch must be refused"
+	@if $(MAKE) --no-print-directory run-b0-sources B0_BUILD=build/checks/b0_patch_bad \
+	  B0_PATCHES="$(B0_PATCHES) tests/cases/b0_patch_bad/03-stale.patch"; \
+	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
