@@ -6,7 +6,8 @@ per cycle, holds their results in a rename buffer until commit, keeps the
 committed windowed registers in eight SRAM macros and the globals in
 flip-flops, and delivers four 64-bit operands per cycle to the issue side.
 This page specifies what you see at its ports and registers. It is written so
-that you can verify the block from it without reading the RTL.
+that you can verify the block from it without reading the RTL. It covers the
+steppings A0 and B0, which differ only where this page says so.
 
 All ports except the APB ports are synchronous to ``clk``. The APB ports are
 synchronous to ``pclk``. Every input is sampled on the rising edge. In the
@@ -193,11 +194,16 @@ Let edge a be the edge at which a group is accepted. The block renames the
 group and loads its operands into the operand registers at edge ``a + L``,
 and the group is presented on ``opd_*`` in the cycle after edge ``a + L``,
 that is, sampled at edge ``a + L + 1``. The latency ``L`` is 4 when the group
-renames at once. A group renames later only when it is split, in one of
-these cases, and then slot 1 renames alone in the next cycle with ``L`` = 5:
+renames at once. A group renames later only when it is split, and then slot
+1 renames alone in the next cycle with ``L`` = 5. The split cases differ by
+stepping:
 
-- both operations are SAVE or RESTORE
-- slot 1 reads the destination of a SAVE or RESTORE in slot 0
+==========================================================  =====  =====
+Group                                                       A0     B0
+==========================================================  =====  =====
+both operations are SAVE or RESTORE                         split  split
+slot 0 is a SAVE or RESTORE, slot 1 reads its destination   split  at once
+==========================================================  =====  =====
 
 No operation has a latency above 5. The block accepts a group only when it
 can rename it at once, so a group never waits inside the block for a
@@ -229,6 +235,14 @@ A source of slot 1 that names the register written by slot 0 takes slot 0's
 tag (a read after write inside the group). When both slots write one
 register, the map keeps slot 1's tag. A source of slot 0 never depends on
 slot 1.
+
+When slot 0 is a SAVE or RESTORE, its destination and slot 1's sources are
+both resolved in the new window, so a source of slot 1 that names slot 0's
+destination reaches the same register. In B0 such a source takes slot 0's
+tag in the same cycle, across the wrap from window 0 to 7 and back as
+anywhere else. In A0 the group is split instead, and slot 1 finds slot 0's
+tag in the map one cycle later. The operand values are the same in both
+steppings.
 
 Checkpoints
 ~~~~~~~~~~~
@@ -391,8 +405,11 @@ A fill waits until the drain is empty, then takes the eight beats in order on
 written (fill). ``dec_ready`` is low from the edge at which the command is
 accepted until the cycle after ``sf_done``.
 
-``sf_rdata_poison`` is not read in this stepping. It is reserved for the
-fill-error bit (``STATUS`` bit 1).
+In A0 ``sf_rdata_poison`` is not read. In B0 a fill beat that is taken
+(``sf_rdata_valid`` and ``sf_rdata_ready`` high at one edge) with
+``sf_rdata_poison`` high sets ``FILL_ERROR`` (``STATUS`` bit 1). The flag is
+ignored at every other edge, and the beat is written to the store either
+way.
 
 Registers
 ---------
@@ -403,8 +420,8 @@ The registers are read and written over APB. They live in the clk domain.
 Offset   Name        Type  Fields
 =======  ==========  ====  ===================================================
 0x000    ID          RO    bits 31..16: 0x5257; bits 7..0: ``RB_DEPTH``
-0x004    STATUS      W1C   bit 0 ``RB_ERROR``; bit 1 ``FILL_ERROR`` (reads 0
-                           in this stepping)
+0x004    STATUS      W1C   bit 0 ``RB_ERROR``; bit 1 ``FILL_ERROR`` (B0;
+                           reads 0 in A0)
 0x008    ERROR_TAG   RO    bits 6..0: tag of the latest erroneous writeback
 0x00C    STATE       RO    bits 2..0 window pointer of the rename stage;
                            bits 11..8 live checkpoints; bits 21..16 free
@@ -412,10 +429,33 @@ Offset   Name        Type  Fields
 =======  ==========  ====  ===================================================
 
 Unlisted bits read 0. A write of 1 to a W1C bit clears it. When a new error
-and a clearing write meet in one clk cycle, the bit stays set. Writes to RO
-registers are ignored. An access to any other offset ends with
+(a writeback that fails its check, or in B0 a poisoned fill beat that is
+taken) and a clearing write meet in one clk cycle, the bit stays set. Writes
+to RO registers are ignored. An access to any other offset ends with
 ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. ``ERROR_TAG`` and
 ``STATE`` read 0 after reset.
+
+Fill-error bit and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``FILL_ERROR`` is a clk-domain flop. In B0 the two resets act on it as
+follows:
+
+==========  ==================================  ====================================
+Reset       ``FILL_ERROR``                      First read of ``STATUS`` after it
+==========  ==================================  ====================================
+rst_n       cleared. A poisoned beat taken at   ends with ``apb_pslverr`` high and
+            the edge at which the internal      ``apb_prdata`` zero while pclk
+            reset begins is discarded and       still sees the clk domain in reset
+            sets nothing.                       (see Resets). The first read after
+                                                that returns ``FILL_ERROR`` 0
+                                                unless a poisoned beat has been
+                                                taken since.
+preset_n    kept. Poisoned beats taken while    waits until the internal pclk
+            ``preset_n`` is low still set it.   reset ends, then returns
+                                                ``FILL_ERROR`` as the clk domain
+                                                holds it.
+==========  ==================================  ====================================
 
 APB transfers
 ~~~~~~~~~~~~~

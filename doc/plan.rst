@@ -49,9 +49,9 @@ a + 4 when it renames at once, and leave on ``opd_*`` in the cycle after.
 Stage  Work
 =====  ===========================================================================
 C0     The decode pair is captured at the west edge into a one-group register.
-       The split cases (two SAVE or RESTORE operations, or slot 1 reading the
-       destination of a SAVE or RESTORE in slot 0) are decided here from the
-       names, off the rename loop.
+       The split is decided here, off the rename loop. Both steppings split a
+       group with two SAVE or RESTORE operations. A0 also splits one in which
+       slot 1 reads the destination of a SAVE or RESTORE in slot 0.
 C1     Rename loop: window-pointer update, name translation, map read, group
        compare and map write. The two tags chosen in the cycle before are
        attached, and a checkpoint is captured when the group needs one. The
@@ -100,11 +100,21 @@ eight, and the window then picks the group. A SAVE or RESTORE is a rotation
 of the one-hot word, so it costs one mux level on the loop.
 
 Only the youngest writer of a register updates the map. Slot 1's sources are
-compared with slot 0's destination by name. When slot 0 is a SAVE or RESTORE
-and slot 1 reads its destination, the group is split at C0 and slot 1 renames
-in the next cycle. In B0 this cross-window match is added to the group
-compare, which costs about 20 gates on the loop. A0 keeps setup slack on the
-compare path for it, as derived under Margins.
+compared with slot 0's destination by name. Slot 1 is translated in the
+window that slot 0 leaves (``frame_slot1``), which is also the window in which
+slot 0's destination is written, so equal names are equal registers even when
+slot 0 is a SAVE or RESTORE.
+
+In A0 a group whose slot 0 is a SAVE or RESTORE and whose slot 1 reads that
+destination is split at C0, and slot 1 renames in the next cycle. In B0 such a
+group renames at once, and slot 1 takes slot 0's tag through the compare
+(``reads_slot0``) and the select of ``slot_tag0`` that ordinary groups
+already use. The cross-window match therefore needs no new gates on the
+loop. The B0 change is one term less in the C0 split decision
+(``incoming.split`` drops ``incoming_reads_dst``), and the ECO rewires the D
+input of the registered split bit (``u_rename.head[0]``) and the
+``dec_ready`` term that reads the same decision. A0 still keeps the setup
+slack on the compare path that Margins derives.
 
 ``dec_ready`` comes straight from a flop, so a group is accepted only when
 it can rename in the next cycle. Besides reset, full-flush recovery and the
@@ -211,7 +221,10 @@ engine waits for the drain to empty, then moves the 16 registers of the window
 as eight 128-bit beats, two registers per cycle, one per bank. Both registers
 of a beat have the same store address. While the engine owns the store,
 ``dec_ready`` is low. The poison flag of a fill beat is not read in A0. In B0
-it sets a sticky fill-error bit.
+the engine sends ``fill_take && sf_rdata_poison`` (``fill_poisoned``) to the
+register block, where it sets the sticky fill-error bit. The set is taken
+from the clk-domain beat, so a beat discarded at the start of a clk reset
+sets nothing.
 
 APB and registers
 ~~~~~~~~~~~~~~~~~
@@ -223,7 +236,10 @@ are sampled. The fill-error bit of B0 is reserved in the same status register
 as the rename-buffer error bit, so its register select, write strobe and
 read-data term already exist in A0 as kept nets. Its sticky flop is in A0 too,
 with no set source, so that the clear gives the capture of ``apb_pwdata[1]`` a
-load and layout does not remove it as dead logic.
+load and layout does not remove it as dead logic. In B0 the set is ORed into
+the flop's next state ahead of the clear, so a poisoned beat wins over a
+clearing write in the same cycle, as for the rename-buffer error bit. The clk
+reset clears the bit, and the pclk reset leaves it alone.
 
 Clocks, resets and modes
 ------------------------
@@ -408,3 +424,18 @@ targets.
 
 Every placed cell and the device layers are frozen. Spare flops already sit
 on clock leaves and in the scan chains.
+
+The function side of B0 is kept as two patches on the frozen A0 sources in
+``eco/`` (``eco/README.rst`` lists them), each changing the RTL, the
+testbench and its reference model together. ``make b0-sources`` applies
+them to a fresh copy under ``build/b0/src`` and writes ``build/b0/design.json``
+for ``signoff/rwf_b0.toml``. B0's testbench adds the runs
+``test=cross_window`` and ``test=fill_error``, and its workload reads SAVE and
+RESTORE destinations in the same group and reports the number of split
+groups, which must be 0.
+
+Neither change needs a new flop. Both read only nets that keep their names in
+the A0 netlist: the ports ``dec_op_valid``, ``dec_save``, ``dec_restore``,
+``sf_rdata_valid`` and ``sf_rdata_poison``, the flops ``u_rename.head[0]``,
+``u_spill_fill.sf_rdata_ready`` and ``u_apb.fill_error``, and the kept net
+``u_apb.fill_error_clear``.
