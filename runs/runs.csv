@@ -12,3 +12,4 @@ a0-ir-1,"f759c0c, RB_DEPTH 24",sign-off ir only (feed points and macro model var
 a0-signoff-2a,"ebc4a00, RB_DEPTH 24",GDS and full sign-off (FAIL: electrical; bench and its followers on the old bench),0 (worst +93.7 sign-off),0,+12.5 (FF sign-off),GRT 6 tracks,0 router; 0 drc,21459,42510,49503,2.4,a0-signoff-2.rst
 a0-signoff-2b,"4963583, RB_DEPTH 24",GDS and full sign-off (FAIL: electrical scan_en slew),0 (worst +34.1 sign-off),0,+13.8 (FF sign-off),GRT 2 tracks,0 router; 0 drc,21459,42510,49607,0.6,a0-signoff-2.rst
 a0-signoff-2,"9d0ec2e, RB_DEPTH 24 (RTL freeze)",GDS and full sign-off (SIGNOFF PASS),0 (worst +47.4 sign-off),0,+14.6 (FF sign-off),GRT 3 tracks,0 router; 0 drc,21459,42510,49607,0.4,a0-signoff-2.rst
+b0-function-1,"86d7828, eco/01 and eco/02 on RTL freeze",B0 function sign-off (design bench coverage mutants goals PASS; lock N/A),not run,not run,not run,not run,not run,not run,not run,not run,not run,b0-function-1.rst
