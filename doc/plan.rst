@@ -111,9 +111,9 @@ group renames at once, and slot 1 takes slot 0's tag through the compare
 (``reads_slot0``) and the select of ``slot_tag0`` that ordinary groups
 already use. The cross-window match therefore needs no new gates on the
 loop. The B0 change is one term less in the C0 split decision
-(``incoming.split`` drops ``incoming_reads_dst``), and the ECO rewires the D
-input of the registered split bit (``u_rename.head[0]``) and the
-``dec_ready`` term that reads the same decision. A0 still keeps the setup
+(``incoming.split`` drops ``incoming_reads_dst``). In the netlist it lies in
+the logic that feeds the registered split bit (``u_rename.head[0]``) and the
+``dec_ready`` flop, which reads the same decision. A0 still keeps the setup
 slack on the compare path that Margins derives.
 
 ``dec_ready`` comes straight from a flop, so a group is accepted only when
