@@ -32,9 +32,11 @@ The first design check of the B0 list failed with ``bench/runs: 14 runs (at most
 A0 already lists twelve. The B0 list now takes ``test=cross_window`` and ``test=fill_error`` in
 place of ``test=random seed=2`` and ``test=parked``. Those two runs were not judged on B0.
 
-The B0 testbench was also built against the A0 RTL. ``test=cross_window`` fails there at its
-first group (``opd_valid 01, expected 11``), and so does the B0 ``test=workload``, which shows
-that both offer groups that A0 splits. In ``test=fill_error`` a read samples ``STATUS`` two clk
+The B0 testbench was also built against the A0 RTL, and all three runs that B0 changes fail
+there. ``test=cross_window`` fails at its first group (``opd_valid 01, expected 11``) and the B0
+``test=workload`` at its first group that reads a SAVE's destination, so both offer groups that
+A0 splits. ``test=fill_error`` fails at its first poisoned beat (``STATUS reads 0x00000000,
+expected FILL_ERROR 1``). In ``test=fill_error`` a read samples ``STATUS`` two clk
 edges after the first clk edge that follows its setup. A clearing write with the poisoned beat
 one edge earlier leaves ``FILL_ERROR`` at 0, and with the beat at the same edge or one later
 leaves it at 1.
