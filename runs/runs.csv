@@ -13,3 +13,4 @@ a0-signoff-2a,"ebc4a00, RB_DEPTH 24",GDS and full sign-off (FAIL: electrical; be
 a0-signoff-2b,"4963583, RB_DEPTH 24",GDS and full sign-off (FAIL: electrical scan_en slew),0 (worst +34.1 sign-off),0,+13.8 (FF sign-off),GRT 2 tracks,0 router; 0 drc,21459,42510,49607,0.6,a0-signoff-2.rst
 a0-signoff-2,"9d0ec2e, RB_DEPTH 24 (RTL freeze)",GDS and full sign-off (SIGNOFF PASS),0 (worst +47.4 sign-off),0,+14.6 (FF sign-off),GRT 3 tracks,0 router; 0 drc,21459,42510,49607,0.4,a0-signoff-2.rst
 views-readback-a0,"73885c3, RB_DEPTH 24 (RTL freeze)",hand-off views read back (PASS; model setup within 13.3 ps of flat),not judged,not judged,not judged,not judged,not judged,21459,42518,49607,not judged,views-readback-a0.rst
+b0-function-1,"86d7828, eco/01 and eco/02 on RTL freeze",B0 function sign-off (design bench coverage mutants goals PASS; lock N/A),not run,not run,not run,not run,not run,not run,not run,not run,not run,b0-function-1.rst
