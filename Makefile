@@ -63,11 +63,30 @@ final: route
 	@$(STAGE) final $(BUILD)/final.stamp "$(BUILD)/routed.odb $(BUILD)/routed.sdc $(FINAL_SCRIPTS) $(RECIPES)" \
 	  "$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds" $(MAKE) --no-print-directory run-final
 
-# Every stage, then the full sign-off and the own checks, each run even when the other fails
-signoff: final macro-views
+# Both steppings to GDS, the full sign-off of each and every own check, each run even when another fails
+# Each sign-off runs beside its stepping's own checks, with its output in the build folder.
+SIGNOFF_FLAGS ?=
+signoff: final macro-views b0-final b0-synth
 	@status=0; \
-	signoff run signoff/rwf.toml -j $(THREADS) || status=1; \
+	run() { echo "signoff: $$1 started at $$(date +%T)"; } ; \
+	run "A0 sign-off and own checks"; \
+	signoff run signoff/rwf.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 & job=$$!; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	wait $$job || status=1; tail -n 3 $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory paths || status=1; \
+	run "B0 sign-off and own checks"; \
+	$(MAKE) --no-print-directory macro-views BUILD=$(B0_BUILD) || status=1; \
+	signoff run signoff/rwf_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(B0_BUILD)/signoff.log 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory b0-checks || status=1; \
+	wait $$job || status=1; tail -n 3 $(B0_BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory b0-paths || status=1; \
+	run "B0 equivalence, layer XOR and the views of both"; \
+	$(MAKE) --no-print-directory b0-equivalence || status=1; \
+	$(MAKE) --no-print-directory layer-xor || status=1; \
+	$(MAKE) --no-print-directory views views-check || status=1; \
+	$(MAKE) --no-print-directory b0-views || status=1; \
+	$(MAKE) --no-print-directory views-check BUILD=$(B0_BUILD) || status=1; \
+	echo "signoff: finished at $$(date +%T), $$([ $$status = 0 ] && echo every step passed || echo a step FAILED)"; \
 	exit $$status
 
 # Macro views for sign-off
@@ -186,6 +205,25 @@ run-b0-final:
 	cp $(BUILD)/routed.sdc $(B0_BUILD)/routed.sdc
 	cp $(BUILD)/scan_chains_cts.txt $(B0_BUILD)/scan_chains_cts.txt
 	$(MAKE) --no-print-directory run-final BUILD=$(B0_BUILD)
+
+# B0 synthesis, equivalence, paths and own checks, on B0's sources and layout
+B0_RTL = $(sort $(wildcard $(B0_SOURCES)/rtl/*.sv))
+B0_RTL_FILES = $(filter %_pkg.sv,$(B0_RTL)) $(filter-out %_pkg.sv,$(B0_RTL))
+B0_SETTINGS = BUILD=$(B0_BUILD) RTL_FILES="$(B0_RTL_FILES)" DESIGN_JSON=$(B0_BUILD)/design.json
+B0_PATH_ENDS := u_rename.head\[0\]$$$$_DFF_P_/D u_apb.fill_error$$$$_DFF_P_/D
+.PHONY: b0-synth b0-equivalence b0-checks b0-paths
+b0-synth: b0-sources
+	@$(MAKE) --no-print-directory synth $(B0_SETTINGS)
+
+b0-equivalence: b0-final b0-synth
+	@$(MAKE) --no-print-directory equivalence $(B0_SETTINGS) EQUIVALENCE_ODB=$(B0_BUILD)/final.odb
+
+b0-checks: b0-final b0-sources
+	@$(MAKE) --no-print-directory checks $(B0_SETTINGS) SPARE_USED="--used $(B0_BUILD)/reports/eco_spares.csv"
+
+b0-paths: b0-final
+	@$(MAKE) --no-print-directory paths BUILD=$(B0_BUILD) RWF_TO='$(B0_PATH_ENDS)' \
+	  RWF_THROUGH='eco_fill_beat_n eco_fill_error_next'
 
 # Worst paths of a layout: ten for setup at SS, five for hold at FF, in function mode
 PATHS_DB ?= $(BUILD)/final.odb

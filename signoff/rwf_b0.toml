@@ -12,6 +12,12 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 lib = "build/b0/views/fakeregfile_64x64.lib"   # the kit's view without its power tables, from make macro-views
 
+# B0 is a metal-only change of the A0 layout as taped out
+[frozen]
+start = "build/rwf/final.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "B0 rewires A0's spares and one gate input in metal; every placed cell, fill and tap, the device layers, the clock tree, the pins and the outline stay as in A0"
+
 # Modes: function first, then scan shift
 [[mode]]
 name = "func"
