@@ -37,6 +37,13 @@ echo "ci: function ($function_checks) started at $(date +%T)"
 signoff run signoff/rwf.toml --only "$function_checks" -j 6 --out build/signoff/ci-function >build/ci/function.log 2>&1 &
 function_job=$!
 
+# Start B0's function checks on the patched copy of the sources
+step b0_sources make b0-sources
+echo "ci: B0 function ($function_checks,goals) started at $(date +%T)"
+signoff run signoff/rwf_b0.toml --only "$function_checks,goals" -j 4 --out build/signoff/ci-function-b0 \
+    >build/ci/function_b0.log 2>&1 &
+function_b0_job=$!
+
 # Run the flow through global placement and hold it to the floorplan
 step flow make ci-flow
 step equivalence make equivalence
@@ -44,11 +51,15 @@ step early make early
 step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad
 step views_bad_input make views-check-bad
+step b0_patch_bad_input make b0-sources-bad
 
 # Collect the function checks
 wait "$function_job"
 count function $?
 tail -n 5 build/ci/function.log
+wait "$function_b0_job"
+count function_b0 $?
+tail -n 5 build/ci/function_b0.log
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
