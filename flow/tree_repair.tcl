@@ -169,12 +169,13 @@ report_worst_slack -min
 
 # Buffer the scan enable for slew again
 # The placement repair left the scan_en tree 2% over its slew limit at sign-off after routing (an
-# INVx1 driving four INVx4), so the tree is repaired once more here, with the case on scan_en lifted
-# as at placement. With a third of the limit in hand, an INVx1 driving eight SE pins across 46 um
-# still read 0.328 ns against 0.32 on extracted wires, 1.6 times the estimate here, so half the
-# limit is kept in hand.
+# INVx1 driving four INVx4), so the tree is repaired once more here with a third of the limit in
+# hand, with the case on scan_en lifted as at placement. Parasitics are estimated again once the
+# case is lifted, because nets held constant get none: the repair otherwise saw the tree's pin loads
+# alone, and an INVx1 whose eight SE pins it read at 0.125 ns reached 0.343 ns on extracted wires.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 50 -cap_margin 20
+estimate_parasitics -placement
+repair_design -slew_margin 35 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 # Keep the scan_en tree as repaired
