@@ -4,7 +4,8 @@
 # not reset and not cleared and held. B0 adds the set, an accepted fill beat with its poison flag,
 # which wins over the clear:
 #   next = not reset and (set or (held and not clear))
-# A NAND3 beside the fill port forms the beat, and a NOR2 and an OR2 beside the flop add it.
+# A buffer and a NAND3 beside the fill port form the beat, and a NOR2 and an OR2 beside the flop
+# add it.
 
 set change fill_error
 
@@ -34,12 +35,19 @@ foreach pin { A B C } {
 if { $reset_net eq "" } { utl::error FLW 972 "no input of the hold term is the clk reset" }
 
 # Form the poisoned beat beside the fill port
-# The block reads its own ready output, so the beat is valid, ready and poison.
-set valid_net [eco_port_net sf_rdata_valid]
+# The block reads its own ready output, so the beat is valid, ready and poison. Every input port
+# reaches logic through a buffer: valid is read after its input buffer, and poison, which A0 leaves
+# unread, takes a spare buffer at the port.
+set valid_copies [eco_copies [eco_port_net sf_rdata_valid]]
+if { [llength $valid_copies] < 2 } { utl::error FLW 974 "sf_rdata_valid has no input buffer" }
+set valid_net [lindex $valid_copies 1]
 set ready_net [eco_port_net sf_rdata_ready]
-set poison_net [eco_port_net sf_rdata_poison]
 set ready_driver [eco_driver $ready_net]
 if { $ready_driver eq "" } { utl::error FLW 973 "sf_rdata_ready has no driver" }
+set poison_port [$::eco_block findBTerm sf_rdata_poison]
+set poison_box [$poison_port getBBox]
+set poison_net [eco_use_spare BUFx4_ASAP7_75t_L [expr { [$poison_box xMin] / double($::eco_dbu) }] \
+  [expr { [$poison_box yMin] / double($::eco_dbu) }] eco_fill_poison [list A [$poison_port getNet]] $change]
 lassign [eco_centre [$ready_driver getInst]] x y
 set beat_n [eco_use_spare NAND3x1_ASAP7_75t_L $x $y eco_fill_beat_n \
   [list A $valid_net B $ready_net C $poison_net] $change]
