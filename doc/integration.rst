@@ -75,11 +75,40 @@ The core must keep the rules listed under *Rules for the core* in
 - The issue side must match writebacks from the cycle in which ``opd_*`` is
   presented, because earlier writebacks are already inside ``opd_*``.
 
+Steppings
+---------
+
+Two steppings of the block are delivered. A0 is the taped-out layout, and B0
+is made from it by two metal-only changes, so both have the same outline,
+pins, cells, clock tree and device layers. You can swap one for the other
+without touching the core's floorplan or grid.
+
+====================================  ============================  ============================
+Item                                  A0                            B0
+====================================  ============================  ============================
+``sf_rdata_poison``                   not read                      read on every taken fill
+                                                                    beat
+``STATUS`` bit 1 (``FILL_ERROR``)     reads 0                       set by a poisoned beat,
+                                                                    write one to clear
+group whose slot 1 reads the          split, slot 1 renames one     renamed at once, no split
+destination of a SAVE or              cycle later, ``dec_ready``
+RESTORE in slot 0                     low for one cycle
+views                                 ``build/rwf/handoff``         ``build/b0/handoff``
+====================================  ============================  ============================
+
+Every other port and register behaves the same in both, as
+:doc:`interface` states. The port budgets above hold for both. In B0's timing
+models ``sf_rdata_poison`` gains a setup arc to ``clk``, and in its spare-cell
+map the spares that the changes took are marked. The LEF, the port order and
+the SDCs are the same for both steppings.
+
 Views
 -----
 
 ``make views`` writes the A0 views from the routed block into
-``build/rwf/handoff``, and ``make views-check`` reads them back:
+``build/rwf/handoff``, ``make b0-views`` writes B0's into
+``build/b0/handoff``, and ``make views-check`` reads either set back
+(``BUILD=build/b0`` for B0):
 
 ======================  =====================================================
 File                    Contents
@@ -96,7 +125,8 @@ File                    Contents
 ``rwf_shift.sdc``       constraints of scan shift
 ``rwf_model.sdc``       the function constraints that the models were
                         written from
-``rwf_spares.csv``      every spare cell with its cluster, kind and place
+``rwf_spares.csv``      every spare cell with its cluster, kind and place,
+                        and in B0 the change that took it
 ``readback.txt``        the result of ``make views-check``
 ======================  =====================================================
 
