@@ -39,7 +39,8 @@ def prepare(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     design = json.loads(Path(args.design).read_text())
-    root = Path(args.design).resolve().parent
+    # Paths in a design file count from the project's root, as sign-off reads them
+    root = Path.cwd()
     bench = [str(root / name) for name in design["bench"]["files"]]
     top = design["bench"]["top"]
     (out / "activity_dump.sv").write_text(DUMP_MODULE.format(scope=f"{top}.dut"))

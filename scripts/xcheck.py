@@ -104,7 +104,8 @@ def prepare(args):
         say(f"netlist {args.netlist}")
     else:
         design = json.loads(Path(args.design).read_text())
-        root = Path(args.design).resolve().parent
+        # Paths in a design file count from the project's root, as sign-off reads them
+        root = Path.cwd()
         replacements = {Path(name).name: name for name in args.replace}
         files = [replacements.pop(Path(name).name, str(root / name)) for name in design["files"]]
         if replacements:
