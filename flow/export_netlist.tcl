@@ -1,8 +1,8 @@
 # Netlist for the equivalence check
 
 # The scan outputs are taken off, as they are off the reference: they stay tied low in the RTL and
-# carry the chains here. The spare cells and lockup latches go too, since the RTL has no twin for
-# them, and each one's place in its chain is bridged from its input net to the readers of its output.
+# carry the chains here. The unused spare cells and lockup latches go too, since the RTL has no twin
+# for them, and each one's place in its chain is bridged from its input net to the readers of its output.
 read_db $::env(RWF_IN)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -41,8 +41,16 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   if { [string match spare_* [$net getName]] } { $net setDoNotTouch 0 }
 }
+# A spare gate whose output a metal-only change connected is logic now, and stays
 foreach inst [$block getInsts] {
-  if { [string match spare_* [$inst getName]] } {
+  if { ![string match spare_* [$inst getName]] } continue
+  set used 0
+  if { [string match spare_*_gate_* [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } { set used 1 }
+    }
+  }
+  if { !$used } {
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
