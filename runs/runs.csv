@@ -15,6 +15,6 @@ a0-signoff-2,"9d0ec2e, RB_DEPTH 24 (RTL freeze)",GDS and full sign-off (SIGNOFF 
 views-readback-a0,"73885c3, RB_DEPTH 24 (RTL freeze)",hand-off views read back (PASS; model setup within 13.3 ps of flat),not judged,not judged,not judged,not judged,not judged,21459,42518,49607,not judged,views-readback-a0.rst
 b0-function-1,"86d7828, eco/01 and eco/02 on RTL freeze",B0 function sign-off (design bench coverage mutants goals PASS; lock N/A),not run,not run,not run,not run,not run,not run,not run,not run,not run,b0-function-1.rst
 b0-eco-trial-1,"187fc33 (A0, spares resized), e741ede (ECO stages)",both B0 changes on a copy of the routed A0 (trial),0 (worst +24.0 router; change 1 +220.0; change 2 +362.2),0,+11.3 (FF router),not judged,0 router,21459,42518,49869,not judged,b0-eco-trial-1.rst
-a0-signoff-3a,"187fc33, RB_DEPTH 24 (RTL freeze)",GDS and full sign-off (FAIL: electrical scan_en slew 0.328 ns; record),0 (worst +23.5 sign-off),0,+11.3 (FF router),GRT 2 tracks,0 router; 0 drc,21459,42510,49869,0.5,a0-signoff-3.rst
+a0-signoff-3a,"187fc33, RB_DEPTH 24 (RTL freeze)",GDS and full sign-off (FAIL: electrical scan_en slew 0.328 ns; record),0 (worst +23.5 sign-off),0,+11.3 (FF router),not recorded,0 router; 0 drc,21459,42510,49869,0.5,a0-signoff-3.rst
 a0-signoff-3b,"0c4afa8, RB_DEPTH 24 (RTL freeze)",GDS; own checks (FAIL: idle power 16.2 %),0 (worst +82.8 router),0,+12.1 (FF router),not judged,0 router,21459,42518,not judged,not judged,a0-signoff-3.rst
 a0-signoff-3,"929300d, RB_DEPTH 24 (RTL freeze), clean clone",GDS and full sign-off (SIGNOFF PASS) with every own check,0 (worst +12.7 sign-off),0,+13.8 (FF sign-off),GRT 2 tracks,0 router; 0 drc,21459,42510,49869,0.4,a0-signoff-3.rst
