@@ -39,8 +39,9 @@ function_job=$!
 
 # Start B0's function checks on the patched copy of the sources
 step b0_sources make b0-sources
-echo "ci: B0 function ($function_checks,goals) started at $(date +%T)"
-signoff run signoff/rwf_b0.toml --only "$function_checks,goals" -j 4 --out build/signoff/ci-function-b0 \
+# The goals wait for the layout's figures, so the full sign-off judges them
+echo "ci: B0 function ($function_checks) started at $(date +%T)"
+signoff run signoff/rwf_b0.toml --only "$function_checks" -j 4 --out build/signoff/ci-function-b0 \
     >build/ci/function_b0.log 2>&1 &
 function_b0_job=$!
 
