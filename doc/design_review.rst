@@ -186,5 +186,7 @@ reset (``test=reset_clk``, a sweep of four-cycle resets over the pclk phase).
        only moves one input of the gate that forms the split bit at C0. The
        margin moves to that capture path, which keeps 126 ps in A0 and 220 ps
        in B0. The plan's Margins section is derived again on this basis.
-     - ``runs/b0-eco-trial-1.rst``; ``make paths`` on A0 and B0; B0's
-       ``test=cross_window`` and equivalence of B0's layout with its RTL
+     - ``runs/b0-eco-trial-1.rst``; ``runs/b0-signoff-1.rst`` (``make
+       b0-paths``: 217.7 ps on the capture path, the loop unchanged); B0's
+       ``test=cross_window``; sign-off's ``equiv`` and ``rtl`` on
+       ``rwf_b0``

@@ -409,10 +409,11 @@ slot 0 leaves. A0 stops short of this only by splitting the group, and the
 split is decided at C0 from the decode inputs. B0 therefore moves one input
 of the gate that forms the split bit, and the margin that the change needs
 lies on the path from the decode inputs (500 ps into the cycle) to the C0
-register. On the A0 layout that path keeps 126 ps at SS with A0's compare
-and 220 ps with B0's rewiring, against about 60 ps for three gate levels
-(``runs/b0-eco-trial-1.rst``). The rename loop itself keeps 51 ps in both
-steppings.
+register. In the trial on the A0 layout that path kept 126 ps at SS with
+A0's compare and 220 ps with B0's rewiring (``runs/b0-eco-trial-1.rst``),
+and in B0 as signed off it keeps 218 ps (``runs/b0-signoff-1.rst``), against
+about 60 ps for three gate levels. The rename loop is the same in both
+steppings and keeps 35.6 ps, and its group compare 47.9 ps.
 
 B0 stepping
 -----------
