@@ -18,5 +18,5 @@ b0-eco-trial-1,"187fc33 (A0, spares resized), e741ede (ECO stages)",both B0 chan
 a0-signoff-3a,"187fc33, RB_DEPTH 24 (RTL freeze)",GDS and full sign-off (FAIL: electrical scan_en slew 0.328 ns; record),0 (worst +23.5 sign-off),0,+11.3 (FF router),not recorded,0 router; 0 drc,21459,42510,49869,0.5,a0-signoff-3.rst
 a0-signoff-3b,"0c4afa8, RB_DEPTH 24 (RTL freeze)",GDS; own checks (FAIL: idle power 16.2 %),0 (worst +82.8 router),0,+12.1 (FF router),not judged,0 router,21459,42518,not judged,not judged,a0-signoff-3.rst
 a0-signoff-3,"929300d, RB_DEPTH 24 (RTL freeze), clean clone",GDS and full sign-off (SIGNOFF PASS) with every own check,0 (worst +12.7 sign-off),0,+13.8 (FF sign-off),GRT 2 tracks,0 router; 0 drc,21459,42510,49869,0.4,a0-signoff-3.rst
-b0-signoff-1a,"0c4afa8 (A0 of a0-signoff-3b), eco stages of e741ede",B0 ECO and full sign-off (FAIL: electrical port_buffers on sf_rdata_poison and sf_rdata_valid; A0's scan_en slew),0 (router),0,not recorded,not judged,0 router,21459,42086,not judged,not judged,b0-signoff-1.rst
+b0-signoff-1a,"213db74 (A0 layout of f019369)",B0 ECO and full sign-off (FAIL: electrical port_buffers on sf_rdata_poison and sf_rdata_valid; A0's scan_en slew),0 (router),0,not recorded,not judged,0 router,21459,42086,not judged,not judged,b0-signoff-1.rst
 b0-signoff-1,"929300d, eco/01 and eco/02, clean clone",B0 ECO and full sign-off (SIGNOFF PASS; frozen 0 changes; 14 nets rerouted) with every own check,0 (worst +13.1 sign-off),0,+13.8 (FF sign-off),0 (metal-only),0 router; 0 drc,21459,42078,49869 (A0's cells),0.4,b0-signoff-1.rst
