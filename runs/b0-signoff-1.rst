@@ -71,6 +71,33 @@ The changed paths, from ``make b0-paths``, on the router's extraction::
     rename loop    35.6  u_rename.head[0]  to u_rename.dec_ready/D      (as in A0)
     group compare  47.9  u_rename.head[29] to u_rename.result_location[23]/D
 
+Layer XOR
+---------
+
+``make layer-xor`` compared B0's GDS with A0's on the 14 device layers of the kit's layer map,
+flattened, in 83 s::
+
+    layer-xor: layer                gds   shapes A   shapes B      xor
+    layer-xor: well                 1/0     125317     125317        0
+    layer-xor: fin                  2/0    1254400    1254400        0
+    layer-xor: Gate                 7/0    1270217    1270217        0
+    layer-xor: GCut                10/0     498615     498615        0
+    layer-xor: Active              11/0     324971     324971        0
+    layer-xor: Nselect             12/0     125440     125440        0
+    layer-xor: Pselect             13/0     125440     125440        0
+    layer-xor: LIG                 16/0     780983     780983        0
+    layer-xor: LISD                17/0    1534340    1534340        0
+    layer-xor: V0                  18/0    3707982    3707982        0
+    layer-xor: SDT                 88/0    1613781    1613781        0
+    layer-xor: SLVT                97/0        369        369        0
+    layer-xor: LVT                 98/0      16631      16631        0
+    layer-xor: BOUNDARY           100/0     125317     125317        0
+    layer-xor: empty cells            -          8          8        0
+    layer-xor: PASS 14 frozen layers and the empty cells equal (83 s)
+
+``make layer-xor-bad`` shows the script failing on 12 of these layers when one cell of A0's GDS is
+moved by one site.
+
 Runs before it
 --------------
 
