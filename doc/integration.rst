@@ -139,8 +139,8 @@ What you read depends on how you time the core:
   corner's libraries loaded.
 - To time the core flat, read ``rwf.v`` with ``rwf.spef``, the kit's
   libraries of your corner and the store macro's view. Every net with a load
-  is annotated. The 1,057 drivers that the SPEF leaves out are spare gates
-  and the unused carry outputs of full adders, which drive no load.
+  is annotated. Drivers that the SPEF leaves out, such as unused spare gates,
+  drive no load.
 - To time the block alone in a mode, read ``rwf_func.sdc`` or
   ``rwf_shift.sdc`` with the netlist.
 - To find or reconnect a spare cell for a metal-only change, read
@@ -153,14 +153,15 @@ the clock arrival at one register near the mean (``-reference_pin``), which
 is how the port budgets above are meant. That register exists in the
 netlist, not in the model. When you time the model, add the register's clock
 arrival to each input delay and subtract it from each output delay. The
-arrivals at each corner are listed in ``readback.txt``:
+arrivals at each corner are listed in ``readback.txt``, and on both
+steppings as signed off they are:
 
 =======  ==================  ==================
 Corner   clk, early to late  pclk, early to late
 =======  ==================  ==================
-SS       357.5 to 418.4 ps   369.2 to 428.5 ps
-TT       251.7 to 293.7 ps   254.4 to 293.9 ps
-FF       191.2 to 222.5 ps   188.0 to 216.0 ps
+SS       339.5 to 399.6 ps   348.9 to 405.1 ps
+TT       239.5 to 281.0 ps   240.6 to 278.2 ps
+FF       182.3 to 213.3 ps   178.0 to 204.8 ps
 =======  ==================  ==================
 
 Take the late arrival for input delays and the early one for output delays
@@ -175,7 +176,7 @@ that passes through them is an estimate.
 
 The read-back times five inputs and five outputs at every corner, once with
 the model in a wrapper and once flat. Setup slack agrees within 2.1 ps on
-inputs. On outputs the model is 7.5 ps (FF) to 13.3 ps (SS) tighter than flat
+inputs. On outputs the model is 7.7 ps (FF) to 13.8 ps (SS) tighter than flat
 timing, because it cannot credit the clock path that the launching register
 shares with the reference register. The check allows 15 ps either way. It
 also requires every clock-to-output arc to be faster at FF than at TT and at

@@ -109,3 +109,31 @@ Not checked
 - Sign-off was not run on this layout. It is a rebuild of the frozen RTL and not the layout of
   ``a0-signoff-2``: synthesis gave 42,518 cells here against 42,510 there, with 49,607 placed in
   both.
+
+Run of record
+-------------
+
+``make signoff`` from a clean clone of commit 929300d wrote and read back the views of both
+steppings (``make views views-check`` for A0, ``make b0-views`` and ``make views-check
+BUILD=build/b0`` for B0). Both ended in ``views-check: PASS``, with no unannotated driver that
+has a load. Setup slack at SS by port, model against flat:
+
+===============  ============  ============  ============  ============
+Port             A0 model      A0 flat       B0 model      B0 flat
+===============  ============  ============  ============  ============
+dec_valid        99.35         99.47         99.35         99.46
+dec_src_name[0]  288.17        287.29        288.15        287.26
+cmt_release      128.61        130.71        128.58        130.68
+wb_valid[0]      56.50         54.52         56.48         54.50
+sf_rdata_valid   235.13        233.27        230.31        228.44
+dec_ready        205.77        219.09        205.73        219.06
+opd_data[0]      398.86        412.02        398.84        412.01
+sf_wdata_valid   374.00        387.38        373.96        387.36
+sf_cmd_ready     414.82        427.84        414.79        427.81
+opd_valid[0]     288.34        302.13        288.32        302.12
+===============  ============  ============  ============  ============
+
+Outputs read 13.0 to 13.8 ps tighter in the model at SS, 9.4 to 9.7 ps at TT and 7.7 to 8.0 ps at
+FF, inside the 15 ps tolerance. B0's spare-cell map marks the four spares that change 2 took, and
+notes the gate that change 1 rewired.
+
