@@ -59,8 +59,8 @@ space := $(subst x, ,x)
 LIB_YAML = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))
 
 # Equivalence of the last netlist of the CI flow with the RTL
-# run_eqcheck DIR NETLIST
-define run_eqcheck
+# run_equivalence DIR NETLIST
+define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	@$(SYNTHESIS) ref --top rwf $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	  $(foreach pair,$(RTL_PARAMETERS),-G $(pair)) -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
