@@ -382,7 +382,7 @@ ci-flow: global-place
 EQUIVALENCE_ODB ?= $(BUILD)/global_place.odb
 equivalence:
 	RWF_IN=$(EQUIVALENCE_ODB) RWF_OUT=$(BUILD)/equivalence_net.v $(call run_layout,flow/export_netlist.tcl)
-	$(call run_eqcheck,$(abspath $(BUILD))/equivalence,$(abspath $(BUILD))/equivalence_net.v)
+	$(call run_equivalence,$(abspath $(BUILD))/equivalence,$(abspath $(BUILD))/equivalence_net.v)
 
 early:
 	signoff run signoff/rwf.toml --early $(EARLY_DEF)

@@ -1,4 +1,4 @@
-# Metal-only change helpers
+# Metal-only change procedures
 
 # A change may only rewire: every cell that it uses is a spare that the A0 layout already holds,
 # and every net whose pins change is listed in ::eco_nets for routing again.

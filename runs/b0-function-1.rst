@@ -12,7 +12,7 @@ The A0 configuration was run again on the unchanged checkout with ``--only bench
 =========================  =============================  ==============================
 Check or figure            A0 (``signoff/rwf.toml``)      B0 (``signoff/rwf_b0.toml``)
 =========================  =============================  ==============================
-lock                       not run                        N/A (no ``../shared/lock``
+lock                       not run                        N/A (no lock folder beside the checkout
                                                           beside this worktree)
 design                     not run                        PASS, 12 runs
 bench                      PASS, 12 of 12 runs            PASS, 12 of 12 runs
