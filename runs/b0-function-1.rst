@@ -12,8 +12,8 @@ The A0 configuration was run again on the unchanged checkout with ``--only bench
 =========================  =============================  ==============================
 Check or figure            A0 (``signoff/rwf.toml``)      B0 (``signoff/rwf_b0.toml``)
 =========================  =============================  ==============================
-lock                       not run                        N/A (no lock folder beside the checkout
-                                                          beside this worktree)
+lock                       not run                        N/A (no lock folder beside the
+                                                          checkout)
 design                     not run                        PASS, 12 runs
 bench                      PASS, 12 of 12 runs            PASS, 12 of 12 runs
 coverage                   100 % lines (691 of 691),      100 % lines (689 of 689),
