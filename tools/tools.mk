@@ -71,3 +71,29 @@ define run_equivalence
 	cd -P $(1) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -15 eqcheck.log; exit $$status
 endef
+
+# Equivalence of two netlists, gate to gate, with no hints
+# run_netlist_equivalence DIR GOLDEN CANDIDATE
+define netlist_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/net.v
+	sed -e "s|@LIBS@|$(LIB_YAML)|" tools/eqcheck_netlists.yaml.in > $(1)/job.yaml
+endef
+
+define run_netlist_equivalence
+	$(call netlist_job,$(1),$(2),$(3))
+	cd -P $(1) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -15 eqcheck.log; exit $$status
+endef
+
+# The same job on a netlist with a known fault must end with a difference (exit 1). A pass, no
+# answer or a crash fails.
+# run_netlist_difference DIR GOLDEN CANDIDATE
+define run_netlist_difference
+	$(call netlist_job,$(1),$(2),$(3))
+	cd -P $(1) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -8 eqcheck.log; \
+	  if [ $$status = 1 ]; then echo "the proof found the difference, as it must"; \
+	  else echo "the proof ended with exit $$status instead of a difference"; exit 1; fi
+endef
