@@ -215,8 +215,42 @@ B0_PATH_ENDS := u_rename.head\[0\]$$$$_DFF_P_/D u_apb.fill_error$$$$_DFF_P_/D
 b0-synth: b0-sources
 	@$(MAKE) --no-print-directory synth $(B0_SETTINGS)
 
-b0-equivalence: b0-final b0-synth
+# B0 is proved as a metal-only change is, in two steps: the routed netlist against B0's own
+# synthesized netlist, gate to gate, then that netlist against B0's RTL. The routed netlist is A0's
+# synthesis with the changes made by hand, so the hints of neither synthesis fit it, and the direct
+# proof against the RTL (b0-equivalence-direct) ends without an answer.
+B0_ECO_EQUIVALENCE = $(abspath $(B0_BUILD))/eco_equivalence
+B0_ROUTED_NET = $(abspath $(B0_BUILD))/equivalence_net.v
+B0_SYNTH_NET = $(abspath $(B0_BUILD))/equivalence_synth.v
+.PHONY: b0-equivalence-inputs b0-equivalence-direct b0-equivalence-bad run-rtl-equivalence
+b0-equivalence: b0-equivalence-inputs
+	@echo "b0-equivalence: B0's routed netlist against B0's synthesized netlist"
+	$(call run_netlist_equivalence,$(B0_ECO_EQUIVALENCE)/routed,$(B0_SYNTH_NET),$(B0_ROUTED_NET))
+	@echo "b0-equivalence: B0's synthesized netlist against B0's RTL"
+	@$(MAKE) --no-print-directory run-rtl-equivalence $(B0_SETTINGS) \
+	  RTL_EQUIVALENCE_DIR=$(B0_ECO_EQUIVALENCE)/rtl RTL_EQUIVALENCE_NET=$(B0_SYNTH_NET)
+	@echo "b0-equivalence: both steps proved"
+
+# Write both netlists without the scan outputs, which the RTL ties low and the layout gives the chains
+b0-equivalence-inputs: b0-final b0-synth
+	RWF_IN=$(B0_BUILD)/final.odb RWF_OUT=$(B0_ROUTED_NET) $(call run_layout,flow/export_netlist.tcl) \
+	  > $(B0_BUILD)/equivalence_net.log 2>&1 || { tail -n 20 $(B0_BUILD)/equivalence_net.log; exit 1; }
+	python3 scripts/drop_port.py --port scan_out $(B0_BUILD)/synth/rwf.v $(B0_SYNTH_NET)
+
+run-rtl-equivalence:
+	$(call run_equivalence,$(RTL_EQUIVALENCE_DIR),$(RTL_EQUIVALENCE_NET))
+
+b0-equivalence-direct: b0-final b0-synth
 	@$(MAKE) --no-print-directory equivalence $(B0_SETTINGS) EQUIVALENCE_ODB=$(B0_BUILD)/final.odb
+
+# The bad netlist feeds the fill-error set gate from the poison flag in place of the fill beat
+B0_BAD_NET = $(abspath $(B0_BUILD))/equivalence_net_bad.v
+b0-equivalence-bad: b0-equivalence-inputs
+	@echo "b0-equivalence on B0's routed netlist with one input of the fill-error set gate moved: the proof must fail"
+	sed -f tests/cases/b0_equivalence_bad/set_input.sed $(B0_ROUTED_NET) > $(B0_BAD_NET)
+	@changed=$$(diff $(B0_ROUTED_NET) $(B0_BAD_NET) | grep -c '^>'); \
+	  if [ "$$changed" != 1 ]; then echo "b0-equivalence-bad: $$changed lines changed, expected 1"; exit 1; fi
+	$(call run_netlist_difference,$(B0_ECO_EQUIVALENCE)/bad,$(B0_SYNTH_NET),$(B0_BAD_NET))
 
 b0-checks: b0-final b0-sources
 	@$(MAKE) --no-print-directory checks $(B0_SETTINGS) SPARE_USED="--used $(B0_BUILD)/reports/eco_spares.csv"
