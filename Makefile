@@ -284,11 +284,17 @@ write-views:
 # ports. Model and flat setup slack must agree within VIEW_TOLERANCE (ps).
 # The model cannot credit the clock path that an output's launching register shares with the reference
 # register (9.6 ps at SS on dec_ready), so its outputs read up to 13.3 ps tighter than flat timing.
+# Hold slack is compared at FF, where hold is tightest, and must agree within VIEW_HOLD_TOLERANCE (ps).
+# There the shared clock path is worth 4.8 ps on every output, the one difference that the model cannot
+# represent, so the tolerance is that credit rounded up. A model looser than flat by more would hide
+# a hold miss at the core's level.
 READBACK := $(BUILD)/readback
 VIEW_CORNERS := slow typical fast
 VIEW_INPUTS := dec_valid dec_src_name[0] cmt_release wb_valid[0] sf_rdata_valid
 VIEW_OUTPUTS := dec_ready opd_data[0] sf_wdata_valid sf_cmd_ready opd_valid[0]
 VIEW_TOLERANCE := 15
+VIEW_HOLD_CORNER := fast
+VIEW_HOLD_TOLERANCE := 5
 VIEW_CHECK := python3 scripts/views_check.py
 GDS_CHECK := $(or $(PYTHON_EXE),python3) scripts/views_check.py
 .PHONY: views-check views-check-bad
@@ -308,9 +314,10 @@ views-check: macro-views
 	for corner in $(VIEW_CORNERS); do \
 	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
 	  cells=$$(echo $$libs | tr ' ' '\n' | grep -v fakeregfile_64x64 | tr '\n' ' '); \
+	  hold=$$([ $$corner = $(VIEW_HOLD_CORNER) ] && echo 1 || echo 0); \
 	  echo "views-check: flat $$corner"; \
 	  RWF_LIBS="$$cells $(MACRO_VIEW)" RWF_NETLIST=$(VIEWS)/rwf.v RWF_SPEF=$(VIEWS)/rwf.spef \
-	    RWF_CHECK_SDC=$(VIEWS)/rwf_func.sdc RWF_INPUTS="$(VIEW_INPUTS)" RWF_OUTPUTS="$(VIEW_OUTPUTS)" \
+	    RWF_CHECK_SDC=$(VIEWS)/rwf_func.sdc RWF_INPUTS="$(VIEW_INPUTS)" RWF_OUTPUTS="$(VIEW_OUTPUTS)" RWF_HOLD=$$hold \
 	    $(call run_layout,scripts/views_flat.tcl) > $(READBACK)/flat_$$corner.log 2>&1 || status=1; \
 	  grep "^flat:" $(READBACK)/flat_$$corner.log | sed "s/^/$$corner /" >> $$report; \
 	  step "wrapper SDC $$corner" $(VIEW_CHECK) wrapper-sdc --sdc $(VIEWS)/rwf_func.sdc \
@@ -318,14 +325,15 @@ views-check: macro-views
 	  echo "views-check: model $$corner"; \
 	  RWF_LIBS="$$libs" RWF_BLOCK_LEF=$(VIEWS)/rwf.lef RWF_MODEL=$(VIEWS)/rwf_$$corner.lib \
 	    RWF_WRAPPER=$(READBACK)/rwf_wrapper.v RWF_CHECK_SDC=$(READBACK)/wrapper_$$corner.sdc \
-	    RWF_INPUTS="$(VIEW_INPUTS)" RWF_OUTPUTS="$(VIEW_OUTPUTS)" \
+	    RWF_INPUTS="$(VIEW_INPUTS)" RWF_OUTPUTS="$(VIEW_OUTPUTS)" RWF_HOLD=$$hold \
 	    $(call run_layout,scripts/views_model.tcl) > $(READBACK)/model_$$corner.log 2>&1 || status=1; \
 	  grep "^model:" $(READBACK)/model_$$corner.log | sed "s/^/$$corner /" >> $$report; \
 	done; \
 	step "model against flat" $(VIEW_CHECK) judge --corners $(VIEW_CORNERS) \
 	  --model $(foreach corner,$(VIEW_CORNERS),$(READBACK)/model_$(corner).log) \
 	  --flat $(foreach corner,$(VIEW_CORNERS),$(READBACK)/flat_$(corner).log) \
-	  --ports $(VIEW_INPUTS) $(VIEW_OUTPUTS) --tolerance $(VIEW_TOLERANCE); \
+	  --ports $(VIEW_INPUTS) $(VIEW_OUTPUTS) --tolerance $(VIEW_TOLERANCE) \
+	  --hold-corner $(VIEW_HOLD_CORNER) --hold-tolerance $(VIEW_HOLD_TOLERANCE); \
 	step "Liberty by corner" $(VIEW_CHECK) liberty --slow $(VIEWS)/rwf_slow.lib --typical $(VIEWS)/rwf_typical.lib \
 	  --fast $(VIEWS)/rwf_fast.lib; \
 	step "GDS" $(GDS_CHECK) gds --gds $(VIEWS)/rwf.gds --lef $(VIEWS)/rwf.lef --allow-empty fakeregfile_64x64; \

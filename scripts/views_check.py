@@ -2,6 +2,7 @@
 # Read-back of the hand-off views
 
 import argparse
+import math
 import re
 import statistics
 import sys
@@ -260,11 +261,12 @@ def spares(args):
 # Model against flat timing
 
 def slacks(log, prefix):
-    found, extra = {}, {}
+    """Setup and hold slack by port, and the flat report's annotation counts."""
+    found, extra = {"slack": {}, "hold": {}}, {}
     for line in Path(log).read_text().splitlines():
-        match = re.match(rf"{prefix}: slack (\S+) (\S+)$", line)
+        match = re.match(rf"{prefix}: (slack|hold) (\S+) (\S+)$", line)
         if match:
-            found[match.group(1)] = match.group(2)
+            found[match.group(1)][match.group(2)] = match.group(3)
         match = re.match(rf"{prefix}: (unannotated|partial) (\S+)$", line)
         if match:
             extra[match.group(1)] = match.group(2)
@@ -273,39 +275,65 @@ def slacks(log, prefix):
 
 def number(text):
     try:
-        return float(text)
+        value = float(text)
     except ValueError:
         return None
+    return value if math.isfinite(value) else None
+
+
+def compare(corner, kind, port, model, flat, tolerance):
+    """Cells of one comparison, and 1 if it fails."""
+    a, b = number(model.get(port, "missing")), number(flat.get(port, "missing"))
+    difference = a - b if a is not None and b is not None else None
+    cells = (model.get(port, "missing"), flat.get(port, "missing"),
+             f"{difference:+.1f}" if difference is not None else "none")
+    if difference is None:
+        return cells, fail(f"{corner}: {port} has no {kind} slack in the model or the flat report")
+    if abs(difference) > tolerance:
+        return cells, fail(f"{corner}: {port} {kind} model and flat differ by {difference:+.1f} ps")
+    return cells, 0
 
 
 def judge(args):
     status = 0
     ports = args.ports
+    if not len(args.corners) == len(args.model) == len(args.flat):
+        return fail("judge needs one model and one flat report for each corner")
+    if args.hold_corner and args.hold_corner not in args.corners:
+        return fail(f"the hold corner {args.hold_corner} is not among {' '.join(args.corners)}")
     for corner, model_log, flat_log in zip(args.corners, args.model, args.flat):
         model, _ = slacks(model_log, "model")
         flat, extra = slacks(flat_log, "flat")
+        hold = corner == args.hold_corner
         unannotated = extra.get("unannotated", "missing")
         print(f"judge: {corner} netlist and SPEF, {unannotated} unannotated drivers,"
               f" {extra.get('partial', 'no count of')} partly annotated")
         if unannotated != "0":
             status |= fail(f"{corner}: the SPEF leaves drivers without wires ({unannotated})")
-        print(f"\n{corner}: setup slack by port (ps), tolerance {args.tolerance:g} ps\n")
-        rows = [("Port", "Model", "Flat", "Difference")]
+        if hold:
+            print(f"\n{corner}: setup and hold slack by port (ps), tolerance {args.tolerance:g} ps setup,"
+                  f" {args.hold_tolerance:g} ps hold\n")
+            rows = [("", "Setup", "", "", "Hold", "", ""),
+                    ("Port", "Model", "Flat", "Difference", "Model", "Flat", "Difference")]
+        else:
+            print(f"\n{corner}: setup slack by port (ps), tolerance {args.tolerance:g} ps\n")
+            rows = [("Port", "Model", "Flat", "Difference")]
         for port in ports:
-            a, b = number(model.get(port, "missing")), number(flat.get(port, "missing"))
-            difference = a - b if a is not None and b is not None else None
-            rows.append((port, model.get(port, "missing"), flat.get(port, "missing"),
-                         f"{difference:+.1f}" if difference is not None else "none"))
-            if difference is None:
-                status |= fail(f"{corner}: {port} has no slack in the model or the flat report")
-            elif abs(difference) > args.tolerance:
-                status |= fail(f"{corner}: {port} model and flat differ by {difference:+.1f} ps")
-        widths = [max(len(row[column]) for row in rows) for column in range(4)]
+            cells, failed = compare(corner, "setup", port, model["slack"], flat["slack"], args.tolerance)
+            status |= failed
+            row = (port,) + cells
+            if hold:
+                cells, failed = compare(corner, "hold", port, model["hold"], flat["hold"], args.hold_tolerance)
+                status |= failed
+                row += cells
+            rows.append(row)
+        heading = 2 if hold else 1
+        widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
         rule = "  ".join("=" * width for width in widths)
         print(rule)
         for index, row in enumerate(rows):
             print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-            if index == 0:
+            if index == heading - 1:
                 print(rule)
         print(rule + "\n")
     return status
@@ -356,9 +384,13 @@ def main():
     command.add_argument("--flat", nargs="+", required=True)
     command.add_argument("--ports", nargs="+", required=True)
     command.add_argument("--tolerance", type=float, required=True)
+    command.add_argument("--hold-corner")
+    command.add_argument("--hold-tolerance", type=float)
     command.set_defaults(run=judge)
 
     args = parser.parse_args()
+    if args.command == "judge" and args.hold_corner and args.hold_tolerance is None:
+        parser.error("--hold-corner needs --hold-tolerance")
     try:
         return args.run(args)
     except (OSError, ValueError) as error:

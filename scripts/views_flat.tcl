@@ -60,3 +60,19 @@ foreach {side ports} [list from $::env(RWF_INPUTS) to $::env(RWF_OUTPUTS)] {
 }
 report_checks -path_delay max -from [get_ports [lindex $::env(RWF_INPUTS) 0]] -digits 1
 report_checks -path_delay max -to [get_ports [lindex $::env(RWF_OUTPUTS) 0]] -digits 1
+
+# Report the worst hold slack of each port at the fast corner
+if { $::env(RWF_HOLD) } {
+  foreach {side ports} [list from $::env(RWF_INPUTS) to $::env(RWF_OUTPUTS)] {
+    foreach port $ports {
+      set ends [find_timing_paths -$side [get_ports $port] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+      if { [llength $ends] } {
+        puts [format "flat: hold %s %.2f" $port [expr { 1e12 * [[lindex $ends 0] slack] }]]
+      } else {
+        puts "flat: hold $port none"
+      }
+    }
+  }
+  report_checks -path_delay min -from [get_ports [lindex $::env(RWF_INPUTS) 0]] -digits 1
+  report_checks -path_delay min -to [get_ports [lindex $::env(RWF_OUTPUTS) 0]] -digits 1
+}
