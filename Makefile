@@ -341,6 +341,8 @@ views-check: macro-views
 	if [ $$status = 0 ]; then echo "views-check: PASS" >> $$report; else echo "views-check: FAIL" >> $$report; fi; \
 	cat $$report; exit $$status
 
+# The bad fast model keeps the setup figures of A0's good one and takes its hold figures from a fast
+# view written with the SS libraries loaded as well, so only hold can fail it.
 views-check-bad:
 	@echo "views-check on tests/cases/views_bad and on a source SDC: each part must fail"
 	@if $(VIEW_CHECK) standalone --source $(MODE_SDCS) --written constraints/rwf_func.sdc; \
@@ -354,6 +356,11 @@ views-check-bad:
 	  --flat tests/cases/views_bad/flat_slow.log --ports $(VIEW_INPUTS) $(VIEW_OUTPUTS) --tolerance $(VIEW_TOLERANCE); \
 	then echo "the check passed a model that disagrees with flat timing"; exit 1; \
 	else echo "the check failed on the model that disagrees with flat timing, as it must"; fi
+	@if $(VIEW_CHECK) judge --corners fast --model tests/cases/views_bad/model_fast.log \
+	  --flat tests/cases/views_bad/flat_fast.log --ports $(VIEW_INPUTS) $(VIEW_OUTPUTS) --tolerance $(VIEW_TOLERANCE) \
+	  --hold-corner fast --hold-tolerance $(VIEW_HOLD_TOLERANCE); \
+	then echo "the check passed a fast model whose hold disagrees with flat timing"; exit 1; \
+	else echo "the check failed on the fast model whose hold disagrees with flat timing, as it must"; fi
 
 # timing_report DATABASE WIRES NAME: timing at SS and FF in both modes, into reports/NAME_timing.txt
 define timing_report
