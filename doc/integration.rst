@@ -165,8 +165,8 @@ FF       182.3 to 213.3 ps   178.0 to 204.8 ps
 =======  ==================  ==================
 
 Take the late arrival for input delays and the early one for output delays
-in setup, and the other way round in hold. Only setup through the model has
-been compared with flat timing so far.
+in setup, and the other way round in hold. The read-back applies this rule in
+both.
 
 The models are written from the function constraints without the inputs'
 driving cell, so that no arc carries the driver's delay. They leave out the
@@ -175,13 +175,20 @@ kit's register-file models, which have a typical view only, so every figure
 that passes through them is an estimate.
 
 The read-back times five inputs and five outputs at every corner, once with
-the model in a wrapper and once flat. Setup slack agrees within 2.1 ps on
+the model in a wrapper and once flat. Setup slack agrees within 2.7 ps on
 inputs. On outputs the model is 7.7 ps (FF) to 13.8 ps (SS) tighter than flat
 timing, because it cannot credit the clock path that the launching register
-shares with the reference register. The check allows 15 ps either way. It
-also requires every clock-to-output arc to be faster at FF than at TT and at
-TT than at SS, and the GDS to have the top cell ``rwf`` alone, the outline of
-the LEF (171.288 x 132.840 um) and no empty cell other than the store macro.
+shares with the reference register. The check allows 15 ps either way.
+
+At FF the read-back compares hold slack as well. On both steppings the model
+reads at most 2.9 ps tighter and at most 1.1 ps looser than flat timing, so
+the FF model hides no hold miss at these ports. The missing credit (4.8 ps at
+FF) makes outputs tighter in hold too, and the model's clock-to-output, about
+2 ps later than flat, gives part of it back. The check allows 5 ps either way
+for hold. It also requires every clock-to-output arc to be faster at FF than at
+TT and at TT than at SS, and the GDS to have the top cell ``rwf`` alone, the
+outline of the LEF (171.288 x 132.840 um) and no empty cell other than the
+store macro.
 
 Test
 ----

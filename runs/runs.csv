@@ -20,3 +20,4 @@ a0-signoff-3b,"0c4afa8, RB_DEPTH 24 (RTL freeze)",GDS; own checks (FAIL: idle po
 a0-signoff-3,"929300d, RB_DEPTH 24 (RTL freeze), clean clone",GDS and full sign-off (SIGNOFF PASS) with every own check,0 (worst +12.7 sign-off),0,+13.8 (FF sign-off),GRT 2 tracks,0 router; 0 drc,21459,42510,49869,0.4,a0-signoff-3.rst
 b0-signoff-1a,"213db74 (A0 layout of f019369)",B0 ECO and full sign-off (FAIL: electrical port_buffers on sf_rdata_poison and sf_rdata_valid; A0's scan_en slew),0 (router),0,not recorded,not judged,0 router,21459,42086,not judged,not judged,b0-signoff-1.rst
 b0-signoff-1,"929300d, eco/01 and eco/02, clean clone",B0 ECO and full sign-off (SIGNOFF PASS; frozen 0 changes; 14 nets rerouted) with every own check,0 (worst +13.1 sign-off),0,+13.8 (FF sign-off),0 (metal-only),0 router; 0 drc,21459,42078,49869 (A0's cells),0.4,b0-signoff-1.rst
+views-readback-hold,"b8d88fb (the RTL, flow and changes of 929300d), RB_DEPTH 24 (RTL freeze)",hand-off views of A0 and B0 read back with hold at FF (PASS; model hold within 2.9 ps of flat against 5 ps),not judged,not judged,not judged,not judged,not judged,not judged,42518,not judged,not judged,views-readback-hold.rst
