@@ -286,8 +286,8 @@ write-views:
 # register (9.6 ps at SS on dec_ready), so its outputs read up to 13.3 ps tighter than flat timing.
 # Hold slack is compared at FF, where hold is tightest, and must agree within VIEW_HOLD_TOLERANCE (ps).
 # There the shared clock path is worth 4.8 ps on every output, the one difference that the model cannot
-# represent, so the tolerance is that credit rounded up. A model looser than flat by more would hide
-# a hold miss at the core's level.
+# represent, and both steppings read within 2.9 ps, so the tolerance is that credit rounded up. A model
+# looser than flat by more would hide a hold miss at the core's level.
 READBACK := $(BUILD)/readback
 VIEW_CORNERS := slow typical fast
 VIEW_INPUTS := dec_valid dec_src_name[0] cmt_release wb_valid[0] sf_rdata_valid
