@@ -23,10 +23,10 @@ index 5019244..8553315 100644
  
      // Held group
 diff --git a/tb/rwf_model_pkg.sv b/tb/rwf_model_pkg.sv
-index c854699..7e31240 100644
+index 0864c61..76187a3 100644
 --- a/tb/rwf_model_pkg.sv
 +++ b/tb/rwf_model_pkg.sv
-@@ -578,12 +578,9 @@ package rwf_model_pkg;
+@@ -580,12 +580,9 @@ package rwf_model_pkg;
  
        needs_checkpoint = in.dec_checkpoint;
        foreach (ops[i]) if (ops[i].save || ops[i].restore) needs_checkpoint = 1;
@@ -43,7 +43,7 @@ index c854699..7e31240 100644
        if (is_split) begin
          split_accept_edge = at_edge;
 diff --git a/tb/rwf_tb.sv b/tb/rwf_tb.sv
-index f1e0d3c..7953e22 100644
+index 1b98bcf..70a737e 100644
 --- a/tb/rwf_tb.sv
 +++ b/tb/rwf_tb.sv
 @@ -193,7 +193,7 @@ module rwf_tb;
@@ -157,7 +157,7 @@ index f1e0d3c..7953e22 100644
      mispredict_percent = 0;
  
      release_min = 2;
-@@ -2546,7 +2551,7 @@ module rwf_tb;
+@@ -2640,7 +2645,7 @@ module rwf_tb;
        dst_percent = 25;
        sr_percent = 100;
        both_sr_percent = 0;
@@ -166,7 +166,7 @@ index f1e0d3c..7953e22 100644
        branch_percent = 0;
        mispredict_percent = 0;
        release_min = latency;
-@@ -2591,7 +2596,7 @@ module rwf_tb;
+@@ -2685,7 +2690,7 @@ module rwf_tb;
      $display("PHASE back-to-back split groups");
      sr_percent = 100;
      both_sr_percent = 50;
@@ -175,7 +175,7 @@ index f1e0d3c..7953e22 100644
      release_min = 1;
      release_max = 2;
      for (int i = 0; i < 40; i++) directed.push_back(random_group());
-@@ -2775,6 +2780,143 @@ module rwf_tb;
+@@ -2869,6 +2874,143 @@ module rwf_tb;
      expect_state(model.state_value());
    endtask
  
@@ -319,7 +319,7 @@ index f1e0d3c..7953e22 100644
    // Select the run
  
    initial begin
-@@ -2819,6 +2961,7 @@ module rwf_tb;
+@@ -2913,6 +3055,7 @@ module rwf_tb;
        "reset_clk": test_reset_clk();
        "reset_apb": test_reset_apb();
        "stalls": test_stalls();

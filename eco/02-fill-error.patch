@@ -109,7 +109,7 @@ index 2daf635..6e325fd 100644
      // Choose the next spill read
      // A beat that the data cache refuses is read again, because the macro output cannot be
 diff --git a/tb/rwf_model_pkg.sv b/tb/rwf_model_pkg.sv
-index 7e31240..2951c83 100644
+index 76187a3..5da4171 100644
 --- a/tb/rwf_model_pkg.sv
 +++ b/tb/rwf_model_pkg.sv
 @@ -314,6 +314,8 @@ package rwf_model_pkg;
@@ -121,7 +121,7 @@ index 7e31240..2951c83 100644
  
      // statistics
      int accepted_operations;
-@@ -346,6 +348,7 @@ package rwf_model_pkg;
+@@ -347,6 +349,7 @@ package rwf_model_pkg;
      int seen_late_parts;
      int seen_spill_beats;
      int seen_fill_beats;
@@ -129,7 +129,7 @@ index 7e31240..2951c83 100644
      int seen_resets;
  
      function new(real period);
-@@ -394,10 +397,13 @@ package rwf_model_pkg;
+@@ -396,10 +399,13 @@ package rwf_model_pkg;
        seen_late_parts = 0;
        seen_spill_beats = 0;
        seen_fill_beats = 0;
@@ -143,7 +143,7 @@ index 7e31240..2951c83 100644
        status.set(0, 0.0, 0.0);
        error_tag.set(0, 0.0, 0.0);
        for (int i = 0; i < REGISTERS; i++) known[i] = 0;
-@@ -423,7 +429,8 @@ package rwf_model_pkg;
+@@ -425,7 +431,8 @@ package rwf_model_pkg;
                 seen_lane_zero, seen_lane_store, seen_lane_value, seen_lane_at_load, seen_lane_tag);
        $display("reached: %0d writebacks (%0d dropped at a flush, %0d errors), %0d commits, %0d releases, %0d flushes, %0d full flushes",
                 seen_writebacks, seen_dropped_at_flush, seen_errors, seen_commits, seen_releases, seen_flushes, seen_full_flushes);
@@ -153,7 +153,7 @@ index 7e31240..2951c83 100644
      endfunction
  
      function void clear_statistics();
-@@ -466,6 +473,8 @@ package rwf_model_pkg;
+@@ -468,6 +475,8 @@ package rwf_model_pkg;
        last_error_edge = -1000;
        status.set(0, at, 0.0);
        error_tag.set(0, at, 0.0);
@@ -162,7 +162,7 @@ index 7e31240..2951c83 100644
      endfunction
  
      // Record a committed value
-@@ -532,6 +541,8 @@ package rwf_model_pkg;
+@@ -534,6 +543,8 @@ package rwf_model_pkg;
        while (error_edges.size() > 0 && error_edges[0] < at_edge - 4000) void'(error_edges.pop_front());
        status.trim(edge_time - 20000.0);
        error_tag.trim(edge_time - 20000.0);
@@ -171,7 +171,7 @@ index 7e31240..2951c83 100644
      endfunction
  
      // Accept a group
-@@ -747,6 +758,26 @@ package rwf_model_pkg;
+@@ -782,6 +793,26 @@ package rwf_model_pkg;
        error_event(tag, at_edge);
      endfunction
  
@@ -198,7 +198,7 @@ index 7e31240..2951c83 100644
      // Clear RB_ERROR unless errors met the write
      function void clear_status(real start, real stop);
        int first;
-@@ -987,6 +1018,7 @@ package rwf_model_pkg;
+@@ -1022,6 +1053,7 @@ package rwf_model_pkg;
            note($sformatf("fill window %0d beat %0d: %s = 0x%0h, %s = 0x%0h", sf_window, sf_beat,
                           register_text(register_of(16 + 2 * sf_beat, sf_window)), in.sf_rdata[63:0],
                           register_text(register_of(17 + 2 * sf_beat, sf_window)), in.sf_rdata[127:64]));
@@ -207,7 +207,7 @@ index 7e31240..2951c83 100644
            seen_fill_beats++;
            if (sf_beat == 8) sf_last_edge = at_edge;
 diff --git a/tb/rwf_tb.sv b/tb/rwf_tb.sv
-index 7953e22..5df6123 100644
+index 70a737e..21b08d1 100644
 --- a/tb/rwf_tb.sv
 +++ b/tb/rwf_tb.sv
 @@ -233,6 +233,11 @@ module rwf_tb;
@@ -356,7 +356,7 @@ index 7953e22..5df6123 100644
    endtask
  
    task automatic expect_error_tag(bit [6:0] expected);
-@@ -2917,6 +2968,176 @@ module rwf_tb;
+@@ -3011,6 +3062,176 @@ module rwf_tb;
      expect_state(model.state_value());
    endtask
  
@@ -533,7 +533,7 @@ index 7953e22..5df6123 100644
    // Select the run
  
    initial begin
-@@ -2962,6 +3183,7 @@ module rwf_tb;
+@@ -3056,6 +3277,7 @@ module rwf_tb;
        "reset_apb": test_reset_apb();
        "stalls": test_stalls();
        "cross_window": test_cross_window();

@@ -341,6 +341,7 @@ package rwf_model_pkg;
     int seen_errors;
     int seen_commits;
     int seen_flushes;
+    int seen_flushes_before_present;
     int seen_full_flushes;
     int seen_releases;
     int seen_late_parts;
@@ -389,6 +390,7 @@ package rwf_model_pkg;
       seen_errors = 0;
       seen_commits = 0;
       seen_flushes = 0;
+      seen_flushes_before_present = 0;
       seen_full_flushes = 0;
       seen_releases = 0;
       seen_late_parts = 0;
@@ -687,6 +689,39 @@ package rwf_model_pkg;
       end
       next_checkpoint = target.id;
       rename_window = target.window;
+      last_activity_edge = at_edge;
+    endfunction
+
+    // A flush may name a checkpoint whose group is accepted and not yet presented. The interface
+    // numbers checkpoints in allocation order, so the number of each pending group's checkpoint is
+    // known. It does not say how soon after acceptance the checkpoint is taken; the block takes it
+    // when the group renames, and the bench flushes one no sooner than two edges after acceptance.
+    function int find_pending_checkpoint(int id, int at_edge);
+      int next;
+      next = next_checkpoint;
+      foreach (pending[i]) begin
+        if (!pending[i].takes_checkpoint) continue;
+        if (next == id) return pending[i].accept_edge <= at_edge - 2 ? i : -1;
+        next = (next + 1) % 8;
+      end
+      return -1;
+    endfunction
+
+    // Kill the pending group that took the checkpoint and every younger one. Presented operations
+    // and live checkpoints are older, and stay.
+    function void flush_to_pending(int index, int id, int at_edge);
+      rwf_part target;
+      target = pending[index];
+      seen_flushes++;
+      seen_flushes_before_present++;
+      note($sformatf("flush to checkpoint %0d of group %0d before it is presented, window %0d", id, target.group,
+                     target.checkpoint_window));
+      while (pending.size() > index) begin
+        foreach (pending[pending.size() - 1].ops[j]) pending[pending.size() - 1].ops[j].killed = 1;
+        void'(pending.pop_back());
+      end
+      next_checkpoint = id;
+      rename_window = target.checkpoint_window;
       last_activity_edge = at_edge;
     endfunction
 
@@ -1116,6 +1151,7 @@ package rwf_model_pkg;
     function void step(int at_edge, real at_time, rwf_inputs in, rwf_outputs previous, rwf_outputs now, rwf_group offered);
       int commits;
       int index;
+      int early;
       bit full;
       bit flush;
       rwf_operation dying[$];
@@ -1187,22 +1223,25 @@ package rwf_model_pkg;
       flush = in.cmt_flush === 1'b1 && !full;
       if (in.cmt_release === 1'b1 && !full) release_oldest(at_edge);
       index = -1;
+      early = -1;
       if (flush) begin
         index = find_checkpoint(in.cmt_flush_id);
-        if (index < 0) begin
+        if (index < 0) early = find_pending_checkpoint(in.cmt_flush_id, at_edge);
+        if (index < 0 && early < 0) begin
           fail($sformatf("bench flushed checkpoint %0d, which is not live", in.cmt_flush_id));
           flush = 0;
         end
       end
       if (full) foreach (live[i]) dying.push_back(live[i]);
-      if (flush) foreach (live[i]) if (live[i].order >= checkpoints[index].kill_order) dying.push_back(live[i]);
+      if (flush && index >= 0) foreach (live[i]) if (live[i].order >= checkpoints[index].kill_order) dying.push_back(live[i]);
 
       // apply writebacks, pipe 0 first
       for (int p = 0; p < 2; p++)
         if (in.wb_valid[p] === 1'b1) writeback(in.wb_tag[7 * p +: 7], in.wb_data[64 * p +: 64], at_edge, dying);
 
       if (full) flush_all(in.cmt_window, at_edge);
-      else if (flush) flush_to(index, at_edge);
+      else if (flush && index >= 0) flush_to(index, at_edge);
+      else if (flush) flush_to_pending(early, in.cmt_flush_id, at_edge);
 
       // check the next cycle
       if (checking) begin

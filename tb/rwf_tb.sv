@@ -1709,6 +1709,100 @@ module rwf_tb;
 
     for (int variant = 0; variant < 4; variant++) full_flush_window(variant);
     expect_status(0);
+
+    for (int gap = 2; gap <= 3; gap++) begin
+      flush_before_presentation(gap, 0);
+      flush_before_presentation(gap, 1);
+    end
+    expect_status(0);
+  endtask
+
+  // Flush to the first checkpoint after a reset or a full flush before its group is presented.
+  // Group A takes no checkpoint and group B, accepted at the next edge, takes checkpoint 0. The
+  // flush names it `gap` edges after B's acceptance, while A is still in the operand pipeline:
+  // B dies and A, the older group, is presented all the same (interface, Flush).
+  task automatic flush_before_presentation(int gap, bit reset_first);
+    rwf_group group;
+    rwf_operation first;
+    rwf_operation second;
+    int label;
+    int accept_first;
+    int accept_second;
+    int flushes;
+    int limit;
+
+    $display("PHASE DR-02 flush to checkpoint 0, taken by the second group after a %0s, %0d edges after its acceptance and before the first group is presented",
+             reset_first ? "reset" : "full flush", gap);
+    label = 970 + 2 * gap + 4 * reset_first;
+    wait_idle(4);
+    if (reset_first) begin
+      bring_up(0);
+    end else begin
+      full_flush(random.below(8));
+      wait_until_ready();
+    end
+    wait_idle(2);
+    if (model.next_checkpoint != 0 || model.checkpoints.size() != 0) begin
+      bench_fail($sformatf("flush before presentation: next checkpoint %0d with %0d live, expected 0 and none",
+                           model.next_checkpoint, model.checkpoints.size()));
+      return;
+    end
+    flushes = model.seen_flushes_before_present;
+
+    group = pair(20, -1, -1, 21, -1, -1);
+    group.label = label;
+    directed.push_back(group);
+    group = pair(22, 20, -1, 23, 21, -1);
+    group.checkpoint = 1;
+    group.hold_checkpoint = 1;
+    group.label = label + 1;
+    directed.push_back(group);
+
+    // Find both groups among the accepted ones
+    first = null;
+    second = null;
+    limit = 0;
+    while (no_operation(second) && limit < 40) begin
+      cycles(1);
+      limit++;
+      foreach (model.pending[i]) begin
+        if (model.pending[i].label == label) begin
+          first = model.pending[i].ops[0];
+          accept_first = model.pending[i].accept_edge;
+        end
+        if (model.pending[i].label == label + 1) begin
+          second = model.pending[i].ops[0];
+          accept_second = model.pending[i].accept_edge;
+        end
+      end
+    end
+    if (no_operation(first) || no_operation(second)) begin
+      bench_fail("flush before presentation: the groups were not accepted");
+      return;
+    end
+    if (accept_second + gap > accept_first + 4 || edge_count > accept_second + gap - 2) begin
+      bench_fail($sformatf("flush before presentation: groups accepted at edges %0d and %0d, seen at edge %0d, too late for a flush %0d edges after the second",
+                           accept_first, accept_second, edge_count, gap));
+      return;
+    end
+
+    // A flush request set after edge e is sampled at edge e + 2
+    while (edge_count < accept_second + gap - 2) cycles(1);
+    if (first.presented) bench_fail("flush before presentation: the first group was presented before the flush");
+    flush_request = 0;
+    cycles(4);
+    if (model.seen_flushes_before_present != flushes + 1)
+      bench_fail("flush before presentation: the model did not apply the flush to a pending checkpoint");
+    if (!first.presented || first.killed)
+      bench_fail($sformatf("flush before presentation: the group before checkpoint 0 was %0s", first.killed ? "killed" : "not presented"));
+    if (!second.killed || second.presented)
+      bench_fail("flush before presentation: the group that took checkpoint 0 survived the flush");
+
+    // Read both names that A wrote, with the map that checkpoint 0 restored
+    group = pair(-1, 20, 21, -1, 20, 21);
+    directed.push_back(group);
+    wait_idle(10);
+    expect_state(model.state_value());
   endtask
 
   // Trap after a SAVE in window 3 and check that the next groups translate in cmt_window again.
