@@ -59,17 +59,36 @@ space := $(subst x, ,x)
 LIB_YAML = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))
 
 # Equivalence of the last netlist of the CI flow with the RTL
-# run_equivalence DIR NETLIST
-define run_equivalence
+# EQUIVALENCE_JOB names the job template: tools/eqcheck.yaml.in from settled registers, or
+# tools/eqcheck_reset.yaml.in from reset. EQUIVALENCE_STAGES names the netlist's synthesis stages.
+EQUIVALENCE_JOB ?= tools/eqcheck.yaml.in
+EQUIVALENCE_STAGES ?= $(abspath $(BUILD))/synth/stages
+# rtl_job DIR NETLIST
+define rtl_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	@$(SYNTHESIS) ref --top rwf $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	  $(foreach pair,$(RTL_PARAMETERS),-G $(pair)) -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	cp $(2) $(1)/in/net.v
-	cp -r $(abspath $(BUILD))/synth/stages $(1)/in/stages
-	sed -e "s|@LIBS@|$(LIB_YAML)|" tools/eqcheck.yaml.in > $(1)/job.yaml
+	cp -r $(EQUIVALENCE_STAGES) $(1)/in/stages
+	sed -e "s|@LIBS@|$(LIB_YAML)|" $(EQUIVALENCE_JOB) > $(1)/job.yaml
+endef
+
+# run_equivalence DIR NETLIST
+define run_equivalence
+	$(call rtl_job,$(1),$(2))
 	cd -P $(1) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -15 eqcheck.log; exit $$status
+endef
+
+# The same job on a netlist that differs from the RTL must end with a difference (exit 1)
+# run_equivalence_difference DIR NETLIST
+define run_equivalence_difference
+	$(call rtl_job,$(1),$(2))
+	cd -P $(1) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -v "search is at work" eqcheck.log | tail -8; \
+	  if [ $$status = 1 ]; then echo "the proof found a difference, as it must"; \
+	  else echo "the proof ended with exit $$status instead of a difference"; exit 1; fi
 endef
 
 # Equivalence of two netlists, gate to gate, with no hints
