@@ -240,6 +240,48 @@ b0-equivalence-inputs: b0-final b0-synth
 run-rtl-equivalence:
 	$(call run_equivalence,$(RTL_EQUIVALENCE_DIR),$(RTL_EQUIVALENCE_NET))
 
+run-rtl-difference:
+	$(call run_equivalence_difference,$(RTL_EQUIVALENCE_DIR),$(RTL_EQUIVALENCE_NET))
+
+# Mutant 22 of the sign-off command's mutants check restarts the checkpoint sequence at 8 after a
+# reset or full flush. From reset, the mutant's synthesized netlist must differ from the RTL at an
+# output, while A0's own netlist proves equal in the same job, and the bench run test=checkpoints
+# must pass on the RTL and fail on the mutant.
+MUTANT_22 = $(abspath $(BUILD))/checks/mutant_22
+MUTANT_22_FILES = $(addprefix $(MUTANT_22)/rtl/,$(notdir $(RTL_FILES)))
+BENCH_FILES := tb/rwf_model_pkg.sv tb/rwf_tb.sv
+.PHONY: mutant-22 mutant-22-sources mutant-22-bench mutant-22-proof run-rtl-difference
+mutant-22: mutant-22-bench mutant-22-proof
+
+mutant-22-sources:
+	rm -rf $(MUTANT_22)/rtl && mkdir -p $(MUTANT_22)/rtl
+	cp $(RTL_FILES) $(MUTANT_22)/rtl/
+	sed -f tests/cases/mutant_22/mutation.sed rtl/rwf_checkpoint.sv > $(MUTANT_22)/rtl/rwf_checkpoint.sv
+	@changed=$$(diff rtl/rwf_checkpoint.sv $(MUTANT_22)/rtl/rwf_checkpoint.sv | grep -c '^>'); \
+	  if [ "$$changed" != 1 ]; then echo "mutant-22: $$changed lines changed, expected 1"; exit 1; fi
+
+mutant-22-bench: mutant-22-sources
+	printf '%s\n' $(abspath $(RTL_MODELS) $(RTL_FILES) $(BENCH_FILES)) > $(MUTANT_22)/rtl.f
+	printf '%s\n' $(abspath $(RTL_MODELS)) $(MUTANT_22_FILES) $(abspath $(BENCH_FILES)) > $(MUTANT_22)/mutant.f
+	$(call run_sim,rwf_tb,$(MUTANT_22)/rtl.f,$(MUTANT_22)/rtl.log,+test=checkpoints)
+	$(call run_sim,rwf_tb,$(MUTANT_22)/mutant.f,$(MUTANT_22)/mutant.log,+test=checkpoints)
+	@grep -q "^BENCH PASS" $(MUTANT_22)/rtl.log || { echo "mutant-22: the run fails on the RTL"; exit 1; }
+	@grep -q "^BENCH FAIL" $(MUTANT_22)/mutant.log || { echo "mutant-22: the run passes the mutant"; exit 1; }
+	@grep -m 1 "BENCH ERROR" $(MUTANT_22)/mutant.log
+	@echo "mutant-22: test=checkpoints passes on the RTL and fails on the mutant"
+
+mutant-22-proof: mutant-22-sources synth
+	@$(MAKE) --no-print-directory run-synth BUILD=$(MUTANT_22) RTL_FILES="$(MUTANT_22_FILES)"
+	python3 scripts/drop_port.py --port scan_out $(NETLIST) $(MUTANT_22)/rtl_net.v
+	python3 scripts/drop_port.py --port scan_out $(MUTANT_22)/synth/rwf.v $(MUTANT_22)/mutant_net.v
+	@echo "mutant-22: A0's synthesized netlist against the RTL from reset"
+	@$(MAKE) --no-print-directory run-rtl-equivalence EQUIVALENCE_JOB=tools/eqcheck_reset.yaml.in \
+	  RTL_EQUIVALENCE_DIR=$(MUTANT_22)/control RTL_EQUIVALENCE_NET=$(MUTANT_22)/rtl_net.v
+	@echo "mutant-22: the mutant's synthesized netlist against the RTL from reset"
+	@$(MAKE) --no-print-directory run-rtl-difference EQUIVALENCE_JOB=tools/eqcheck_reset.yaml.in \
+	  EQUIVALENCE_STAGES=$(MUTANT_22)/synth/stages \
+	  RTL_EQUIVALENCE_DIR=$(MUTANT_22)/mutant RTL_EQUIVALENCE_NET=$(MUTANT_22)/mutant_net.v
+
 b0-equivalence-direct: b0-final b0-synth
 	@$(MAKE) --no-print-directory equivalence $(B0_SETTINGS) EQUIVALENCE_ODB=$(B0_BUILD)/final.odb
 
