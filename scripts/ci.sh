@@ -53,6 +53,7 @@ step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad
 step views_bad_input make views-check-bad
 step b0_patch_bad_input make b0-sources-bad
+step mutant_22 make mutant-22-bench
 
 # Collect the function checks
 wait "$function_job"
