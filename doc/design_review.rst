@@ -32,7 +32,9 @@ their plusargs (see ``design.json``).
      - high
      - A flush to K frees K and every younger checkpoint. A full flush frees
        all eight.
-     - ``test=checkpoints``
+     - ``test=checkpoints``, including flushes to checkpoint 0 before its
+       group is presented, after a reset and after a full flush
+       (``runs/mutant-22.rst``)
    * - DR-03
      - A producer writes back in cycle 6 and the rename buffer is written at
        the end of cycle 7. A consumer in C3 in cycle 6 misses a bypass taken
@@ -93,8 +95,10 @@ their plusargs (see ``design.json``).
      - Every APB-visible register lives in the clk domain, and the bit is
        reserved in ``STATUS``. Spare flops sit on ungated clk leaves. A0
        already holds the bit's flop and its clear path (see DR-13).
-     - ``test=errors`` checks that the reserved bit reads 0; the B0 change,
-       its equivalence proof and its bench cases are open
+     - ``test=errors`` checks that the reserved bit reads 0; B0's
+       ``test=fill_error``, and ``make b0-equivalence``, which proves B0's
+       routed netlist equal to B0's RTL in two steps
+       (``runs/b0-equivalence-1.rst``)
    * - DR-10
      - Resetting every checkpoint flop costs an AND gate on each of 7,840
        flops and pushes the block to about 58,000 cells.

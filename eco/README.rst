@@ -2,7 +2,9 @@ B0 changes
 ==========
 
 B0 is made from the A0 layout by two metal-only changes. Their function side is kept here as
-patches on the frozen A0 sources, because ``rtl/`` and ``tb/`` stay as taped out. Each patch
+patches on the A0 sources, because ``rtl/`` stays as taped out. The testbench in ``tb/`` serves
+both steppings and has gained cases since the tape-out (``runs/mutant-22.rst``); the patches were
+then written again against it, with the same changes at new line numbers. Each patch
 changes the RTL, the testbench and its reference model together, and the second applies on top
 of the first. ``make b0-sources`` applies both to a fresh copy under ``build/b0/src`` and writes
 ``build/b0/design.json``, which ``signoff/rwf_b0.toml`` reads.
