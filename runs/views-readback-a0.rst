@@ -97,8 +97,9 @@ looser than flat timing.
 Not checked
 -----------
 
-- Hold through the model was not compared with flat timing, and the hold rule given in
-  ``doc/integration.rst`` for the reference arrival is untested.
+- Hold through the model was not compared with flat timing in this run, and the hold rule given
+  in ``doc/integration.rst`` for the reference arrival was untested. A later run compares hold at
+  FF on both steppings (``runs/views-readback-hold.rst``).
 - ``rwf_shift.sdc`` was checked to stand alone but not timed. Neither SDC was compared with the
   source constraints command by command.
 - The model constraints pick another reference register than ``rwf_func.sdc`` (without a driving
