@@ -21,3 +21,7 @@ a0-signoff-3,"929300d, RB_DEPTH 24 (RTL freeze), clean clone",GDS and full sign-
 b0-signoff-1a,"213db74 (A0 layout of f019369)",B0 ECO and full sign-off (FAIL: electrical port_buffers on sf_rdata_poison and sf_rdata_valid; A0's scan_en slew),0 (router),0,not recorded,not judged,0 router,21459,42086,not judged,not judged,b0-signoff-1.rst
 b0-signoff-1,"929300d, eco/01 and eco/02, clean clone",B0 ECO and full sign-off (SIGNOFF PASS; frozen 0 changes; 14 nets rerouted) with every own check,0 (worst +13.1 sign-off),0,+13.8 (FF sign-off),0 (metal-only),0 router; 0 drc,21459,42078,49869 (A0's cells),0.4,b0-signoff-1.rst
 views-readback-hold,"b8d88fb (the RTL, flow and changes of 929300d), RB_DEPTH 24 (RTL freeze)",hand-off views of A0 and B0 read back with hold at FF (PASS; model hold within 2.9 ps of flat against 5 ps),not judged,not judged,not judged,not judged,not judged,not judged,42518,not judged,not judged,views-readback-hold.rst
+b0-equivalence-1,"c949327 (the RTL, flow and changes of 929300d), eco/01 and eco/02",B0 equivalence in two steps (PROVED; the direct job INCONCLUSIVE; the faulty netlist NOT-EQUIVALENT),not judged,not judged,not judged,not judged,not judged,not judged,42078,not judged,not judged,b0-equivalence-1.rst
+mutant-22,"cd283f0 (A0's RTL), mutant 22 of sign-off's mutants check",proof from reset (difference on inputs the interface forbids) and test=checkpoints (kills the mutant on A0 and B0),not judged,not judged,not judged,not judged,not judged,not judged,42510,not judged,not judged,mutant-22.rst
+release-1.0.1-a0,"c2d499d, RB_DEPTH 24 (RTL freeze), checkout with an empty build",GDS and full sign-off (SIGNOFF PASS; --release PASS; lock and record judged) with every own check,0 (worst +12.7 sign-off),0,+13.8 (FF sign-off),GRT 2 tracks,0 router; 0 drc,21459,42510,49869,0.4,release-1.0.1.rst
+release-1.0.1-b0,"c2d499d, eco/01 and eco/02, checkout with an empty build",B0 ECO and full sign-off (SIGNOFF PASS; --release PASS; frozen 0 changes) with every own check and make b0-equivalence,0 (worst +13.1 sign-off),0,+13.8 (FF sign-off),0 (metal-only),0 router; 0 drc,21459,42078,49869 (A0's cells),0.4,release-1.0.1.rst
