@@ -7,6 +7,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/jobs.mk
 include scripts/checks.mk
 
 STAGE := scripts/stage.sh
@@ -275,10 +276,10 @@ mutant-22-proof: mutant-22-sources synth
 	python3 scripts/drop_port.py --port scan_out $(NETLIST) $(MUTANT_22)/rtl_net.v
 	python3 scripts/drop_port.py --port scan_out $(MUTANT_22)/synth/rwf.v $(MUTANT_22)/mutant_net.v
 	@echo "mutant-22: A0's synthesized netlist against the RTL from reset"
-	@$(MAKE) --no-print-directory run-rtl-equivalence EQUIVALENCE_JOB=tools/eqcheck_reset.yaml.in \
+	@$(MAKE) --no-print-directory run-rtl-equivalence EQUIVALENCE_JOB=$(RESET_EQUIVALENCE_JOB) \
 	  RTL_EQUIVALENCE_DIR=$(MUTANT_22)/control RTL_EQUIVALENCE_NET=$(MUTANT_22)/rtl_net.v
 	@echo "mutant-22: the mutant's synthesized netlist against the RTL from reset"
-	@$(MAKE) --no-print-directory run-rtl-difference EQUIVALENCE_JOB=tools/eqcheck_reset.yaml.in \
+	@$(MAKE) --no-print-directory run-rtl-difference EQUIVALENCE_JOB=$(RESET_EQUIVALENCE_JOB) \
 	  EQUIVALENCE_STAGES=$(MUTANT_22)/synth/stages \
 	  RTL_EQUIVALENCE_DIR=$(MUTANT_22)/mutant RTL_EQUIVALENCE_NET=$(MUTANT_22)/mutant_net.v
 

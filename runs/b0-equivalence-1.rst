@@ -56,7 +56,7 @@ The proof in two steps
 ``make b0-equivalence`` now proves B0 as a metal-only change is usually proved:
 
 1. B0's routed netlist (written from ``build/b0/final.odb``) against B0's own synthesized netlist,
-   gate to gate, with no hints and registers free (``tools/eqcheck_netlists.yaml.in``). This step
+   gate to gate, with no hints and registers free (the netlist job in ``tools/``). This step
    proves that the hand-made changes turn A0's netlist into one equal to what synthesis makes of
    B0's RTL.
 2. B0's synthesized netlist against B0's RTL, with the job of ``make equivalence`` and B0's own

@@ -30,8 +30,8 @@ Proof from reset
 ----------------
 
 ``make mutant-22-proof`` synthesizes a copy of the RTL with the mutation
-(``tests/cases/mutant_22/mutation.sed``, one line changed) and runs the equivalence job
-``tools/eqcheck_reset.yaml.in`` (both designs from reset with ``rst_n`` and ``preset_n`` low,
+(``tests/cases/mutant_22/mutation.sed``, one line changed) and runs the equivalence job from
+reset in ``tools/`` (both designs from reset with ``rst_n`` and ``preset_n`` low,
 registers free, ``scan_en`` and ``scan_mode`` held low, both clocks) on two netlists, on the
 scratch build of commit cd283f0's tree:
 
