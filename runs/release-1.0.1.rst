@@ -117,6 +117,9 @@ and hold within 2.9 ps at FF, against 15 ps and 5 ps, as in ``runs/views-readbac
 Not checked
 -----------
 
-``make mutant-22`` and ``make b0-equivalence-bad`` are not steps of ``make signoff`` and were not
-run on this build; their runs are in ``runs/mutant-22.rst`` and ``runs/b0-equivalence-1.rst``. The
+``make b0-equivalence-bad`` is not a step of ``make signoff`` and was not run on this build; its
+run is in ``runs/b0-equivalence-1.rst``. ``make mutant-22`` is not a step either; it was run on this
+build afterwards, at commit 8af3fbf, and passed: ``test=checkpoints`` passes on the RTL and fails on
+the mutant, A0's synthesized netlist proves equal to the RTL from reset, and the mutant's differs
+at ``opd_checkpoint_id[0]`` (``runs/mutant-22.rst``). The
 store macros' figures are estimates, as in release 1.0.
