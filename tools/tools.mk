@@ -41,8 +41,9 @@ define run_synth
 endef
 
 # Layout through the stock flow, run by the router
+FLOW_CONFIG ?= flow/config.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))/orfs \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(BUILD))/orfs \
   OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD))/synth/rwf.v DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 ORFS_RESULTS = $(abspath $(BUILD))/orfs/results/asap7/rwf/base
