@@ -11,14 +11,18 @@ include tools/jobs.mk
 include scripts/checks.mk
 
 STAGE := scripts/stage.sh
+# A clk period other than the steppings' enters each stage's key
+PERIOD_SETTING = $(if $(RWF_CLK_PERIOD),RWF_CLK_PERIOD=$(RWF_CLK_PERIOD))
 NETLIST := $(BUILD)/synth/rwf.v
 SDC := constraints/rwf_func.sdc
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.mk flow/spares_and_chains.tcl flow/scan_chains.tcl
-REPAIR_SCRIPTS := flow/config.mk flow/place_repair.tcl flow/report_place.tcl
-CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl flow/tree_repair.tcl flow/scan_reorder.tcl flow/report_timing.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/global_route.tcl flow/route_repair.tcl flow/report_timing.tcl
-FINAL_SCRIPTS := flow/config.mk flow/final_report.tcl
+FLOW_CONFIGS ?= flow/config.mk
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+PIN_SCRIPTS ?=
+PLACE_SCRIPTS := $(FLOW_CONFIGS) flow/spares_and_chains.tcl flow/scan_chains.tcl $(PIN_SCRIPTS)
+REPAIR_SCRIPTS := $(FLOW_CONFIGS) flow/place_repair.tcl flow/report_place.tcl
+CTS_SCRIPTS := $(FLOW_CONFIGS) flow/clock_tree.tcl flow/tree_repair.tcl flow/scan_reorder.tcl flow/report_timing.tcl
+ROUTE_SCRIPTS := $(FLOW_CONFIGS) flow/global_route.tcl flow/route_repair.tcl flow/report_timing.tcl
+FINAL_SCRIPTS := $(FLOW_CONFIGS) flow/final_report.tcl
 MODE_SDCS := constraints/rwf_func.sdc constraints/rwf_shift.sdc
 RECIPES := tools/tools.mk
 EARLY_DEF ?= $(BUILD)/global_place.def
@@ -31,38 +35,38 @@ all: final
 # Stages, each redone only when the content of its inputs changes
 synth:
 	@$(STAGE) synth $(BUILD)/synth/stamp "$(RTL_FILES) tools/synth.tcl $(SDC) $(RECIPES)" "$(NETLIST)" \
-	  $(MAKE) --no-print-directory run-synth RTL_PARAMETERS="$(RTL_PARAMETERS)"
+	  $(MAKE) --no-print-directory run-synth RTL_PARAMETERS="$(RTL_PARAMETERS)" $(PERIOD_SETTING)
 
 floorplan: synth
 	@$(STAGE) floorplan $(BUILD)/floorplan.stamp "$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) $(RECIPES)" \
-	  "$(BUILD)/floorplan.odb $(BUILD)/floorplan.def" $(MAKE) --no-print-directory run-floorplan
+	  "$(BUILD)/floorplan.odb $(BUILD)/floorplan.def" $(MAKE) --no-print-directory run-floorplan $(PERIOD_SETTING)
 
 global-place: floorplan
 	@$(STAGE) global-place $(BUILD)/global_place.stamp "$(BUILD)/floorplan.odb $(PLACE_SCRIPTS) $(RECIPES)" \
-	  "$(BUILD)/global_place.odb $(BUILD)/global_place.def" $(MAKE) --no-print-directory run-global-place
+	  "$(BUILD)/global_place.odb $(BUILD)/global_place.def" $(MAKE) --no-print-directory run-global-place $(PERIOD_SETTING)
 
 place: global-place
 	@$(STAGE) place $(BUILD)/placed.stamp "$(BUILD)/global_place.odb $(REPAIR_SCRIPTS) $(SDC) $(RECIPES)" \
-	  "$(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/reports/place_timing.txt" $(MAKE) --no-print-directory run-place
+	  "$(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/reports/place_timing.txt" $(MAKE) --no-print-directory run-place $(PERIOD_SETTING)
 	@sed -n '/^Summary/,$$p' $(BUILD)/reports/place_timing.txt
 
 cts: place
 	@$(STAGE) cts $(BUILD)/cts.stamp "$(BUILD)/placed.odb $(BUILD)/floorplan.sdc $(CTS_SCRIPTS) $(MODE_SDCS) $(RECIPES)" \
-	  "$(BUILD)/cts.odb $(BUILD)/cts.sdc $(BUILD)/reports/cts_timing.txt" $(MAKE) --no-print-directory run-cts
+	  "$(BUILD)/cts.odb $(BUILD)/cts.sdc $(BUILD)/reports/cts_timing.txt" $(MAKE) --no-print-directory run-cts $(PERIOD_SETTING)
 	@grep -E "^Summary|WNS|worst|failing" $(BUILD)/reports/cts_timing.txt
 
 global-route: cts
 	@$(STAGE) global-route $(BUILD)/global_route.stamp "$(BUILD)/cts.odb $(BUILD)/cts.sdc $(ROUTE_SCRIPTS) $(RECIPES)" \
-	  "$(BUILD)/global_route.odb $(BUILD)/global_route.sdc" $(MAKE) --no-print-directory run-global-route
+	  "$(BUILD)/global_route.odb $(BUILD)/global_route.sdc" $(MAKE) --no-print-directory run-global-route $(PERIOD_SETTING)
 
 route: global-route
 	@$(STAGE) route $(BUILD)/routed.stamp "$(BUILD)/global_route.odb $(BUILD)/global_route.sdc $(ROUTE_SCRIPTS) $(MODE_SDCS) $(RECIPES)" \
-	  "$(BUILD)/routed.odb $(BUILD)/routed.sdc $(BUILD)/reports/route_timing.txt" $(MAKE) --no-print-directory run-route
+	  "$(BUILD)/routed.odb $(BUILD)/routed.sdc $(BUILD)/reports/route_timing.txt" $(MAKE) --no-print-directory run-route $(PERIOD_SETTING)
 	@grep -E "^Summary|WNS|worst|failing" $(BUILD)/reports/route_timing.txt
 
 final: route
 	@$(STAGE) final $(BUILD)/final.stamp "$(BUILD)/routed.odb $(BUILD)/routed.sdc $(FINAL_SCRIPTS) $(RECIPES)" \
-	  "$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds" $(MAKE) --no-print-directory run-final
+	  "$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds" $(MAKE) --no-print-directory run-final $(PERIOD_SETTING)
 
 # Both steppings to GDS, the full sign-off of each and every own check, each run even when another fails
 # Each sign-off runs beside its stepping's own checks, with its output in the build folder.
@@ -316,6 +320,20 @@ paths:
 	sed -n '/^Paths:/,/^$$/p' $(BUILD)/reports/paths_setup.log $(BUILD)/reports/paths_hold.log \
 	  | grep -E "^(Paths|  +(-?[0-9]|slack|none))" | tee $(BUILD)/reports/paths.txt
 
+# Worst path of each interface, and the clock arrivals at the port registers, at SS in function mode
+# Placement is read with ideal clocks, the tree on estimated wires and the routed layout extracted.
+GROUPS_STAGES ?= placed cts
+.PHONY: groups
+groups:
+	mkdir -p $(BUILD)/reports
+	for stage in $(GROUPS_STAGES); do \
+	  case $$stage in placed) wires=ideal;; cts|global_route) wires=estimated;; *) wires=extracted;; esac; \
+	  RWF_LIBS="$(SLOW_LIBS)" RWF_IN=$(BUILD)/$$stage.odb RWF_WIRES=$$wires RWF_MODE_SDC=$(CURDIR)/constraints/rwf_func.sdc \
+	    RWF_NAME=$$stage $(call run_layout,flow/report_groups.tcl) > $(BUILD)/reports/groups_$$stage.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/reports/groups_$$stage.log; exit 1; }; \
+	  sed -n '/^Groups:/,$$p' $(BUILD)/reports/groups_$$stage.log; \
+	done | tee $(BUILD)/reports/groups.txt
+
 # Hand-off views of the final layout
 # The timing models are written from the function constraints without the inputs' driving cell,
 # which the model would otherwise count into every arc from an input.
@@ -525,7 +543,7 @@ run-b0-sources:
 	    echo "b0-sources: $$patch does not apply cleanly"; exit 1; fi; \
 	done
 	python3 scripts/b0_design.py --design design.json --sources $(B0_SOURCES) \
-	  $(B0_RUNS) --out $(B0_BUILD)/design.json
+	  $(B0_RUNS) $(B0_DESIGN_FLAGS) --out $(B0_BUILD)/design.json
 
 # The bad patch was made against A0's rwf_apb.sv, on a line that 02 rewrites
 b0-sources-bad:
@@ -533,3 +551,32 @@ b0-sources-bad:
 	@if $(MAKE) --no-print-directory run-b0-sources B0_BUILD=build/checks/b0_patch_bad \
 	  B0_PATCHES="$(B0_PATCHES) tests/cases/b0_patch_bad/03-stale.patch"; \
 	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
+
+# 1 GHz grade
+# The grade is B0's function with the RTL changes of grade/ on top, laid out afresh at 1.000 ns in A0's
+# core and with A0's pins. Its stages run in their own build folder with their own flow settings.
+G1_BUILD ?= build/g1
+G1_PATCHES ?= $(sort $(wildcard grade/*.patch))
+G1_PERIOD_PS := 1000
+G1_SOURCES = $(G1_BUILD)/src
+G1_RTL = $(sort $(wildcard $(G1_SOURCES)/rtl/*.sv))
+G1_RTL_FILES = $(filter %_pkg.sv,$(G1_RTL)) $(filter-out %_pkg.sv,$(G1_RTL))
+G1_SETTINGS = BUILD=$(G1_BUILD) RTL_FILES="$(G1_RTL_FILES)" DESIGN_JSON=$(G1_BUILD)/design.json \
+  RWF_CLK_PERIOD=$(G1_PERIOD_PS) FLOW_CONFIG=flow/config_1ghz.mk FLOW_CONFIGS="flow/config.mk flow/config_1ghz.mk" \
+  PIN_SCRIPTS="flow/global_place_pins.tcl flow/pins_from_def.tcl $(BUILD)/final.def" \
+  RWF_PIN_DEF=$(abspath $(BUILD))/final.def
+.PHONY: g1-sources g1-synth g1-place g1-cts g1-global-route g1-final g1-groups
+
+g1-sources:
+	@$(STAGE) g1-sources $(G1_BUILD)/src.stamp "$(B0_INPUTS) $(G1_PATCHES)" "$(G1_BUILD)/design.json" \
+	  $(MAKE) --no-print-directory run-b0-sources B0_BUILD=$(G1_BUILD) B0_PATCHES="$(B0_PATCHES) $(G1_PATCHES)" \
+	  B0_DESIGN_FLAGS="--clock clk=$(G1_PERIOD_PS)e-3"
+
+g1-synth: g1-sources
+	@$(MAKE) --no-print-directory synth $(G1_SETTINGS)
+
+g1-place g1-cts g1-global-route g1-final: g1-%: g1-sources final
+	@$(MAKE) --no-print-directory $* $(G1_SETTINGS)
+
+g1-groups:
+	@$(MAKE) --no-print-directory groups $(G1_SETTINGS)

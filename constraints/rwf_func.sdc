@@ -1,7 +1,13 @@
 # Tridymite-RWF function mode
 
 # Clocks
-create_clock -name clk -period 1111 [get_ports clk]
+# The 1 GHz grade sets RWF_CLK_PERIOD to 1000. The default is the 900 MHz steppings' period.
+if { [info exists ::env(RWF_CLK_PERIOD)] } {
+  set clk_period $::env(RWF_CLK_PERIOD)
+} else {
+  set clk_period 1111
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -60,10 +66,11 @@ set_output_delay {*}$core -max 390 $spill_out
 set_output_delay {*}$core -min 0 $spill_out
 
 # Scan ports at 40% of the clk period
+set scan_delay [format %.1f [expr { 0.4 * $clk_period }]]
 set scan_in_ports [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay {*}$core -max 444.4 $scan_in_ports
+set_input_delay {*}$core -max $scan_delay $scan_in_ports
 set_input_delay {*}$core -min 0 $scan_in_ports
-set_output_delay {*}$core -max 444.4 [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # APB
@@ -77,14 +84,14 @@ set_output_delay {*}$bus -min 0 $apb_out
 # Crossings between clk and pclk
 # The APB bridge and the reset synchronizer cross through two-flop synchronizers, so each crossing is
 # bounded by one clk period, clock latency aside, and its hold check is dropped.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # The same bound and reason hold from pclk into clk.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Resets
 # rst_n and preset_n are asynchronous and each enters a two-flop synchronizer in its own domain,
 # so their wires are bounded by one clk period and have no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n preset_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n preset_n}]
 set_false_path -hold -from [get_ports {rst_n preset_n}]

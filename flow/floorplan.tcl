@@ -42,6 +42,12 @@ set core_area [expr { ($cell_area + $macro_area) / $::env(RWF_UTILIZATION) }]
 set core_width [expr { round(sqrt($core_area * $::env(RWF_ASPECT)) / $site_width) * $site_width }]
 set core_height [expr { round(sqrt($core_area / $::env(RWF_ASPECT)) / $row_pair) * $row_pair }]
 
+# Take a given core instead
+# A grade that drops into another layout's slot keeps that layout's core, whatever its own area.
+if { [info exists ::env(RWF_CORE_SIZE)] } {
+  lassign $::env(RWF_CORE_SIZE) core_width core_height
+}
+
 # Add the margin to the die
 set margin $::env(RWF_CORE_MARGIN)
 set die_width [expr { $core_width + 2 * $margin }]

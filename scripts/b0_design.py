@@ -11,6 +11,7 @@ parser.add_argument("--design", required=True, help="A0's design.json")
 parser.add_argument("--sources", required=True, help="folder that holds B0's rtl/ and tb/")
 parser.add_argument("--run", action="append", default=[], help="plusargs of a run that only B0's bench has")
 parser.add_argument("--drop", action="append", default=[], help="plusargs of an A0 run that B0's list leaves out")
+parser.add_argument("--clock", action="append", default=[], help="PORT=NS: a clock period of a faster grade")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -43,6 +44,15 @@ for run in args.run:
     if run in design["bench"]["plusargs"]:
         sys.exit(f"b0_design: run {run} is listed twice")
     design["bench"]["plusargs"].append(run)
+
+# Set the periods of a faster grade
+for setting in args.clock:
+    port, _, period = setting.partition("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if len(clocks) != 1 or not period:
+        sys.exit(f"b0_design: --clock {setting} names no single clock of {args.design}")
+    clocks[0]["period_ns"] = float(period)
+    clocks[0]["target_ns"] = float(period)
 
 with open(args.out, "w") as file:
     json.dump(design, file, indent=2)

@@ -1,6 +1,6 @@
-# Tridymite-RWF sign-off rules of both steppings
-# A stepping's file sets [vars] build to its build folder and names its own design and files.
-include = "signoff/rwf.limits.toml"
+# Tridymite-RWF sign-off rules of the steppings and the 1 GHz grade
+# Each configuration includes its own limits file ahead of this one, sets [vars] build to its build
+# folder and clk_period to its clk period in ps, and names its own design and files.
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -11,6 +11,7 @@ lib = "$build/views/fakeregfile_64x64.lib"   # the kit's view without its power 
 [[mode]]
 name = "func"
 sdc = ["constraints/rwf_func.sdc"]
+vars = { RWF_CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"

@@ -1,8 +1,9 @@
 # Tridymite-RWF sign-off, stepping A0
-include = "signoff/rwf.common.toml"
+include = ["signoff/rwf.limits.toml", "signoff/rwf.common.toml"]
 design = "design.json"
 
 [vars]
+clk_period = "1111"
 build = "build/rwf"
 
 [files]

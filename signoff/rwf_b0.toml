@@ -1,8 +1,9 @@
 # Tridymite-RWF sign-off, stepping B0
-include = "signoff/rwf.common.toml"
+include = ["signoff/rwf.limits.toml", "signoff/rwf.common.toml"]
 design = "build/b0/design.json"   # from make b0-sources
 
 [vars]
+clk_period = "1111"
 build = "build/b0"
 
 [files]

@@ -1,0 +1,18 @@
+# Tridymite-RWF sign-off, 1 GHz grade
+include = ["signoff/rwf_1ghz.limits.toml", "signoff/rwf.common.toml"]
+design = "build/g1/design.json"   # from make g1-sources
+
+[vars]
+clk_period = "1000"
+build = "build/g1"
+
+[files]
+synth = "build/g1/synth/rwf.v"
+def = "build/g1/final.def"
+gds = "build/g1/final.gds"
+
+# The grade drops into A0's slot of the core
+[frozen]
+start = "build/rwf/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the core's floorplan takes either grade, so the ports, every pin's shape, layer and place, the pin order on each edge and the die and core stay as in A0; cells, macros and wires are the grade's own"
