@@ -494,14 +494,15 @@ equivalence:
 	RWF_IN=$(EQUIVALENCE_ODB) RWF_OUT=$(BUILD)/equivalence_net.v $(call run_layout,flow/export_netlist.tcl)
 	$(call run_equivalence,$(abspath $(BUILD))/equivalence,$(abspath $(BUILD))/equivalence_net.v)
 
+SIGNOFF_CONFIG ?= signoff/rwf.toml
 early:
-	signoff run signoff/rwf.toml --early $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
 # Floorplan and scan targets
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan:
 	RWF_LEFS="$(LEFS)" RWF_FLOORPLAN_DEF=$(BUILD)/floorplan.def RWF_PLACED_DEF=$(CHECK_DEF) \
-	  RWF_CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+	  RWF_CONFIG="$(FLOW_CONFIGS)" $(CHECK_FLOORPLAN)
 
 check-floorplan-bad:
 	@echo "check-floorplan on tests/cases/floorplan_bad: the check must fail"
@@ -554,7 +555,8 @@ b0-sources-bad:
 
 # 1 GHz grade
 # The grade is B0's function with the RTL changes of grade/ on top, laid out afresh at 1.000 ns in A0's
-# core and with A0's pins. Its stages run in their own build folder with their own flow settings.
+# core and with A0's pins, which A0's global placement fixes. Its stages run in their own build folder
+# with their own flow settings.
 G1_BUILD ?= build/g1
 G1_PATCHES ?= $(sort $(wildcard grade/*.patch))
 G1_PERIOD_PS := 1000
@@ -563,9 +565,9 @@ G1_RTL = $(sort $(wildcard $(G1_SOURCES)/rtl/*.sv))
 G1_RTL_FILES = $(filter %_pkg.sv,$(G1_RTL)) $(filter-out %_pkg.sv,$(G1_RTL))
 G1_SETTINGS = BUILD=$(G1_BUILD) RTL_FILES="$(G1_RTL_FILES)" DESIGN_JSON=$(G1_BUILD)/design.json \
   RWF_CLK_PERIOD=$(G1_PERIOD_PS) FLOW_CONFIG=flow/config_1ghz.mk FLOW_CONFIGS="flow/config.mk flow/config_1ghz.mk" \
-  PIN_SCRIPTS="flow/global_place_pins.tcl flow/pins_from_def.tcl $(BUILD)/final.def" \
-  RWF_PIN_DEF=$(abspath $(BUILD))/final.def
-.PHONY: g1-sources g1-synth g1-place g1-cts g1-global-route g1-final g1-groups
+  PIN_SCRIPTS="flow/global_place_pins.tcl flow/pins_from_def.tcl $(BUILD)/global_place.def" \
+  RWF_PIN_DEF=$(abspath $(BUILD))/global_place.def SIGNOFF_CONFIG=signoff/rwf_1ghz.toml
+.PHONY: g1-sources g1-synth g1-global-place g1-place g1-cts g1-global-route g1-final g1-groups
 
 g1-sources:
 	@$(STAGE) g1-sources $(G1_BUILD)/src.stamp "$(B0_INPUTS) $(G1_PATCHES)" "$(G1_BUILD)/design.json" \
@@ -575,8 +577,36 @@ g1-sources:
 g1-synth: g1-sources
 	@$(MAKE) --no-print-directory synth $(G1_SETTINGS)
 
-g1-place g1-cts g1-global-route g1-final: g1-%: g1-sources final
+g1-global-place g1-place g1-cts g1-global-route g1-final: g1-%: g1-sources global-place
 	@$(MAKE) --no-print-directory $* $(G1_SETTINGS)
 
 g1-groups:
 	@$(MAKE) --no-print-directory groups $(G1_SETTINGS)
+
+# Flow checks of the grade, as CI runs them for A0
+.PHONY: g1-ci-flow g1-early g1-check-floorplan g1-function
+g1-ci-flow: g1-sources global-place
+	@$(MAKE) --no-print-directory ci-flow $(G1_SETTINGS)
+
+g1-early: g1-global-place
+	@$(MAKE) --no-print-directory macro-views early $(G1_SETTINGS)
+
+g1-check-floorplan: g1-global-place
+	@$(MAKE) --no-print-directory check-floorplan $(G1_SETTINGS)
+
+# Own checks, worst paths, equivalence and hand-off views of the grade's final layout
+.PHONY: g1-checks g1-paths g1-equivalence g1-views g1-views-check
+g1-checks: g1-final
+	@$(MAKE) --no-print-directory checks $(G1_SETTINGS)
+
+g1-paths: g1-final
+	@$(MAKE) --no-print-directory paths $(G1_SETTINGS)
+
+g1-equivalence: g1-final
+	@$(MAKE) --no-print-directory equivalence $(G1_SETTINGS) EQUIVALENCE_ODB=$(G1_BUILD)/final.odb
+
+g1-views: g1-final
+	@$(MAKE) --no-print-directory write-views $(G1_SETTINGS)
+
+g1-views-check: g1-views
+	@$(MAKE) --no-print-directory views-check $(G1_SETTINGS)

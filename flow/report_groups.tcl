@@ -29,8 +29,13 @@ proc path_levels { path } {
   return $levels
 }
 
+# Give the clock arrival at the launching register, or the input's arrival, in ps
+proc launch_arrival { path } {
+  return [get_property [lindex [get_property $path points] 0] arrival]
+}
+
 # Print the worst path of a group
-# The timer answers in seconds for a path's clock delays and in ps for its slack.
+# The timer answers in seconds for the capture clock's delay and in ps for slack and arrivals.
 proc report_group { name paths } {
   if { [llength $paths] == 0 } {
     puts [format "  %-28s  none" $name]
@@ -38,7 +43,7 @@ proc report_group { name paths } {
   }
   set path [lindex $paths 0]
   puts [format "  %-28s  %8.1f  %6d  %8.1f  %8.1f  %s -> %s" $name [get_property $path slack] \
-    [path_levels $path] [expr { 1e12 * [$path source_clk_latency] }] [expr { 1e12 * [$path target_clk_delay] }] \
+    [path_levels $path] [launch_arrival $path] [expr { 1e12 * [$path target_clk_delay] }] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
@@ -51,7 +56,7 @@ proc worst_to { ports } {
 }
 
 puts "Groups: $::env(RWF_NAME)"
-puts [format "  %-28s  %8s  %6s  %8s  %8s  %s" group "slack ps" levels "launch" "capture" "path"]
+puts [format "  %-28s  %8s  %6s  %8s  %8s  %s" group "slack ps" levels "launch" "capture" "path (clock arrivals in ps)"]
 
 # Report the rename loop and its group compare
 set rename_registers [get_cells -filter "is_sequential == true" u_rename.*]
@@ -83,10 +88,14 @@ report_group "spill/fill out" [worst_to [get_ports {sf_cmd_ready sf_wdata_valid 
 report_group "APB out" [worst_to [get_ports {apb_prdata* apb_pready apb_pslverr}]]
 
 # Report the clock arrival spread at the port registers
-proc arrival_spread { name paths method } {
+proc arrival_spread { name paths end } {
   set arrivals {}
   foreach path $paths {
-    lappend arrivals [expr { 1e12 * [$path $method] }]
+    if { $end eq "capture" } {
+      lappend arrivals [expr { 1e12 * [$path target_clk_delay] }]
+    } else {
+      lappend arrivals [launch_arrival $path]
+    }
   }
   if { [llength $arrivals] == 0 } {
     puts [format "  %-28s  none" $name]
@@ -104,6 +113,6 @@ set core_inputs [get_ports {dec_* cmt_* wb_* sf_cmd_valid sf_cmd_fill sf_cmd_win
                             sf_rdata[*] sf_rdata_poison}]
 set core_outputs [get_ports {dec_ready opd_* sf_cmd_ready sf_wdata_valid sf_wdata[*] sf_rdata_ready sf_done}]
 arrival_spread "capturing clk inputs" [find_timing_paths -path_delay max -from $core_inputs -group_path_count 5000 \
-  -endpoint_path_count 1 -unique_paths_to_endpoint] target_clk_delay
+  -endpoint_path_count 1 -unique_paths_to_endpoint] capture
 arrival_spread "launching clk outputs" [find_timing_paths -path_delay max -to $core_outputs -group_path_count 5000 \
-  -endpoint_path_count 1] source_clk_latency
+  -endpoint_path_count 1] launch

@@ -1,7 +1,8 @@
 # Floorplan and scan check
 
 # Reads the floorplan DEF, the placed DEF and the layout settings (RWF_FLOORPLAN_DEF,
-# RWF_PLACED_DEF, RWF_CONFIG, RWF_LEFS) and fails on the first run with any rule broken.
+# RWF_PLACED_DEF, RWF_CONFIG, RWF_LEFS) and fails on the first run with any rule broken. RWF_CONFIG
+# may list several settings files, and a later one overrides an earlier one.
 
 set failures {}
 proc fail { text } {
@@ -15,13 +16,15 @@ proc need { condition text } {
 
 # Read the settings
 set settings [dict create]
-set stream [open $::env(RWF_CONFIG)]
-foreach line [split [read $stream] \n] {
-  if { [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
+foreach config $::env(RWF_CONFIG) {
+  set stream [open $config]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
+      dict set settings $name $value
+    }
   }
+  close $stream
 }
-close $stream
 proc setting { name } {
   if { ![dict exists $::settings $name] } {
     fail "setting $name is missing"
