@@ -64,7 +64,7 @@ proc chain_elements { index } {
     } elseif { [string match DLL* $master] } {
       set elements [linsert $elements 0 $inst]
       set net [[$inst findITerm D] getNet]
-    } elseif { [regexp {^(BUF|INV)} $master] } {
+    } elseif { [regexp {^(BUF|INV|CKINV)} $master] } {
       lappend ::chain_buffers $inst
       set net [[$inst findITerm A] getNet]
     } else {
