@@ -68,10 +68,11 @@ final: route
 	@$(STAGE) final $(BUILD)/final.stamp "$(BUILD)/routed.odb $(BUILD)/routed.sdc $(FINAL_SCRIPTS) $(RECIPES)" \
 	  "$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds" $(MAKE) --no-print-directory run-final $(PERIOD_SETTING)
 
-# Both steppings to GDS, the full sign-off of each and every own check, each run even when another fails
+# Both steppings and the 1 GHz grade to GDS, the full sign-off of each and every own check, each run
+# even when another fails
 # Each sign-off runs beside its stepping's own checks, with its output in the build folder.
 SIGNOFF_FLAGS ?=
-signoff: final macro-views b0-final b0-synth
+signoff: final macro-views b0-final b0-synth g1-final
 	@status=0; \
 	run() { echo "signoff: $$1 started at $$(date +%T)"; } ; \
 	run "A0 sign-off and own checks"; \
@@ -91,6 +92,16 @@ signoff: final macro-views b0-final b0-synth
 	$(MAKE) --no-print-directory views views-check || status=1; \
 	$(MAKE) --no-print-directory b0-views || status=1; \
 	$(MAKE) --no-print-directory views-check BUILD=$(B0_BUILD) || status=1; \
+	run "1 GHz grade sign-off and own checks"; \
+	$(MAKE) --no-print-directory macro-views BUILD=$(G1_BUILD) || status=1; \
+	signoff run signoff/rwf_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(G1_BUILD)/signoff.log 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory g1-checks || status=1; \
+	wait $$job || status=1; tail -n 3 $(G1_BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory g1-paths || status=1; \
+	run "the grade's equivalence and views, and A0 and B0 against their release"; \
+	$(MAKE) --no-print-directory g1-equivalence || status=1; \
+	$(MAKE) --no-print-directory g1-views-check || status=1; \
+	$(MAKE) --no-print-directory release-layouts || status=1; \
 	echo "signoff: finished at $$(date +%T), $$([ $$status = 0 ] && echo every step passed || echo a step FAILED)"; \
 	exit $$status
 
@@ -610,3 +621,16 @@ g1-views: g1-final
 
 g1-views-check: g1-views
 	@$(MAKE) --no-print-directory views-check $(G1_SETTINGS)
+
+# A0 and B0 as released
+# A build of either stepping must give release 1.0.1's final DEF byte for byte.
+RELEASE_CHECKSUMS ?= runs/release-1.0.1.sha256
+.PHONY: release-layouts release-layouts-bad
+release-layouts:
+	@echo "release-layouts: A0's and B0's final DEF against $(RELEASE_CHECKSUMS)"
+	sha256sum --check --strict $(RELEASE_CHECKSUMS)
+
+release-layouts-bad:
+	@echo "release-layouts on a DEF whose listed checksum differs by one digit: the check must fail"
+	@if $(MAKE) --no-print-directory release-layouts RELEASE_CHECKSUMS=tests/cases/release_layouts_bad/release.sha256; \
+	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi

@@ -45,6 +45,13 @@ signoff run signoff/rwf_b0.toml --only "$function_checks" -j 4 --out build/signo
     >build/ci/function_b0.log 2>&1 &
 function_b0_job=$!
 
+# Start the 1 GHz grade's lock, design and bench checks on its patched sources
+step g1_sources make g1-sources
+echo "ci: grade function (lock,design,bench) started at $(date +%T)"
+signoff run signoff/rwf_1ghz.toml --only lock,design,bench -j 2 --out build/signoff/ci-function-g1 \
+    >build/ci/function_g1.log 2>&1 &
+function_g1_job=$!
+
 # Run the flow through global placement and hold it to the floorplan
 step flow make ci-flow
 step equivalence make equivalence
@@ -54,6 +61,12 @@ step floorplan_bad_input make check-floorplan-bad
 step views_bad_input make views-check-bad
 step b0_patch_bad_input make b0-sources-bad
 step mutant_22 make mutant-22-bench
+step release_layouts_bad_input make release-layouts-bad
+
+# Run the grade's flow through global placement, in A0's core and with A0's pins
+step g1_flow make g1-ci-flow
+step g1_early make g1-early
+step g1_floorplan make g1-check-floorplan
 
 # Collect the function checks
 wait "$function_job"
@@ -62,6 +75,9 @@ tail -n 5 build/ci/function.log
 wait "$function_b0_job"
 count function_b0 $?
 tail -n 5 build/ci/function_b0.log
+wait "$function_g1_job"
+count function_g1 $?
+tail -n 5 build/ci/function_g1.log
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
