@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/jobs.mk
 include scripts/checks.mk
+include grade/proof/proof.mk
 
 STAGE := scripts/stage.sh
 # A clk period other than the steppings' enters each stage's key
@@ -99,6 +100,7 @@ signoff: final macro-views b0-final b0-synth g1-final
 	wait $$job || status=1; tail -n 3 $(G1_BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory g1-paths || status=1; \
 	run "the grade's equivalence and views, and A0 and B0 against their release"; \
+	$(MAKE) --no-print-directory g1-proof || status=1; \
 	$(MAKE) --no-print-directory g1-equivalence || status=1; \
 	$(MAKE) --no-print-directory g1-views-check || status=1; \
 	$(MAKE) --no-print-directory release-layouts || status=1; \
@@ -344,6 +346,13 @@ groups:
 	    || { tail -n 20 $(BUILD)/reports/groups_$$stage.log; exit 1; }; \
 	  sed -n '/^Groups:/,$$p' $(BUILD)/reports/groups_$$stage.log; \
 	done | tee $(BUILD)/reports/groups.txt
+
+# Clock buffers above and below the clock gates of a layout
+TREE_DB ?= $(BUILD)/final.odb
+.PHONY: tree-count
+tree-count:
+	@RWF_IN=$(TREE_DB) $(call run_layout,flow/report_tree.tcl) 2>&1 | grep "^Clock tree" \
+	  || { echo "tree-count: no count for $(TREE_DB)"; exit 1; }
 
 # Hand-off views of the final layout
 # The timing models are written from the function constraints without the inputs' driving cell,
@@ -606,7 +615,7 @@ g1-check-floorplan: g1-global-place
 	@$(MAKE) --no-print-directory check-floorplan $(G1_SETTINGS)
 
 # Own checks, worst paths, equivalence and hand-off views of the grade's final layout
-.PHONY: g1-checks g1-paths g1-equivalence g1-views g1-views-check
+.PHONY: g1-checks g1-paths g1-equivalence g1-views g1-views-check g1-tree-count
 g1-checks: g1-final
 	@$(MAKE) --no-print-directory checks $(G1_SETTINGS)
 
@@ -634,3 +643,6 @@ release-layouts-bad:
 	@echo "release-layouts on a DEF whose listed checksum differs by one digit: the check must fail"
 	@if $(MAKE) --no-print-directory release-layouts RELEASE_CHECKSUMS=tests/cases/release_layouts_bad/release.sha256; \
 	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
+
+g1-tree-count: g1-final
+	@$(MAKE) --no-print-directory tree-count $(G1_SETTINGS)

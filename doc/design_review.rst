@@ -194,3 +194,99 @@ reset (``test=reset_clk``, a sweep of four-cycle resets over the pclk phase).
        b0-paths``: 217.7 ps on the capture path, the loop unchanged); B0's
        ``test=cross_window``; sign-off's ``equiv`` and ``rtl`` on
        ``rwf_b0``
+
+1 GHz grade
+-----------
+
+The grade's plan was reviewed against its budgets in the same way, and each
+RTL change of the grade was reviewed again by a reviewer who was given only
+the requirements, the grade's plan and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-G1
+     - The plan charged the operand outputs with the tree's 406 to 420 ps of
+       insertion delay and took the inputs as the safe side. Port budgets
+       count from the mean clock arrival, so insertion delay drops out. On
+       A0's layout at 1.000 ns the outputs keep +108 to +317 ps, while
+       ``sf_wdata_ready`` misses the spill read address by 101 ps, ``wb_tag``
+       misses the operand registers by 87 ps, ``wb_valid`` by 57 ps and
+       ``dec_valid`` by 12 ps. Clocking the operand registers early would
+       have made the ``wb_tag`` path worse.
+     - high
+     - The budgets are restated from the mean arrival with the share of
+       each interface (:doc:`plan`, section 1 GHz grade). The two cones set
+       by the RTL are changed first, in the RTL, as patches in ``grade/``
+       with rows of their own below, keeping 8 cycles per transfer and no
+       new operand stage.
+     - ``runs/g1-trial-1.rst`` (placed, post-tree and routed worst paths by
+       interface); the twelve bench runs on the grade's RTL; sign-off's
+       ``slack`` and ``sdc`` checks on ``rwf_1ghz``
+   * - DR-G2
+     - The plan put the tree's insertion delay first. Its early-to-late
+       spread at the reference register is 60 ps at SS, less than either
+       deficit, and the ungated tree is half of idle power: 207 buffers
+       above the gates instead of 138 took idle power from 14.6 % to
+       16.2 %. B0 stands at 14.7 %, the ratio does not fall with frequency,
+       and an SLVT INVx1 leaks about ten times its LVT twin at TT, so about
+       35 uW of added leakage is all that idle power allows.
+     - high
+     - The top of the tree is not a lever, and the grade keeps no more
+       buffers above the gates than A0. The idle budget starts from 14.7 %,
+       caps the SLVT swaps far below the 32 % share, and is measured after
+       every Vt step.
+     - ``make g1-checks`` (idle power and SLVT share) after each Vt step and
+       at sign-off; ``make g1-tree-count`` (buffers above the gates)
+   * - DR-G3
+     - The grade's limits changed only the clk period. The SDC bounds the
+       crossings and reset inputs by ``set_max_delay 1111`` as one clk
+       period, so a grade SDC that changed only the clock would pass with
+       its bounds 11 % past their own reason. The die area had only a
+       ceiling, so a smaller outline than A0's would also pass.
+     - medium
+     - The grade's locked limits set ``max_delay_ns = 1.000`` and give
+       ``die_area_um2`` a floor of 22,750 um2 beside its ceiling of
+       22,754 um2. The SDC takes its bounds from the clk period.
+     - sign-off's ``sdc`` check and goals on ``rwf_1ghz``; its ``frozen``
+       check of A0's outline and pins
+   * - DR-G4
+     - ``grade/01-spill-read-select.patch``. Cases worked against B0's
+       spill engine: beats refused at the first, a middle and the last
+       beat, ``sf_wdata_ready`` toggling every cycle, back-to-back spill and
+       fill commands, a clk reset in mid-spill and the first cycle after
+       it, a stale registered ready at the start of a command, and the store
+       address while the read enable is low (the lane-0 copies share it).
+       No functional fault was shown. ``grade/README.rst`` listed the
+       beat register, ``sf_wdata_valid`` and the beat counters as the only
+       loads of the port, leaving out the state register and ``sf_done``
+       (as in B0) and the new flop that holds the registered ready.
+     - low
+     - The README lists every load of the port.
+     - ``make g1-proof`` (every output of the module equal to B0's in every
+       cycle, k-induction of 30 cycles); ``make g1-proof-bad``; the twelve
+       bench runs on the grade's RTL; the review also ran both top modules
+       in lockstep under the bench (13 tests, seeds 1 to 10) with no output
+       differing
+   * - DR-G5
+     - ``grade/02-writeback-bypass.patch``. Cases worked against B0's
+       operand network: both pipes delivering the same tag, a writeback in
+       the cycle in which the source becomes ready, flushes and resets while
+       a lane waits, unknown values from an unwritten macro, and the two
+       conditions that the change relies on (a waiting lane has every held
+       source deselected, and a lane not ready after C3 holds zero in
+       ``data3``), including their state after reset. No fault was shown,
+       and both conditions hold in every cycle from the first load of stage
+       2, which happens during reset.
+     - none
+     - None needed.
+     - ``make g1-proof`` (every output equal to B0's in every cycle, both
+       conditions proved inductive, ``test_enable`` low); the twelve bench
+       runs on the grade's RTL; the review's lockstep runs as for DR-G4.
+       Not covered: scan mode and a start without reset.

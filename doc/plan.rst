@@ -446,3 +446,61 @@ the A0 netlist: the ports ``dec_op_valid``, ``dec_save``, ``dec_restore``,
 ``sf_rdata_valid`` and ``sf_rdata_poison``, the flops ``u_rename.head[0]``,
 ``u_spill_fill.sf_rdata_ready`` and ``u_apb.fill_error``, and the kept net
 ``u_apb.fill_error_clear``.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is B0's function laid out afresh and closed at 1.000 ns on
+``clk`` at SS, as a drop-in for the same slot of the core. Its RTL is B0's
+with two changes that shorten input cones (``grade/README.rst``), and it
+keeps A0's die (171.288 x 132.840 um), core, pin places, pin order and M9
+supply pins. Every other target of this page stands unchanged, the port
+budgets included, since they come from wires across the core and from the
+neighbours' own logic. The crossings and reset inputs are bounded by one
+period of the grade (1,000 ps), and the scan ports by 40 % of it (400 ps).
+``signoff/rwf_1ghz.toml`` holds the grade to its own limits and to A0's
+outline and pins.
+
+Budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so the
+tree's insertion delay drops out of them. What is left of the cycle after
+the external delay and 30 ps of setup uncertainty is the block's share, and
+the skew of a port register against the mean arrival, OCV and the register's
+setup come out of it. The table derives each share and gives the trial of
+B0's function at 1.000 ns before any fix (``runs/g1-trial-1.rst``), routed
+and extracted at SS.
+
+=====================  ========  ===========  ===========  ===========
+Interface              External  Left for     Trial path   Trial slack
+                       delay     the block    (routed)     (routed)
+=====================  ========  ===========  ===========  ===========
+``dec_*`` inputs       500 ps    470 ps       445.2 ps     +24.8 ps
+``cmt_*`` inputs       610 ps    360 ps       358.3 ps     +1.7 ps
+``wb_*`` inputs        400 ps    570 ps       558.3 ps     +11.7 ps
+``sf_*`` inputs        390 ps    580 ps       577.5 ps     +2.5 ps
+``dec_ready``          500 ps    470 ps       321.5 ps     +148.5 ps
+``opd_*`` outputs      445 ps    525 ps       384.7 ps     +140.3 ps
+``sf_*`` outputs       390 ps    580 ps       428.4 ps     +151.6 ps
+=====================  ========  ===========  ===========  ===========
+
+The inputs take almost all of their share and the outputs about three
+quarters, so the grade's margin lies in the input cones. At placement the
+trial's ``sf_wdata_ready`` reached the spill read address through 16 levels
+and ``wb_tag`` reached the operand registers through the 14-level writeback
+bypass compare. Both cones are set by the RTL, and the grade's two changes
+remove them, so that the Vt and sizing steps that follow start from logic
+that fits the cycle.
+
+Idle power and Vt
+~~~~~~~~~~~~~~~~~
+
+B0 stands at 14.7 % of full load in idle, against the limit of 15 %, and
+the ratio does not fall with frequency. About 35 uW of added leakage at TT
+is all that the idle budget leaves, and an SLVT cell leaks about ten times
+its LVT twin, so the SLVT share of the grade stays far below its limit of
+32 % of cells. The idle figure and the SLVT share are measured after every
+Vt step. The top of the clock tree is no lever either: its early-to-late
+spread at the reference register is 60 ps at SS, and buffers above the clock
+gates are half of idle power, so the grade has no more of them than A0.

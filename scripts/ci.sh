@@ -67,6 +67,7 @@ step release_layouts_bad_input make release-layouts-bad
 step g1_flow make g1-ci-flow
 step g1_early make g1-early
 step g1_floorplan make g1-check-floorplan
+step g1_proof_bad_input make g1-proof-bad
 
 # Collect the function checks
 wait "$function_job"
