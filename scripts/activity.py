@@ -177,10 +177,13 @@ def escape(name):
 
 
 # Write the activity of every instance pin, since the SAIF reader annotates pins and not nets
-def write_saif(path, scope, duration, stats, netlist, outputs):
+def write_saif(path, scope, duration, stats, netlist, outputs, scale=1.0):
     def entry(values):
-        low, high, unknown, toggles = values[:4]
+        low, high, unknown = (round(value * scale) for value in values[:3])
+        toggles = values[3]
         return f"(T0 {low}) (T1 {high}) (TX {unknown}) (TC {toggles})"
+
+    duration = round(duration * scale)
 
     still = f"(T0 {duration}) (T1 0) (TX 0) (TC 0)"
     scopes = scope.split("/")
@@ -233,7 +236,12 @@ def saif(args):
 
     models = sorted(Path(args.cells).glob("*.v")) + [Path(model) for model in args.models]
     netlist = Netlist(args.netlist, "rwf")
-    pins, missing = write_saif(args.out, args.scope, end - start, stats, netlist, cell_outputs(models))
+    # Keep the toggles of each clk cycle at a design period other than the bench's
+    scale = args.design_period_ps / args.period_ps if args.design_period_ps else 1.0
+    if scale != 1.0:
+        say(f"times scaled by {scale:.4f}, from the bench's clk period of {args.period_ps:g} ps to "
+            f"the design's {args.design_period_ps:g} ps")
+    pins, missing = write_saif(args.out, args.scope, end - start, stats, netlist, cell_outputs(models), scale)
     say(f"{pins} pins written to {args.out}")
     if missing:
         raise ActivityError(f"{len(missing)} pins are on nets the VCD lacks, {missing[0]} first")
@@ -256,7 +264,9 @@ def main():
     window.add_argument("--models", nargs="*", default=[], help="macro models")
     window.add_argument("--scope", default="rwf_tb/dut")
     window.add_argument("--window", required=True, help="high:SIGNAL or low:SIGNAL, the longest such stretch")
-    window.add_argument("--period-ps", type=float, default=1111.0)
+    window.add_argument("--period-ps", type=float, default=1111.0, help="the bench's clk period")
+    window.add_argument("--design-period-ps", type=float, default=None,
+                        help="the clk period at which the design is judged, if not the bench's")
     window.add_argument("--min-cycles", type=int, default=500)
     window.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -120,16 +120,20 @@ idle-power: check-layout check-cells
 	  POWER_DEF=$(LAYOUT)/layout.def POWER_SPEF=$(if $(LAYOUT_SPEF),$(LAYOUT)/layout.spef)
 
 # Window each run: full load while the decoder offers groups, idle between the APB accesses of the parked run
+# The power tool clocks the clock pins at the SDC's period and every other pin at the bench's toggle
+# rate. The bench runs clk at 1,111 ps, so a design judged at another period has its bench activity
+# scaled to that period, which keeps the toggles of each cycle.
+ACTIVITY_PERIOD = $(if $(RWF_CLK_PERIOD),--design-period-ps $(RWF_CLK_PERIOD))
 POWER_REPORT = RWF_LIBS="$(TYPICAL_LIBS)" RWF_LEFS="$(LEFS)" RWF_DEF=$(POWER_DEF) RWF_SPEF="$(POWER_SPEF)" \
   RWF_SDC=$(POWER_SDC) RWF_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl RWF_EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   RWF_SCOPE=rwf_tb/dut timeout 3600 openroad -no_init -no_splash -threads 2 -exit scripts/power.tcl
 idle-power-report:
 	python3 scripts/activity.py saif --vcd $(POWER_DIR)/workload.vcd --bench-log $(POWER_DIR)/workload.log \
 	  --netlist $(POWER_NETLIST) --cells $(CELL_MODELS) --models $(MACRO_MODELS) --window high:dec_valid \
-	  --out $(POWER_DIR)/workload.saif
+	  $(ACTIVITY_PERIOD) --out $(POWER_DIR)/workload.saif
 	python3 scripts/activity.py saif --vcd $(POWER_DIR)/parked.vcd --bench-log $(POWER_DIR)/parked.log \
 	  --netlist $(POWER_NETLIST) --cells $(CELL_MODELS) --models $(MACRO_MODELS) --window low:apb_psel \
-	  --out $(POWER_DIR)/parked.saif
+	  $(ACTIVITY_PERIOD) --out $(POWER_DIR)/parked.saif
 	@echo "idle-power: power of both windows, side by side, at 2 threads each"
 	@RWF_SAIF=$(POWER_DIR)/workload.saif $(POWER_REPORT) > $(POWER_DIR)/workload_power.txt 2>&1 & full=$$!; \
 	RWF_SAIF=$(POWER_DIR)/parked.saif $(POWER_REPORT) > $(POWER_DIR)/parked_power.txt 2>&1 & idle=$$!; \
