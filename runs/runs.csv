@@ -25,3 +25,6 @@ b0-equivalence-1,"c949327 (the RTL, flow and changes of 929300d), eco/01 and eco
 mutant-22,"cd283f0 (A0's RTL), mutant 22 of sign-off's mutants check",proof from reset (difference on inputs the interface forbids) and test=checkpoints (kills the mutant on A0 and B0),not judged,not judged,not judged,not judged,not judged,not judged,42510,not judged,not judged,mutant-22.rst
 release-1.0.1-a0,"c2d499d, RB_DEPTH 24 (RTL freeze), checkout with an empty build",GDS and full sign-off (SIGNOFF PASS; --release PASS; lock and record judged) with every own check,0 (worst +12.7 sign-off),0,+13.8 (FF sign-off),GRT 2 tracks,0 router; 0 drc,21459,42510,49869,0.4,release-1.0.1.rst
 release-1.0.1-b0,"c2d499d, eco/01 and eco/02, checkout with an empty build",B0 ECO and full sign-off (SIGNOFF PASS; --release PASS; frozen 0 changes) with every own check and make b0-equivalence,0 (worst +13.1 sign-off),0,+13.8 (FF sign-off),0 (metal-only),0 router; 0 drc,21459,42078,49869 (A0's cells),0.4,release-1.0.1.rst
+g1-trial-1,"3d45484, B0's RTL (eco/01, eco/02) without the grade's changes",routed at 1.000 ns (placed and post-tree groups recorded),0 (worst +1.7 routed; +9.0 after the tree),0,+14.9 (FF routed),GRT 7 tracks,0 router,21459,43573,50759,3.1,g1-trial-1.rst
+g1-route-1a,"3d45484, the grade's RTL (grade/01, grade/02)",tree stage stopped (FLW-0952: a clock inverter on scan chain 10),0 (worst +49.2 placed),0,+26.5 (ideal clocks),not routed,not routed,21459,43018,50678,3.0,g1-route-1.rst
+g1-route-1,"4db9a90, the grade's RTL (grade/01, grade/02)",final and sign-off (every check but record; idle power 14.3 % at 1.000 ns),0 (worst +4.9 sign-off),0,+14.5 (FF sign-off),GRT 14 tracks,0 router; 0 drc,21459,43018,54890,0.90,g1-route-1.rst
