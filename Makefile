@@ -396,13 +396,12 @@ write-views:
 
 # Read-back of the hand-off views
 # The model is timed in a wrapper and the netlist flat with its SPEF, at each corner and from the same
-# ports. Model and flat setup slack must agree within VIEW_TOLERANCE (ps).
-# The model cannot credit the clock path that an output's launching register shares with the reference
-# register (9.6 ps at SS on dec_ready), so its outputs read up to 13.3 ps tighter than flat timing.
-# Hold slack is compared at FF, where hold is tightest, and must agree within VIEW_HOLD_TOLERANCE (ps).
-# There the shared clock path is worth 4.8 ps on every output, the one difference that the model cannot
-# represent, and both steppings read within 2.9 ps, so the tolerance is that credit rounded up. A model
-# looser than flat by more would hide a hold miss at the core's level.
+# ports. Flat timing credits the clock path that a port's register shares with the reference register,
+# which a model cannot represent (9.6 ps at SS on A0's dec_ready, 42 ps on the grade's sf_wdata_valid),
+# so each port's model slack is compared with its flat slack less that credit, which the flat report
+# gives. Setup must then agree within VIEW_TOLERANCE (ps) at every corner. Hold slack is compared at
+# FF, where hold is tightest, and must agree within VIEW_HOLD_TOLERANCE (ps), since a model looser than
+# flat by more would hide a hold miss at the core's level.
 READBACK := $(BUILD)/readback
 VIEW_CORNERS := slow typical fast
 VIEW_INPUTS := dec_valid dec_src_name[0] cmt_release wb_valid[0] sf_rdata_valid
@@ -457,7 +456,8 @@ views-check: macro-views
 	cat $$report; exit $$status
 
 # The bad fast model keeps the setup figures of A0's good one and takes its hold figures from a fast
-# view written with the SS libraries loaded as well, so only hold can fail it.
+# view written with the SS libraries loaded as well, so only hold can fail it. The flat reports of
+# views_bad predate the credit lines and give every credit as 0.
 views-check-bad:
 	@echo "views-check on tests/cases/views_bad and on a source SDC: each part must fail"
 	@if $(VIEW_CHECK) standalone --source $(MODE_SDCS) --written constraints/rwf_func.sdc; \

@@ -78,29 +78,37 @@ The core must keep the rules listed under *Rules for the core* in
 Steppings
 ---------
 
-Two steppings of the block are delivered. A0 is the taped-out layout, and B0
-is made from it by two metal-only changes, so both have the same outline,
-pins, cells, clock tree and device layers. You can swap one for the other
-without touching the core's floorplan or grid.
+Two steppings of the block are delivered, and a faster grade. A0 is the
+taped-out layout, and B0 is made from it by two metal-only changes, so both
+have the same outline, pins, cells, clock tree and device layers. The 1 GHz
+grade has B0's function, laid out afresh and closed at 1.000 ns on ``clk``,
+in A0's outline with A0's pins in the same places and order and the same M9
+supply pins. You can swap any of the three for another without touching the
+core's floorplan or grid.
 
-====================================  ============================  ============================
-Item                                  A0                            B0
-====================================  ============================  ============================
-``sf_rdata_poison``                   not read                      read on every taken fill
-                                                                    beat
-``STATUS`` bit 1 (``FILL_ERROR``)     reads 0                       set by a poisoned beat,
-                                                                    write one to clear
-group whose slot 1 reads the          split, slot 1 renames one     renamed at once, no split
+====================================  ==========================  ==========================  ==========================
+Item                                  A0                          B0                          1 GHz grade
+====================================  ==========================  ==========================  ==========================
+``clk`` period                        1.111 ns                    1.111 ns                    1.000 ns
+``sf_rdata_poison``                   not read                    read on every taken fill    as B0
+                                                                  beat
+``STATUS`` bit 1 (``FILL_ERROR``)     reads 0                     set by a poisoned beat,     as B0
+                                                                  write one to clear
+group whose slot 1 reads the          split, slot 1 renames one   renamed at once, no split   as B0
 destination of a SAVE or              cycle later, ``dec_ready``
 RESTORE in slot 0                     low for one cycle
-views                                 ``build/rwf/handoff``         ``build/b0/handoff``
-====================================  ============================  ============================
+views                                 ``build/rwf/handoff``       ``build/b0/handoff``        ``build/g1/handoff``
+====================================  ==========================  ==========================  ==========================
 
-Every other port and register behaves the same in both, as
-:doc:`interface` states. The port budgets above hold for both. In B0's timing
-models ``sf_rdata_poison`` gains a setup arc to ``clk``, and in its spare-cell
-map the spares that the changes took are marked. The LEF, the port order and
-the SDCs are the same for both steppings.
+Every other port and register behaves the same in all three, as
+:doc:`interface` states. The port budgets above hold for all three in
+absolute time. In B0's and the grade's timing models ``sf_rdata_poison`` gains
+a setup arc to ``clk``, and in B0's spare-cell map the spares that the changes
+took are marked. The LEF outline, the pins and the port order are the same for
+all three. The grade's SDCs differ only in the ``clk`` period, the 40 % scan
+port delays (400 ps) and the bounds of the crossings and reset inputs
+(1,000 ps). ``make g1-views`` writes the grade's views and ``make
+g1-views-check`` reads them back.
 
 Views
 -----

@@ -262,9 +262,9 @@ def spares(args):
 
 def slacks(log, prefix):
     """Setup and hold slack by port, and the flat report's annotation counts."""
-    found, extra = {"slack": {}, "hold": {}}, {}
+    found, extra = {"slack": {}, "hold": {}, "setup_credit": {}, "hold_credit": {}}, {}
     for line in Path(log).read_text().splitlines():
-        match = re.match(rf"{prefix}: (slack|hold) (\S+) (\S+)$", line)
+        match = re.match(rf"{prefix}: (slack|hold|setup_credit|hold_credit) (\S+) (\S+)$", line)
         if match:
             found[match.group(1)][match.group(2)] = match.group(3)
         match = re.match(rf"{prefix}: (unannotated|partial) (\S+)$", line)
@@ -281,14 +281,18 @@ def number(text):
     return value if math.isfinite(value) else None
 
 
-def compare(corner, kind, port, model, flat, tolerance):
+def compare(corner, kind, port, model, flat, credits, tolerance):
     """Cells of one comparison, and 1 if it fails."""
+    # Flat timing credits the clock path that the port's register shares with the reference
+    # register, and a model cannot, so the model is compared with flat slack less that credit.
     a, b = number(model.get(port, "missing")), number(flat.get(port, "missing"))
-    difference = a - b if a is not None and b is not None else None
-    cells = (model.get(port, "missing"), flat.get(port, "missing"),
+    credit = number(credits.get(port, "missing"))
+    difference = a - (b - credit) if a is not None and b is not None and credit is not None else None
+    cells = (model.get(port, "missing"), flat.get(port, "missing"), credits.get(port, "missing"),
              f"{difference:+.1f}" if difference is not None else "none")
     if difference is None:
-        return cells, fail(f"{corner}: {port} has no {kind} slack in the model or the flat report")
+        return cells, fail(f"{corner}: {port} has no {kind} slack in the model, or no slack or credit in "
+                           f"the flat report")
     if abs(difference) > tolerance:
         return cells, fail(f"{corner}: {port} {kind} model and flat differ by {difference:+.1f} ps")
     return cells, 0
@@ -313,17 +317,19 @@ def judge(args):
         if hold:
             print(f"\n{corner}: setup and hold slack by port (ps), tolerance {args.tolerance:g} ps setup,"
                   f" {args.hold_tolerance:g} ps hold\n")
-            rows = [("", "Setup", "", "", "Hold", "", ""),
-                    ("Port", "Model", "Flat", "Difference", "Model", "Flat", "Difference")]
+            rows = [("", "Setup", "", "", "", "Hold", "", "", ""),
+                    ("Port", "Model", "Flat", "Credit", "Difference", "Model", "Flat", "Credit", "Difference")]
         else:
             print(f"\n{corner}: setup slack by port (ps), tolerance {args.tolerance:g} ps\n")
-            rows = [("Port", "Model", "Flat", "Difference")]
+            rows = [("Port", "Model", "Flat", "Credit", "Difference")]
         for port in ports:
-            cells, failed = compare(corner, "setup", port, model["slack"], flat["slack"], args.tolerance)
+            cells, failed = compare(corner, "setup", port, model["slack"], flat["slack"], flat["setup_credit"],
+                                    args.tolerance)
             status |= failed
             row = (port,) + cells
             if hold:
-                cells, failed = compare(corner, "hold", port, model["hold"], flat["hold"], args.hold_tolerance)
+                cells, failed = compare(corner, "hold", port, model["hold"], flat["hold"], flat["hold_credit"],
+                                        args.hold_tolerance)
                 status |= failed
                 row += cells
             rows.append(row)

@@ -48,11 +48,14 @@ foreach line [split [read $sdc] "\n"] {
 close $sdc
 
 # Report the worst setup slack of each port
+# The timer gives the credit for the clock path that the port's register shares with the reference
+# register with a sign by check, and it always adds to slack.
 foreach {side ports} [list from $::env(RWF_INPUTS) to $::env(RWF_OUTPUTS)] {
   foreach port $ports {
     set ends [find_timing_paths -$side [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1]
     if { [llength $ends] } {
       puts [format "flat: slack %s %.2f" $port [expr { 1e12 * [[lindex $ends 0] slack] }]]
+      puts [format "flat: setup_credit %s %.2f" $port [expr { 1e12 * abs([[lindex $ends 0] check_crpr]) }]]
     } else {
       puts "flat: slack $port none"
     }
@@ -68,6 +71,7 @@ if { $::env(RWF_HOLD) } {
       set ends [find_timing_paths -$side [get_ports $port] -path_delay min -group_path_count 1 -endpoint_path_count 1]
       if { [llength $ends] } {
         puts [format "flat: hold %s %.2f" $port [expr { 1e12 * [[lindex $ends 0] slack] }]]
+        puts [format "flat: hold_credit %s %.2f" $port [expr { 1e12 * abs([[lindex $ends 0] check_crpr]) }]]
       } else {
         puts "flat: hold $port none"
       }
