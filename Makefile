@@ -397,7 +397,7 @@ write-views:
 # Read-back of the hand-off views
 # The model is timed in a wrapper and the netlist flat with its SPEF, at each corner and from the same
 # ports. Flat timing credits the clock path that a port's register shares with the reference register,
-# which a model cannot represent (9.6 ps at SS on A0's dec_ready, 42 ps on the grade's sf_wdata_valid),
+# which a model cannot represent (10.0 ps at SS on A0's outputs, 42.2 ps on the grade's spill outputs),
 # so each port's model slack is compared with its flat slack less that credit, which the flat report
 # gives. Setup must then agree within VIEW_TOLERANCE (ps) at every corner. Hold slack is compared at
 # FF, where hold is tightest, and must agree within VIEW_HOLD_TOLERANCE (ps), since a model looser than

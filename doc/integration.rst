@@ -172,6 +172,16 @@ TT       239.5 to 281.0 ps   240.6 to 278.2 ps
 FF       182.3 to 213.3 ps   178.0 to 204.8 ps
 =======  ==================  ==================
 
+On the 1 GHz grade they are:
+
+=======  ==================  ==================
+Corner   clk, early to late  pclk, early to late
+=======  ==================  ==================
+SS       315.1 to 364.7 ps   311.9 to 361.9 ps
+TT       217.5 to 251.1 ps   215.5 to 248.8 ps
+FF       162.6 to 186.7 ps   159.5 to 183.2 ps
+=======  ==================  ==================
+
 Take the late arrival for input delays and the early one for output delays
 in setup, and the other way round in hold. The read-back applies this rule in
 both.
@@ -183,17 +193,20 @@ kit's register-file models, which have a typical view only, so every figure
 that passes through them is an estimate.
 
 The read-back times five inputs and five outputs at every corner, once with
-the model in a wrapper and once flat. Setup slack agrees within 2.7 ps on
-inputs. On outputs the model is 7.7 ps (FF) to 13.8 ps (SS) tighter than flat
-timing, because it cannot credit the clock path that the launching register
-shares with the reference register. The check allows 15 ps either way.
+the model in a wrapper and once flat. Flat timing credits the clock path that
+a port's register shares with the reference register, which the model cannot
+represent, so each port's model slack is compared with its flat slack less
+that credit. The credit is 10.0 ps at SS on A0's and B0's outputs and up to
+42.2 ps on the grade's spill outputs, whose registers share more of the tree
+with the reference register, so the models of the grade read up to 45 ps
+tighter than flat timing on those outputs. Less the credit, setup agrees within
+3.8 ps on every stepping and the grade, against an allowance of 15 ps either
+way.
 
-At FF the read-back compares hold slack as well. On both steppings the model
-reads at most 2.9 ps tighter and at most 1.1 ps looser than flat timing, so
-the FF model hides no hold miss at these ports. The missing credit (4.8 ps at
-FF) makes outputs tighter in hold too, and the model's clock-to-output, about
-2 ps later than flat, gives part of it back. The check allows 5 ps either way
-for hold. It also requires every clock-to-output arc to be faster at FF than at
+At FF the read-back compares hold slack as well, in the same way. On every
+stepping and the grade the model reads within 2.5 ps of flat timing less the
+credit, so the FF model hides no hold miss at these ports. The check allows
+5 ps either way for hold. It also requires every clock-to-output arc to be faster at FF than at
 TT and at TT than at SS, and the GDS to have the top cell ``rwf`` alone, the
 outline of the LEF (171.288 x 132.840 um) and no empty cell other than the
 store macro.

@@ -20,6 +20,28 @@ rwf,setup_slack_ns,0.012712
 rwf,synth_cells,42510
 rwf,timed_endpoints,58076
 rwf,wire_length_um,634735
+rwf_1ghz,bench_checkpoint_stall_cycles,0
+rwf_1ghz,bench_checkpoint_stall_cycles_release_1,0
+rwf_1ghz,bench_checkpoint_stall_cycles_release_2,0
+rwf_1ghz,bench_checkpoint_stall_cycles_release_3,0
+rwf_1ghz,bench_decode_stall_cycles,9
+rwf_1ghz,bench_operand_latency_max,4
+rwf_1ghz,bench_operand_latency_max_pressure,5
+rwf_1ghz,bench_ops_per_cycle,2
+rwf_1ghz,bench_split_groups,0
+rwf_1ghz,cell_area_um2,9659.86
+rwf_1ghz,core_area_um2,21458.7
+rwf_1ghz,die_area_um2,22753.9
+rwf_1ghz,excepted_endpoints,130
+rwf_1ghz,exceptions,10
+rwf_1ghz,hold_slack_ns,0.014503
+rwf_1ghz,max_delays_ns,1
+rwf_1ghz,period_ns,1
+rwf_1ghz,power_mw,20.4938
+rwf_1ghz,setup_slack_ns,0.004935
+rwf_1ghz,synth_cells,43018
+rwf_1ghz,timed_endpoints,58124
+rwf_1ghz,wire_length_um,653325
 rwf_b0,bench_checkpoint_stall_cycles,0
 rwf_b0,bench_checkpoint_stall_cycles_release_1,0
 rwf_b0,bench_checkpoint_stall_cycles_release_2,0
