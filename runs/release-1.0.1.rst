@@ -68,7 +68,9 @@ B0     ``b14ce4280d7ebfc5193f11ef41580ec5f6bceeb4e452e2cce9a59d385e5b2cdb``  PAS
                                                                              not compared
 =====  ====================================================================  ==========================
 
-A0's checksum is also the one that ``runs/a0-signoff-3.rst`` records for release 1.0.
+A0's checksum is also the one that ``runs/a0-signoff-3.rst`` records for release 1.0. Both
+checksums are kept in ``runs/release-1.0.1.sha256``, in the form that ``sha256sum --check`` reads,
+so that ``make release-layouts`` can hold later builds of A0 and B0 to this release.
 
 Figures
 -------
