@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/g1_status
 passed=0
 failed=0
 
@@ -54,6 +55,20 @@ function_g1_job=$!
 
 # Run the flow through global placement and hold it to the floorplan
 step flow make ci-flow
+
+# Run the grade's flow beside the rest, since it needs only A0's global placement
+# Each of its steps writes its status, which is counted at the end.
+echo "ci: grade flow (g1_flow, g1_early, g1_floorplan) started at $(date +%T)"
+(
+    for pair in g1_flow:g1-ci-flow g1_early:g1-early g1_floorplan:g1-check-floorplan; do
+        name=${pair%%:*}
+        make "${pair#*:}" >"build/ci/$name.log" 2>&1
+        status=$?
+        echo "$name $status" >>build/ci/g1_status
+        [ "$status" -eq 0 ] || break
+    done
+) &
+g1_job=$!
 step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
@@ -62,12 +77,14 @@ step views_bad_input make views-check-bad
 step b0_patch_bad_input make b0-sources-bad
 step mutant_22 make mutant-22-bench
 step release_layouts_bad_input make release-layouts-bad
-
-# Run the grade's flow through global placement, in A0's core and with A0's pins
-step g1_flow make g1-ci-flow
-step g1_early make g1-early
-step g1_floorplan make g1-check-floorplan
 step g1_proof_bad_input make g1-proof-bad
+
+# Collect the grade's flow steps
+wait "$g1_job"
+for name in g1_flow g1_early g1_floorplan; do
+    status=$(grep "^$name " build/ci/g1_status 2>/dev/null | cut -d' ' -f2)
+    count "$name" "${status:-1}"
+done
 
 # Collect the function checks
 wait "$function_job"
