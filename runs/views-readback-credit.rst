@@ -21,14 +21,14 @@ tolerances stay at 15 ps for setup and 5 ps for hold at FF. The comparison is st
 before in the direction that matters: a model that reads looser than flat now shows the credit
 on top of its difference. Commit d6ceda9.
 
-==========================  =====================  =====================  =====================
-Largest difference          A0                     B0                     grade
-==========================  =====================  =====================  =====================
-setup, before (SS)          13.8 ps                13.8 ps                45.4 ps (FAIL)
-setup, with the credit      3.8 ps                 3.8 ps                 3.3 ps
-hold at FF, before          2.9 ps                 2.9 ps                 39.0 ps (FAIL)
-hold at FF, with the credit 2.5 ps                 2.5 ps                 2.1 ps
-==========================  =====================  =====================  =====================
+============================  =====================  =====================  =====================
+Largest difference            A0                     B0                     grade
+============================  =====================  =====================  =====================
+setup, before (SS)            13.8 ps                13.8 ps                45.4 ps (FAIL)
+setup, with the credit        3.8 ps                 3.8 ps                 3.3 ps
+hold at FF, before            2.9 ps                 2.9 ps                 18.7 ps (FAIL)
+hold at FF, with the credit   2.5 ps                 2.5 ps                 2.1 ps
+============================  =====================  =====================  =====================
 
 The figures before are from ``runs/views-readback-a0.rst`` and ``runs/views-readback-hold.rst``
 for A0 and B0 and from the failing run for the grade. The figures with the credit come from
