@@ -97,3 +97,23 @@ activity to the design's period, which keeps the toggles of each cycle (8ceb672)
 A0 and B0 are judged as before, at the bench's period, where both clocks agree. Against B0's
 14.7 %, the grade gains from its smaller ungated tree (96 buffers above the gates against 138).
 No Vt step was taken, so the SLVT share and idle power were measured once.
+
+Run of record and release bars
+------------------------------
+
+With the idle-power check mended, ``signoff run signoff/rwf_1ghz.toml -j 8 --record`` at commit
+8ceb672 on the same layout gave::
+
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rwf_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the first run (setup +4.9 ps at SS, hold +14.5 ps at FF, IR drop
+1.61 % on VDD and 1.18 % on VSS, mutants 30 of 30 and 20 of 20, lines and branches 100 %).
+``signoff run signoff/rwf_1ghz.toml --release -j 8 --out build/signoff/rwf_1ghz-release`` at
+commit 3e9b794, with the recorded figures committed, then gave::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS rwf_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both runs read this session's build folder, which was not empty: they are not release 1.1's run
+of record. A CI run in a clean clone ran beside the release run (19 steps passed).

@@ -28,3 +28,4 @@ release-1.0.1-b0,"c2d499d, eco/01 and eco/02, checkout with an empty build",B0 E
 g1-trial-1,"3d45484, B0's RTL (eco/01, eco/02) without the grade's changes",routed at 1.000 ns (placed and post-tree groups recorded),0 (worst +1.7 routed; +9.0 after the tree),0,+14.9 (FF routed),GRT 7 tracks,0 router,21459,43573,50759,3.1,g1-trial-1.rst
 g1-route-1a,"3d45484, the grade's RTL (grade/01, grade/02)",tree stage stopped (FLW-0952: a clock inverter on scan chain 10),0 (worst +49.2 placed),0,+26.5 (ideal clocks),not routed,not routed,21459,43018,50678,3.0,g1-route-1.rst
 g1-route-1,"4db9a90, the grade's RTL (grade/01, grade/02)",final and sign-off (every check but record; idle power 14.3 % at 1.000 ns),0 (worst +4.9 sign-off),0,+14.5 (FF sign-off),GRT 14 tracks,0 router; 0 drc,21459,43018,54890,0.90,g1-route-1.rst
+g1-signoff-1,"8ceb672 and 3e9b794, the grade's RTL (grade/01, grade/02), layout of 4db9a90",sign-off with --record (SIGNOFF PASS; 29 checks) and --release (SIGNOFF PASS; 30 checks; record judged),0 (worst +4.9 sign-off),0,+14.5 (FF sign-off),GRT 14 tracks,0 router; 0 drc,21459,43018,54890,0.90,g1-route-1.rst
