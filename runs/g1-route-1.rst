@@ -115,5 +115,5 @@ commit 3e9b794, with the recorded figures committed, then gave::
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS rwf_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Both runs read this session's build folder, which was not empty: they are not release 1.1's run
+Both runs read a build folder that was not empty, so they are not release 1.1's run
 of record. A CI run in a clean clone ran beside the release run (19 steps passed).
