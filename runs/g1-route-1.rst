@@ -117,3 +117,15 @@ commit 3e9b794, with the recorded figures committed, then gave::
 
 Both runs read a build folder that was not empty, so they are not release 1.1's run
 of record. A CI run in a clean clone ran beside the release run (19 steps passed).
+
+Periods of the three configurations
+-----------------------------------
+
+``rwf.toml`` and ``rwf_b0.toml`` include ``rwf.limits.toml`` and the common rules, and
+``rwf_1ghz.toml`` includes ``rwf_1ghz.limits.toml`` and the common rules. ``signoff run --only
+slack`` on A0's and B0's release layouts at commit 3e9b794 (each with its own ``--out``) read::
+
+    rwf:      figures: period_ns=1.111 setup_slack_ns=0.012712 hold_slack_ns=0.013771
+    rwf_b0:   figures: period_ns=1.111 setup_slack_ns=0.013089 hold_slack_ns=0.013772
+
+which are release 1.0.1's figures, and the grade's runs above read ``period_ns`` 1.0.
