@@ -107,3 +107,9 @@ max = 22754
 [[goal]]
 figure = "bench_split_groups"
 max = 0
+
+# Standard-cell power at the workload, TT: about 10 % below the grade of release 1.1 (12.5 mW)
+[[goal]]
+figure = "stdcell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.2
