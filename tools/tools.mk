@@ -41,8 +41,10 @@ define run_synth
 endef
 
 # Layout through the stock flow, run by the router
+# With POWER_TEST_VCD (the grade's workload at its ports, make power-test-vcd), the grade's hooks
+# in tools/power_test*.tcl have placement and every repair price the power of that test.
 FLOW_CONFIG ?= flow/config.mk
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(if $(POWER_TEST_VCD),RWF_POWER_TEST_VCD=$(abspath $(POWER_TEST_VCD))) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(BUILD))/orfs \
   OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD))/synth/rwf.v DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
