@@ -3,6 +3,7 @@
 module spill_miter (
     input  logic         clk,
     input  logic         reset,
+    input  logic         test_enable,
     input  logic         sf_cmd_valid,
     input  logic         sf_cmd_fill,
     input  logic [2:0]   sf_cmd_window,
@@ -124,6 +125,8 @@ module spill_miter (
         assert (b0.beats_loaded == grade.beats_loaded);
         assert (b0.beats_taken == grade.beats_taken);
         assert (b0.last_written == grade.last_written);
+        // The beat register's gate relies on this after reset
+        if (cycle >= 2'd2) assert (!grade.sf_rdata_ready || grade.state == 3'd3);
     end
 
 endmodule
