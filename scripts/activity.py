@@ -44,13 +44,20 @@ def prepare(args):
     bench = [str(root / name) for name in design["bench"]["files"]]
     top = design["bench"]["top"]
     (out / "activity_dump.sv").write_text(DUMP_MODULE.format(scope=f"{top}.dut"))
-    files = [str(path) for path in sorted(Path(args.cells).glob("*.v"))]
-    files += args.models + [args.netlist] + bench + [str(out / "activity_dump.sv")]
+    if args.netlist and not args.cells:
+        raise ActivityError("--netlist needs --cells")
+    if args.netlist:
+        files = [str(path) for path in sorted(Path(args.cells).glob("*.v"))]
+        files += args.models + [args.netlist] + bench + [str(out / "activity_dump.sv")]
+    else:
+        # The design's own RTL, as its design file lists it, with the cell models of the cells it names
+        files = [str(path) for path in sorted(Path(args.cells).glob("*.v"))] if args.cells else []
+        files += args.models + [str(root / name) for name in design["files"]] + bench + [str(out / "activity_dump.sv")]
     for name in files:
         if not Path(name).is_file():
             raise ActivityError(f"{name} is missing")
     (out / "files.f").write_text("".join(f"{Path(name).resolve()}\n" for name in files))
-    say(f"bench {top} on {args.netlist}, {len(files)} files listed in {out / 'files.f'}")
+    say(f"bench {top} on {args.netlist or 'the RTL of ' + args.design}, {len(files)} files listed in {out / 'files.f'}")
 
 
 # Read the header of a VCD file
@@ -251,8 +258,8 @@ def main():
     parser = argparse.ArgumentParser(description="Bench activity for power")
     commands = parser.add_subparsers(dest="command", required=True)
     files = commands.add_parser("prepare", help="write the dump module and the file list")
-    files.add_argument("--netlist", required=True)
-    files.add_argument("--cells", required=True, help="folder of cell models")
+    files.add_argument("--netlist", help="flat netlist; without it, the RTL that --design lists")
+    files.add_argument("--cells", help="folder of cell models, with --netlist")
     files.add_argument("--models", nargs="*", default=[], help="macro models")
     files.add_argument("--design", default="design.json")
     files.add_argument("--out", required=True)

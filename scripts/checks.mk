@@ -135,10 +135,12 @@ idle-power-report:
 	  --netlist $(POWER_NETLIST) --cells $(CELL_MODELS) --models $(MACRO_MODELS) --window low:apb_psel \
 	  $(ACTIVITY_PERIOD) --out $(POWER_DIR)/parked.saif
 	@echo "idle-power: power of both windows, side by side, at 2 threads each"
-	@RWF_SAIF=$(POWER_DIR)/workload.saif $(POWER_REPORT) > $(POWER_DIR)/workload_power.txt 2>&1 & full=$$!; \
-	RWF_SAIF=$(POWER_DIR)/parked.saif $(POWER_REPORT) > $(POWER_DIR)/parked_power.txt 2>&1 & idle=$$!; \
+	@RWF_SAIF=$(POWER_DIR)/workload.saif RWF_SPEF_OUT=$(POWER_DIR)/workload.spef $(POWER_REPORT) \
+	  > $(POWER_DIR)/workload_power.txt 2>&1 & full=$$!; \
+	RWF_SAIF=$(POWER_DIR)/parked.saif RWF_SPEF_OUT=$(POWER_DIR)/parked.spef $(POWER_REPORT) \
+	  > $(POWER_DIR)/parked_power.txt 2>&1 & idle=$$!; \
 	wait $$full; full_status=$$?; wait $$idle; idle_status=$$?; \
-	for run in workload parked; do grep -E "^(power:|Total|Macro)" $(POWER_DIR)/$${run}_power.txt | sed "s/^/$$run: /"; done; \
+	for run in workload parked; do grep -E "^(power:|parasitics|Total|Macro)" $(POWER_DIR)/$${run}_power.txt | sed "s/^/$$run: /"; done; \
 	if [ $$full_status -ne 0 ] || [ $$idle_status -ne 0 ]; then \
 	  tail -n 5 $(POWER_DIR)/workload_power.txt $(POWER_DIR)/parked_power.txt; exit 1; fi
 	python3 scripts/idle_power.py --full $(POWER_DIR)/workload_power.txt --idle $(POWER_DIR)/parked_power.txt
@@ -150,6 +152,14 @@ idle-power-bad: check-cells
 	@if $(MAKE) --no-print-directory idle-power-report POWER_DIR=$(CHECKS)/idle_power_bad \
 	  POWER_NETLIST=tests/cases/idle_power_bad/netlist.v POWER_DEF=tests/cases/idle_power_bad/design.def \
 	  POWER_SDC=tests/cases/idle_power_bad/design.sdc POWER_SPEF=; \
+	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
+
+# Power reports in which the timer read no parasitics for routed nets must fail the check
+.PHONY: idle-power-unread-bad
+idle-power-unread-bad:
+	@echo "idle-power on tests/cases/idle_power_unread: the check must fail"
+	@if python3 scripts/idle_power.py --full tests/cases/idle_power_unread/workload_power.txt \
+	  --idle tests/cases/idle_power_unread/parked_power.txt; \
 	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
 
 # Layer XOR of B0's frozen layers against A0
@@ -194,7 +204,7 @@ gds-compare-bad: layer-xor-bad
 # Every check, and every check on its bad input
 .PHONY: checks checks-bad
 checks: scan-shift xcheck slvt spares idle-power
-checks-bad: scan-shift-bad xcheck-bad slvt-bad spares-bad idle-power-bad
+checks-bad: scan-shift-bad xcheck-bad slvt-bad spares-bad idle-power-bad idle-power-unread-bad
 
 # This file is included ahead of the Makefile's own rules, so give the choice of default goal back
 .DEFAULT_GOAL :=
@@ -206,3 +216,56 @@ capture-report: check-layout
 	  $(call run_layout,scripts/capture_cross.tcl) > $(CHECKS)/capture.log 2>&1 \
 	  || { tail -n 20 $(CHECKS)/capture.log; exit 1; }
 	@grep "^capture:" $(CHECKS)/capture.log
+
+# Port activity of the workload on the RTL, by which the layout steps of the grade price power
+# (flow/config_1ghz.mk). Its stage is keyed on the RTL, the bench and the macro models.
+.PHONY: power-test-vcd run-power-test-vcd
+POWER_TEST := $(BUILD)/power_test
+power-test-vcd: check-cells
+	@$(STAGE) power-test-vcd $(POWER_TEST)/stamp \
+	  "$(RTL_FILES) $(DESIGN_JSON) $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON)) $(MACRO_MODELS) scripts/activity.py tools/sim.mk" \
+	  "$(POWER_TEST)/workload.vcd" $(MAKE) --no-print-directory run-power-test-vcd
+
+run-power-test-vcd:
+	python3 scripts/activity.py prepare --cells $(CELL_MODELS) --models $(MACRO_MODELS) --design $(DESIGN_JSON) --out $(POWER_TEST)
+	$(call run_sim,rwf_tb activity_dump,$(POWER_TEST)/files.f,$(POWER_TEST)/workload.log,+test=workload +activity_vcd=$(POWER_TEST)/workload.vcd)
+	@grep -q "^BENCH PASS" $(POWER_TEST)/workload.log || { echo "power-test-vcd: the workload run did not pass"; exit 1; }
+
+# Sign-off's standard-cell power split by kind in the clock network and by unit, at full load and
+# parked, with the idle fraction of each lane and port
+# It reads a finished sign-off run (POWER_SIGNOFF, the folder of its report) and the parked and
+# workload runs of the own idle check, and recomputes sign-off's figure on sign-off's database,
+# parasitics, port file and libraries first, with sign-off's own activity, which gives each cell's
+# kind; the same session with the idle check's parked window gives the parked figures.
+.PHONY: power-breakdown
+POWER_SIGNOFF ?= build/signoff/rwf
+BREAKDOWN := $(CHECKS)/breakdown
+POWER_SPLIT = RWF_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(POWER_SIGNOFF)/power/power.tcl | tr -d '"')" \
+  RWF_PF_UNITS=1 RWF_DB=$(POWER_SIGNOFF)/layout/final.odb RWF_SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
+  RWF_SDC=$(POWER_SIGNOFF)/power/ports.sdc RWF_SCOPE=rwf_tb/dut timeout 3600 openroad -no_init -no_splash -threads 2 \
+  -exit scripts/power_split.tcl
+BREAKDOWN_ARGS = --kinds $(BREAKDOWN)/full.instances.tsv --netlist $(LAYOUT)/netlist.v --cells $(CELL_MODELS)/*.v $(MACRO_MODELS)
+power-breakdown:
+	@for file in power/instances.tsv power/power.tcl power/ports.sdc activity/activity.tcl layout/final.odb parasitics/TT.spef; do \
+	  test -f $(POWER_SIGNOFF)/$$file || { echo "power-breakdown: no $(POWER_SIGNOFF)/$$file"; exit 1; }; done
+	@for file in parked.saif workload.vcd parked.vcd; do \
+	  test -f $(POWER)/$$file || { echo "power-breakdown: no $(POWER)/$$file, run the idle-power check first"; exit 1; }; done
+	@rm -rf $(BREAKDOWN) && mkdir -p $(BREAKDOWN)
+	@RWF_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl RWF_OUT=$(BREAKDOWN)/full $(POWER_SPLIT) > $(BREAKDOWN)/full.log 2>&1 & full=$$!; \
+	RWF_SAIF=$(POWER)/parked.saif RWF_OUT=$(BREAKDOWN)/parked $(POWER_SPLIT) > $(BREAKDOWN)/parked.log 2>&1 & idle=$$!; \
+	wait $$full || { tail -n 5 $(BREAKDOWN)/full.log; exit 1; }; wait $$idle || { tail -n 5 $(BREAKDOWN)/parked.log; exit 1; }
+	python3 scripts/power_breakdown.py --power $(POWER_SIGNOFF)/power/instances.tsv $(BREAKDOWN_ARGS) \
+	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --label "sign-off's figure, workload" | tee $(BREAKDOWN)/full.txt
+	python3 scripts/power_breakdown.py --power $(BREAKDOWN)/full.instances.tsv $(BREAKDOWN_ARGS) --top 0 \
+	  --label "sign-off's setup recomputed with its own activity" > $(BREAKDOWN)/check.txt
+	@head -n 1 $(BREAKDOWN)/check.txt
+	python3 scripts/power_breakdown.py --power $(BREAKDOWN)/parked.instances.tsv $(BREAKDOWN_ARGS) \
+	  --label "sign-off's setup, parked window of the idle check" | tee $(BREAKDOWN)/parked.txt
+	python3 scripts/idle_fractions.py --vcd $(POWER)/workload.vcd | tee $(BREAKDOWN)/fractions.txt
+	python3 scripts/idle_fractions.py --vcd $(POWER)/workload.vcd --window high:dec_valid | tee -a $(BREAKDOWN)/fractions.txt
+
+# Sign-off's power figure against the idle check's full load, one cause at a time
+.PHONY: power-compare
+power-compare:
+	TYPICAL_LIBS="$(TYPICAL_LIBS)" LEFS="$(LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(SDC) \
+	  scripts/power_compare.sh $(POWER_SIGNOFF) $(CHECKS) $(CHECKS)/compare

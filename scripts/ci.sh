@@ -78,6 +78,7 @@ step b0_patch_bad_input make b0-sources-bad
 step mutant_22 make mutant-22-bench
 step release_layouts_bad_input make release-layouts-bad
 step g1_proof_bad_input make g1-proof-bad
+step idle_power_unread_bad_input make idle-power-unread-bad
 
 # Collect the grade's flow steps
 wait "$g1_job"

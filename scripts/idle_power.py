@@ -39,6 +39,15 @@ def read_report(path):
     notes = [line[len("power: "):] for line in text.splitlines() if line.startswith("power: ")]
     if len(notes) < 2:
         raise ReportError(f"{path}: the parasitics or clock line is missing")
+    # A routed layout's power counts the wires: every driver must have its net's parasitics
+    # (drivers of nets that the layout leaves without wires have none to read, and do not count)
+    parasitics = re.search(r"^parasitics unannotated\s+(\d+) missing\s+(\d+)$", text, re.M)
+    if not parasitics:
+        raise ReportError(f"{path}: no parasitic annotation count")
+    missing = int(parasitics.group(2))
+    if not any("estimate" in note for note in notes) and missing > 0:
+        raise ReportError(f"{path}: {missing} drivers of routed nets have no parasitics, so their wires are "
+                          "left out")
     return {
         "cells": groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3],
         "clock": groups["Clock"][3],
