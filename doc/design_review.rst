@@ -290,3 +290,109 @@ the requirements, the grade's plan and the change.
        conditions proved inductive, ``test_enable`` low); the twelve bench
        runs on the grade's RTL; the review's lockstep runs as for DR-G4.
        Not covered: scan mode and a start without reset.
+
+Power recovery of the grade
+---------------------------
+
+The plan for the grade's power recovery was reviewed against its budgets before any recovery
+work, and each RTL change was reviewed again by a reviewer who was given only the requirements,
+the plan and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-P1
+     - A cut of 1.3 mW that shows in the idle check's full load leaves
+       idle power to fall from 1.50 to about 1.38 mW. Every layout means
+       but smaller clock pins acts on logic that is gated off when parked,
+       so 0.6 mW taken there alone gives 15.2 %. The tree above the gates
+       had no means, and moving a gate toward its sinks lengthens its
+       free-running net.
+     - high
+     - The tree above the gates is a means, a high gate over free-running
+       flops is an RTL means, a gate moves toward its sinks only where its
+       free-running net does not grow, and the idle share is measured
+       after every step against a budget derived from the idle check's
+       own full load.
+     - ``make g1-checks`` (idle power) after each step in the recovery's
+       run records; the release run. The idle check itself was found to
+       count no wire (``runs/g1-power-1.rst``); the budget is derived
+       from the corrected check.
+   * - DR-P2
+     - The goal rests on sign-off's 12.5 mW, the breakdown and the share
+       on the idle check's 10.47 mW. The 2.0 mW between them is 1.6 times
+       the cut, and if it lies outside the listed means, unchanged idle
+       power gives 16.3 %.
+     - high
+     - Both measures run on the same netlist, parasitics, activity and
+       corner, the difference is explained first, and the breakdown is
+       given in sign-off's terms.
+     - ``runs/g1-power-1.rst`` (``make power-compare``,
+       ``make power-breakdown``): the idle check's timer read no wires
+       (+3.41 mW) and its window is busier than the whole run (-1.48 mW)
+   * - DR-P3
+     - The grade keeps +4.9 ps at SS. Downsizing every path with slack
+       can bring one to 0 ps, after which 5 ps of added clock latency on
+       one side fails it, and reworking the tree below the gates can move
+       a delay that borrows time for a port cone.
+     - medium
+     - Downsizing only on paths whose extracted slack at SS stays above a
+       guard of 5 ps, with setup at SS and hold at FF checked after each
+       step; a borrowing delay keeps its latency.
+     - ``make g1-groups`` after each layout step; sign-off's ``slack``
+   * - DR-P4
+     - Layout savings taken after the last timing repair would be measured
+       on a database that the RTL changes then replace.
+     - medium
+     - Measure first, then the RTL changes, then one layout pass on the
+       final netlist.
+     - The run records in that order (``runs/g1-power-1.rst`` and after)
+   * - DR-P5
+     - A select held at its last value in a lane-idle cycle still passes
+       every writeback through the bypass, and combinational power parked
+       is 0.04 mW, so it saves nothing in idle and raises the share.
+     - low
+     - Where a lane carries nothing, the select is forced to a quiet input
+       (zero), and each saving is counted from the lane-idle fractions.
+     - ``make g1-proof`` (``quiet``); the per-cone power before and after
+       in the recovery's run record
+   * - DR-P6
+     - ``grade/03-beat-and-hold-gates.patch``. Cases worked against the
+       grade's modules of release 1.1: fills and spills with the data
+       cache refusing and taking beats, back-to-back commands, clk resets
+       in mid-transfer, and APB reads and writes during each reset. No
+       output differed. The new APB read-hold gate was enabled by
+       ``access`` alone, while every other gate of the block is open
+       during reset, and the beat gate's comment said so of every gate.
+       No output changed, because the held word has no reset and loads
+       only on an access.
+     - low
+     - The read-hold gate's enable is ``access || reset``.
+     - ``make g1-proof`` (``spill``, ``beat`` and ``apb``: every output
+       equal in every cycle, the beat gate's condition proved inductive);
+       ``make g1-proof-bad``; the twelve bench runs on the grade's RTL; the
+       review's lockstep runs of both top modules under the bench (13
+       tests, seeds 1 to 3) with no output differing and no control
+       output, gate enable or gated clock unknown after reset. Not
+       covered: timing at SS, scan shift, the gate-level netlist.
+   * - DR-P7
+     - ``grade/04-quiet-operand-selects.patch``. Cases worked: writebacks
+       arriving with no group in a stage, flushes and resets while lanes
+       wait, both pipes delivering the same tag (pipe 0 still wins), and
+       flushes in C2 to C4. The forcing terms are the same expressions as
+       the C3 and C4 gate enables and feed only the flops behind those
+       gates, so no output can change with ``scan_en`` low. With
+       ``scan_en`` high the stage registers load zero in place of held
+       values, which the scan chains shift over.
+     - none
+     - None needed.
+     - ``make g1-proof`` (``quiet``, ``test_enable`` low); ``make
+       g1-proof-bad``; the twelve bench runs; the review's lockstep runs as
+       for DR-P6. Not covered: the added AND on the ``wb_valid`` bypass at
+       SS, which the layout's timing and ``make g1-groups`` cover.
