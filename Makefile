@@ -19,10 +19,13 @@ SDC := constraints/rwf_func.sdc
 FLOW_CONFIGS ?= flow/config.mk
 FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PIN_SCRIPTS ?=
-PLACE_SCRIPTS := $(FLOW_CONFIGS) flow/spares_and_chains.tcl flow/scan_chains.tcl $(PIN_SCRIPTS)
-REPAIR_SCRIPTS := $(FLOW_CONFIGS) flow/place_repair.tcl flow/report_place.tcl
-CTS_SCRIPTS := $(FLOW_CONFIGS) flow/clock_tree.tcl flow/tree_repair.tcl flow/scan_reorder.tcl flow/report_timing.tcl
-ROUTE_SCRIPTS := $(FLOW_CONFIGS) flow/global_route.tcl flow/route_repair.tcl flow/report_timing.tcl
+# The workload at the ports, by which the layout steps price power (the grade only), and its hooks
+POWER_TEST_VCD ?=
+POWER_TEST_INPUTS = $(if $(POWER_TEST_VCD),$(POWER_TEST_VCD) $(sort $(wildcard tools/power_*.tcl)))
+PLACE_SCRIPTS := $(FLOW_CONFIGS) flow/spares_and_chains.tcl flow/scan_chains.tcl $(PIN_SCRIPTS) $(POWER_TEST_INPUTS)
+REPAIR_SCRIPTS := $(FLOW_CONFIGS) flow/place_repair.tcl flow/report_place.tcl $(POWER_TEST_INPUTS)
+CTS_SCRIPTS := $(FLOW_CONFIGS) flow/clock_tree.tcl flow/tree_repair.tcl flow/scan_reorder.tcl flow/report_timing.tcl $(POWER_TEST_INPUTS)
+ROUTE_SCRIPTS := $(FLOW_CONFIGS) flow/global_route.tcl flow/route_repair.tcl flow/report_timing.tcl $(POWER_TEST_INPUTS)
 FINAL_SCRIPTS := $(FLOW_CONFIGS) flow/final_report.tcl
 MODE_SDCS := constraints/rwf_func.sdc constraints/rwf_shift.sdc
 RECIPES := tools/tools.mk
@@ -586,8 +589,9 @@ G1_RTL_FILES = $(filter %_pkg.sv,$(G1_RTL)) $(filter-out %_pkg.sv,$(G1_RTL))
 G1_SETTINGS = BUILD=$(G1_BUILD) RTL_FILES="$(G1_RTL_FILES)" DESIGN_JSON=$(G1_BUILD)/design.json \
   RWF_CLK_PERIOD=$(G1_PERIOD_PS) FLOW_CONFIG=flow/config_1ghz.mk FLOW_CONFIGS="flow/config.mk flow/config_1ghz.mk" \
   PIN_SCRIPTS="flow/global_place_pins.tcl flow/pins_from_def.tcl $(BUILD)/global_place.def" \
-  RWF_PIN_DEF=$(abspath $(BUILD))/global_place.def SIGNOFF_CONFIG=signoff/rwf_1ghz.toml
-.PHONY: g1-sources g1-synth g1-global-place g1-place g1-cts g1-global-route g1-final g1-groups
+  RWF_PIN_DEF=$(abspath $(BUILD))/global_place.def SIGNOFF_CONFIG=signoff/rwf_1ghz.toml \
+  POWER_TEST_VCD=$(G1_BUILD)/power_test/workload.vcd
+.PHONY: g1-sources g1-synth g1-global-place g1-place g1-cts g1-global-route g1-final g1-groups g1-power-test
 
 g1-sources:
 	@$(STAGE) g1-sources $(G1_BUILD)/src.stamp "$(B0_INPUTS) $(G1_PATCHES)" "$(G1_BUILD)/design.json" \
@@ -597,8 +601,12 @@ g1-sources:
 g1-synth: g1-sources
 	@$(MAKE) --no-print-directory synth $(G1_SETTINGS)
 
-g1-global-place g1-place g1-cts g1-global-route g1-final: g1-%: g1-sources global-place
+g1-global-place g1-place g1-cts g1-global-route g1-final: g1-%: g1-sources global-place g1-power-test
 	@$(MAKE) --no-print-directory $* $(G1_SETTINGS)
+
+# The grade's workload at its ports, simulated on its RTL
+g1-power-test: g1-sources
+	@$(MAKE) --no-print-directory power-test-vcd $(G1_SETTINGS)
 
 g1-groups:
 	@$(MAKE) --no-print-directory groups $(G1_SETTINGS)
@@ -631,18 +639,22 @@ g1-views: g1-final
 g1-views-check: g1-views
 	@$(MAKE) --no-print-directory views-check $(G1_SETTINGS)
 
-# A0 and B0 as released
-# A build of either stepping must give release 1.0.1's final DEF byte for byte.
-RELEASE_CHECKSUMS ?= runs/release-1.0.1.sha256
+# The layouts as released
+# A build of either stepping must give release 1.0.1's final DEF byte for byte, and a build of the
+# grade that of its latest release.
+RELEASE_CHECKSUMS ?= runs/release-1.0.1.sha256 runs/release-grade.sha256
 .PHONY: release-layouts release-layouts-bad
 release-layouts:
-	@echo "release-layouts: A0's and B0's final DEF against $(RELEASE_CHECKSUMS)"
-	sha256sum --check --strict $(RELEASE_CHECKSUMS)
+	@echo "release-layouts: the final DEF of A0, B0 and the grade against $(RELEASE_CHECKSUMS)"
+	@status=0; for list in $(RELEASE_CHECKSUMS); do sha256sum --check --strict $$list || status=1; done; exit $$status
 
+# Each list of the check gets a bad input: a DEF whose listed checksum differs by one digit
 release-layouts-bad:
-	@echo "release-layouts on a DEF whose listed checksum differs by one digit: the check must fail"
-	@if $(MAKE) --no-print-directory release-layouts RELEASE_CHECKSUMS=tests/cases/release_layouts_bad/release.sha256; \
-	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
+	@for list in release grade; do \
+	  echo "release-layouts with tests/cases/release_layouts_bad/$$list.sha256: the check must fail"; \
+	  if $(MAKE) --no-print-directory release-layouts RELEASE_CHECKSUMS=tests/cases/release_layouts_bad/$$list.sha256; \
+	  then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi; \
+	done
 
 g1-tree-count: g1-final
 	@$(MAKE) --no-print-directory tree-count $(G1_SETTINGS)

@@ -1,15 +1,15 @@
 # Tridymite-RWF sign-off, 1 GHz grade
 include = ["signoff/rwf_1ghz.limits.toml", "signoff/rwf.common.toml"]
-design = "build/g1/design.json"   # from make g1-sources
+design = "$build/design.json"   # from make g1-sources
 
 [vars]
 clk_period = "1000"
-build = "build/g1"
+build = "build/g1"   # another layout of the grade: signoff run ... -D build=FOLDER
 
 [files]
-synth = "build/g1/synth/rwf.v"
-def = "build/g1/final.def"
-gds = "build/g1/final.gds"
+synth = "$build/synth/rwf.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # The grade drops into A0's slot of the core
 [frozen]
