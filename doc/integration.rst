@@ -224,3 +224,104 @@ one capture pulse reached both clocks, a path from a pclk flop to a clk flop
 (or back) could race the other clock's later arrival, and a good part would
 fail its patterns at any tester speed. Generate patterns with one capture
 clock for each cycle, so that each such path has a whole tester cycle.
+
+Building the block
+------------------
+
+Every result is rebuilt from the checkout by make. Results go to ``build/``, which you may make a
+link to a cache folder, and each stage is redone only when the content of its inputs changes.
+You need the installed ASAP7 kit, OpenROAD-flow-scripts (``$FLOW_HOME``), Verilator, OpenROAD and
+the sign-off command ``signoff``. The synthesis, layout, simulation and equivalence tools, their
+versions and which step each runs are listed in ``tools/README.rst``.
+
+``make ci`` is the test command. It runs ``signoff run --only lock,design,bench,coverage,mutants``
+on A0 and on B0's patched sources, the lock, design and bench checks of the grade, A0's flow
+through global placement with its equivalence proof, early sign-off and floorplan check, the same
+flow and checks for the grade, the bad inputs of the floorplan, view, patch, release-layout,
+module-proof and idle-power checks, and ``make mutant-22-bench``, and ends with a count of passed
+and failed steps.
+
+``make signoff`` builds A0 to GDS, makes B0 from it by the two metal-only changes and builds the
+grade from B0's sources with the patches in ``grade/``. It runs ``signoff`` on
+``signoff/rwf.toml``, ``signoff/rwf_b0.toml`` and ``signoff/rwf_1ghz.toml``, each beside that
+layout's own checks, reports the worst paths of each, proves B0's routed netlist equal to its RTL
+in two steps, compares B0's frozen layers with A0's, proves the grade's changed modules and its
+routed netlist, writes and reads back the views of all three, and compares the three final DEF
+files with the released checksums. It runs every step even when an earlier one fails, and fails
+if any step fails. ``signoff/rwf.common.toml`` holds the rules that the steppings share (modes,
+power sources, crossings, allowances, inserted scan and coverage exclusions).
+
+=================================  ================================================================
+Target                             Result
+=================================  ================================================================
+``synth``, ``floorplan``,          A0's stages, into ``build/rwf``. ``place``, ``cts`` and
+``place``, ``cts``,                ``route`` print the timing at SS (and FF after the tree) in both
+``global-route``, ``route``,       modes; ``final`` writes ``final.odb``, ``final.def`` and
+``final``                          ``final.gds``
+``paths``                          the ten worst setup paths at SS and five worst hold paths at FF,
+                                   with their groups and the rename loop's own worst path
+``equivalence``, ``early``,        the CI flow's netlist proved equal to the RTL, early sign-off on
+``check-floorplan``                the placed DEF, the floorplan check
+``macro-views``                    the store macro's Liberty without power tables, which sign-off
+                                   reads
+``views``, ``views-check``         the hand-off views (see Views) and their read-back
+``checks``                         the own checks on a copy of the layout: scan shift, outputs
+                                   after reset from X, SLVT share, spare cells and idle power
+``checks-bad``                     each own check on its bad input in ``tests/cases``
+``b0-sources``, ``b0-synth``,      B0's sources (``eco/*.patch`` on a copy of ``rtl/``, ``tb/`` and
+``b0-cross-window``,               ``models/``), its synthesis, and each metal-only change as a
+``b0-fill-error``, ``b0-final``    script on a copy of A0's layout
+``b0-paths``, ``b0-checks``,       B0's worst paths, own checks and views
+``b0-views``
+``b0-equivalence``                 B0's routed netlist proved equal to its RTL in two steps, with
+                                   ``b0-equivalence-bad`` (must fail) and ``b0-equivalence-direct``
+                                   (the direct job, which ends without an answer)
+``layer-xor``, ``gds-compare``     B0's frozen layers against A0's, and two builds of one GDS
+                                   compared record by record (``GDS_SECOND=FILE``)
+``mutant-22``                      ``test=checkpoints`` and the equivalence job on mutant 22 of
+                                   sign-off's mutants check
+``g1-sources``, ``g1-synth``,      the grade's sources (B0's patches, then ``grade/*.patch``) and
+``g1-place``, ``g1-cts``,          stages, into ``build/g1``, with ``flow/config_1ghz.mk``, A0's
+``g1-final``                       core and A0's pins
+``g1-power-test``                  the grade's workload at its ports, simulated on its RTL, which
+                                   the grade's layout steps price power by
+``g1-groups``, ``g1-paths``,       the grade's worst path of each interface at placement, after
+``g1-checks``, ``g1-tree-count``   the tree and routed, its worst paths, own checks and the count
+                                   of buffers above the clock gates
+``g1-proof``, ``g1-proof-bad``     the grade's changed modules proved equal to B0's and to release
+                                   1.1's grade, and each proof failing on its bad input
+``g1-equivalence``, ``g1-views``,  the grade's routed netlist proved equal to its RTL, and its
+``g1-views-check``                 views and their read-back
+``release-layouts``                the final DEF files of A0, B0 and the grade against the
+                                   released checksums
+``power-breakdown``,               sign-off's standard-cell power by kind and unit, and sign-off's
+``power-compare``                  figure against the idle check's, one cause at a time
+``capture-report``                 hold between ``clk`` and ``pclk`` if one capture pulse drove
+                                   both, the case that the test rules forbid
+=================================  ================================================================
+
+The folders of the repository:
+
+=================  ============================================================
+Folder             Contents
+=================  ============================================================
+``doc/``           the specification (``plan.rst``), the interface
+                   (``interface.rst``), these notes and the design review
+``rtl/``           the RTL, one module per file
+``models/``        simulation models of the store macro and the clock-gate cell
+``tb/``            the self-checking testbench and its reference model
+``constraints/``   one SDC per mode (``func``, ``shift``)
+``flow/``          floorplan, macro, pin, power-grid, scan, spare, placement,
+                   clock-tree, routing and report scripts
+``signoff/``       the sign-off configuration, the locked limits and the list
+                   of open items
+``runs/``          the table of runs and a record of each run that decided
+                   something
+``tools/``         everything that names the synthesis, layout, simulation and
+                   equivalence tools
+``eco/``           the B0 changes as patches on the A0 RTL, testbench and model
+``grade/``         the 1 GHz grade's RTL changes as patches on B0's, and their
+                   proofs
+``scripts/``       the own checks, the stage runner and the power reports
+``tests/cases/``   the bad inputs of the own checks
+=================  ============================================================
