@@ -613,7 +613,7 @@ g1-groups:
 
 # Flow checks of the grade, as CI runs them for A0
 .PHONY: g1-ci-flow g1-early g1-check-floorplan g1-function
-g1-ci-flow: g1-sources global-place
+g1-ci-flow: g1-sources global-place g1-power-test
 	@$(MAKE) --no-print-directory ci-flow $(G1_SETTINGS)
 
 g1-early: g1-global-place
