@@ -11,10 +11,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_pins.tcl
 export RWF_PIN_DEF ?= $(PROJECT_DIR)/build/rwf/global_place.def
 
 # Power of the workload
-# Placement, every repair and the clock tree stage price the power of the grade's workload beside
-# area and timing (make power-test-vcd gives the workload at the ports). The hooks stand in tools/,
-# and the tree and global route stages go on with their own scripts.
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/tools/power_test.tcl
+# The repairs at placement, the clock tree stage and routing price the power of the grade's
+# workload beside area and timing (make power-test-vcd gives the workload at the ports). The hooks
+# stand in tools/, and the tree and global route stages go on with their own scripts. Global
+# placement is left out: priced for power, it left 373 flops of chains 10 and 11 unstitched.
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/tools/power_test.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/tools/power_test_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/power_test_route.tcl
