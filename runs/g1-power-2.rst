@@ -29,13 +29,17 @@ s2     s1 with power recovery after    11.208    +1.1      +13.7     ``wb_tag`` 
        the routed repair (margin 5)                                  +1.1
 s3     s2 with registers' clock pins   11.714    +8.7      +11.6     ``wb_tag``     not run   not run
        priced and the APB gate fixed                                 +8.7
-s4     s3 without the clock pins, with  11.686    +20.5     +10.1     ``wb_valid``   not run   not run
+s4     s3 without the clock pins,      11.686    +20.5     +10.1     ``wb_valid``   not run   not run
        hold repaired to 5 ps and a                                   +20.5
        recovery margin of 10 ps
-s4b    s4 with the hold margins of      11.484    +8.4      +15.1     ``commit``     12.6 %  0.56 %
+s4b    s4 with the hold margins of     11.484    +8.4      +15.1     ``commit``     12.6 %    0.56 %
        release 1.1 (15 and 10 ps)                                    +8.4
-s5     s4b with the tree's slew aim     11.451  +27.1     +13.9     ``wb_tag``     12.0 %   2.24 %
+s5     s4b with the tree's slew aim    11.451    +27.1     +13.9     ``wb_tag``     12.0 %    2.24 %
        at 50 ps                                                      +27.1
+s6     s5 with the recovery as plain   11.453    +11.6     +14.6     not read       not run   not run
+       sizing (taken back)
+s7     s5 with port buffers kept and   11.922    +14.1     +15.8     ``spill``      11.4 %    1.42 %
+       global placement not priced                                   +14.1
 =====  ==============================  ========  ========  ========  =============  ========  =======
 
 RTL changes
@@ -152,4 +156,15 @@ Two faults of the pass showed there and in CI:
   (``make g1-checks``: all 16 chains shift, 870 to 871 flops) and sign-off's ``structure`` passes,
   but the floorplan check of CI fails. Global placement is no longer priced for power.
 
-Run s7 is the layout of the flow with both fixes, built in ``build/g1``. S7_TEXT
+Run s7 is the layout of the flow with both fixes, built in ``build/g1`` at commit e96b625.
+``signoff run signoff/rwf_1ghz.toml --only power,electrical,slack`` passed all three checks
+(setup +16.8 ps, hold +16.0 ps at sign-off) and read 11.922 mW: global placement priced for power
+was worth about 0.47 mW over s5. ``make g1-check-floorplan`` still fails on s7's global placement
+(chain 11, ``13591 of 13927 scan flops stitched``), while the same check passes on the database
+after pin placement. The chains break in the router's timing-driven global placement whether or
+not it is priced for power, with the RTL changes of this release; release 1.1's grade passed the
+same check. The cause is not found yet.
+
+Next steps: find what breaks the chains in global placement, price it for power again, and
+bring the recovery's margin and the router's slack into line (its slack reads about 5 ps above
+the extracted reports), so that a round which keeps the guard is not taken back.

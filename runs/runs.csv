@@ -33,3 +33,4 @@ steppings-check-1,"92f9b57, A0's and B0's RTL, layouts of release 1.0.1 rebuilt 
 release-1.1,"cc287b1, A0's RTL, B0's patches (eco/), the grade's patches (grade/)",make signoff from an empty build folder (every step passed) and --release on A0 (29 checks) B0 (30) and the grade (30): SIGNOFF PASS on all,0 (worst +12.7 A0; +13.1 B0; +4.9 grade),0,+13.8 A0; +13.8 B0; +14.5 grade (FF sign-off),not judged (layouts equal to release 1.0.1 and g1-route-1),0 drc on each,21459,42510 (A0); 42078 (B0); 43018 (grade),49869 (A0 and B0); 54890 (grade),0.37 (A0 and B0); 0.90 (grade),release-1.1.rst
 g1-power-1,"cc287b1, release 1.1's grade",power of the released layout: sign-off's check against the idle check cause by cause; split by kind and unit; idle fractions,0 (worst +4.9 sign-off),0,+14.5 (FF sign-off),not judged (release 1.1's layout),not judged,21459,43018,54890,0.90,g1-power-1.rst
 g1-power-2,"grade/01 to 04 (bf1df58), run s5 of the layout pass",routed layouts of the power recovery (p03 p04 s1 to s6); power by sign-off's power check; s5 the lowest that keeps every other target (11.451 mW),0 (worst +27.1 routed report),0,+13.9 (FF routed report),GRT 7 tracks on 7 edges,not judged,21459,43110,54781,2.24,g1-power-2.rst
+g1-power-2-s7,"grade/01 to 04, flow of e96b625 (build/g1)","routed layout with port buffers kept and global placement not priced; sign-off --only power,electrical,slack: 3 passed (11.922 mW)",0 (worst +16.8 sign-off),0,+16.0 (FF sign-off),not judged,not judged,21459,43110,not read,1.42,g1-power-2.rst
