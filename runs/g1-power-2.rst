@@ -163,7 +163,11 @@ was worth about 0.47 mW over s5. ``make g1-check-floorplan`` still fails on s7's
 (chain 11, ``13591 of 13927 scan flops stitched``), while the same check passes on the database
 after pin placement. The chains break in the router's timing-driven global placement whether or
 not it is priced for power, with the RTL changes of this release; release 1.1's grade passed the
-same check. The cause is not found yet.
+same check. A replay of that step on s7's database after pin placement (``remove_buffers``,
+``buffer_ports`` and the flow's ``global_placement`` line, at 4 threads and without the flow's
+list of barred cells) kept all 13,927 flops stitched, with and without ``set_opt_config
+-keep_logic 1``, so the break depends on a setting of the flow's step that the replay left out.
+The cause is not found yet.
 
 Next steps: find what breaks the chains in global placement, price it for power again, and
 bring the recovery's margin and the router's slack into line (its slack reads about 5 ps above
