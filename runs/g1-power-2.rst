@@ -166,9 +166,12 @@ not it is priced for power, with the RTL changes of this release; release 1.1's 
 same check. A replay of that step on s7's database after pin placement (``remove_buffers``,
 ``buffer_ports`` and the flow's ``global_placement`` line, at 4 threads and without the flow's
 list of barred cells) kept all 13,927 flops stitched, with and without ``set_opt_config
--keep_logic 1``, so the break depends on a setting of the flow's step that the replay left out.
-The cause is not found yet.
+-keep_logic 1``. With the flow's list of barred cells and its 7 threads the replay breaks chain
+11 in the same way (``13591 of 13927 scan flops stitched``), and with ``set_opt_config
+-keep_logic 1`` added it keeps every chain whole. The router's timing-driven global placement
+rebuilds logic, and with the cells that the flow allows it cuts a scan link. Keeping the logic
+in that step, with its power priced again, is the next layout run; it was not run here.
 
-Next steps: find what breaks the chains in global placement, price it for power again, and
+Next steps: keep the logic in global placement and price it for power again, and
 bring the recovery's margin and the router's slack into line (its slack reads about 5 ps above
 the extracted reports), so that a round which keeps the guard is not taken back.
