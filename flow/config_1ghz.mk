@@ -11,22 +11,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_pins.tcl
 export RWF_PIN_DEF ?= $(PROJECT_DIR)/build/rwf/global_place.def
 
 # Power of the workload
-# The repairs at placement, the clock tree stage and routing price the power of the grade's
-# workload beside area and timing (make power-test-vcd gives the workload at the ports). The hooks
-# stand in tools/, and the tree and global route stages go on with their own scripts. Global
-# placement is left out: priced for power, it left 373 flops of chains 10 and 11 unstitched.
+# Global placement, the repairs at placement, the clock tree stage and routing price the power of
+# the grade's workload beside area and timing (make power-test-vcd gives the workload at the
+# ports). The hooks stand in tools/, and the tree and global route stages go on with their own
+# scripts. Global placement keeps the logic as it is: timed, it rebuilt logic and cut a scan link.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/tools/power_test_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/tools/power_test_place_end.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/tools/power_test.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/tools/power_test_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/power_test_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/power_test.tcl
 
 # Power recovery after the routed repair
-# Cells with setup slack at SS above the guard are sized down for power on extracted wires, after
-# the last timing repair (tools/power_recover_route.tcl); hold at FF is repaired again.
-# The router's own estimate of the recovered slack read about 5 ps above the extracted timing of
-# the routed reports, so its margin is 10 ps for a guard of 5 ps.
+# After the last timing repair, cells on paths whose setup slack at SS stands above the margin are
+# sized down for power, path by path, on exact extraction and with the port budgets counted from the
+# routed tree (tools/power_recover_route.tcl); the changed nets are routed again and hold at FF is
+# repaired again. A margin of 10 ps keeps the written guard of 5 ps: the sizing ended up to 2.4 ps
+# under its margin, and routing the changed nets again moved the worst slack by under 1 ps
+# (runs/g1-power-3.rst).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/power_recover_route.tcl
-export RWF_RECOVER_GUARD = 10
+export RWF_RECOVER_MARGIN = 10
 
 # Clock tree
 # Where the rows had room, the tree builder aimed at 37.5 ps at every register and built from 948
