@@ -29,19 +29,20 @@ rwf_1ghz,bench_operand_latency_max,4
 rwf_1ghz,bench_operand_latency_max_pressure,5
 rwf_1ghz,bench_ops_per_cycle,2
 rwf_1ghz,bench_split_groups,0
-rwf_1ghz,cell_area_um2,9659.86
+rwf_1ghz,cell_area_um2,9566.2
 rwf_1ghz,core_area_um2,21458.7
 rwf_1ghz,die_area_um2,22753.9
 rwf_1ghz,excepted_endpoints,130
 rwf_1ghz,exceptions,10
-rwf_1ghz,hold_slack_ns,0.014503
+rwf_1ghz,hold_slack_ns,0.010365
 rwf_1ghz,max_delays_ns,1
 rwf_1ghz,period_ns,1
-rwf_1ghz,power_mw,20.4938
-rwf_1ghz,setup_slack_ns,0.004935
-rwf_1ghz,synth_cells,43018
-rwf_1ghz,timed_endpoints,58124
-rwf_1ghz,wire_length_um,653325
+rwf_1ghz,power_mw,19.5948
+rwf_1ghz,setup_slack_ns,0.009478
+rwf_1ghz,stdcell_power_mw,11.4807
+rwf_1ghz,synth_cells,43102
+rwf_1ghz,timed_endpoints,58128
+rwf_1ghz,wire_length_um,670329
 rwf_b0,bench_checkpoint_stall_cycles,0
 rwf_b0,bench_checkpoint_stall_cycles_release_1,0
 rwf_b0,bench_checkpoint_stall_cycles_release_2,0
