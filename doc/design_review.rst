@@ -345,7 +345,12 @@ the plan and the change.
      - Downsizing only on paths whose extracted slack at SS stays above a
        guard of 5 ps, with setup at SS and hold at FF checked after each
        step; a borrowing delay keeps its latency.
-     - ``make g1-groups`` after each layout step; sign-off's ``slack``
+     - ``make g1-groups`` after each layout step; sign-off's ``slack``.
+       The recovery sizes path by path above a margin of 10 ps on exact
+       extraction, with the port budgets read on the routed tree, so
+       that the router's slack matches the routed reports within 0.2 ps
+       (``runs/g1-power-3.rst``); the released grade keeps +7.7 ps in the
+       routed report
    * - DR-P4
      - Layout savings taken after the last timing repair would be measured
        on a database that the RTL changes then replace.
