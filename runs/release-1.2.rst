@@ -85,7 +85,8 @@ items passed``); every other check of the grade passed in both runs. A sign-off 
 item is not signed off, so the grade of this release is not signed off. The release takes it as
 the best layout that meets every other target, as ``runs/g1-power-3.rst`` sets out. After the run,
 the reason text of that row was corrected (the clock tree with its gates reads 2.65 mW, where the
-row said 2.3 mW); no item or figure of it changed.
+row said 2.3 mW) and gained runs s14 and s15 of ``runs/g1-power-4.rst``, built after this run; no
+item or figure of it changed.
 
 Layouts
 -------
