@@ -5,7 +5,7 @@
 # 1,268 HB1xp67 and some 2,600 other cells of the barred xp sizes.
 set_dont_use $::env(DONT_USE_CELLS)
 
-source [file join [file dirname [info script]] .. flow route_repair.tcl]
+source [file join [file dirname [info script]] route_repair.tcl]
 
 # Read the routed wires exactly, and the port budgets from the routed tree
 # The stage still times the port budgets that the tree stage counted from its estimated clock
