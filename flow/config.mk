@@ -67,7 +67,7 @@ export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
 export RWF_ROUTED_HOLD_MARGIN = 10
 
 # Finish

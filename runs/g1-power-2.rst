@@ -87,8 +87,8 @@ Layout pass
   from 964 to 1,428 cells. Power rose by 0.51 mW over s2; the setting was dropped.
 - s4 and s4b: with the router's margin at 10 ps, so that the extracted slack stays above the
   guard of 5 ps, the recovery round is kept only where it costs no slack. In s4, whose hold was
-  repaired to 5 ps above the uncertainty, the round was taken back (``RSZ-9930 The repair is taken
-  back (WNS 11.890, TNS -7.9, area -0.8%)``), and the hold buffers saved 0.06 mW against s4b.
+  repaired to 5 ps above the uncertainty, the round was taken back (the router's message of a round taken
+  back, ``tools/log_excerpts.rst``: WNS 11.890, TNS -7.9, area -0.8 %), and the hold buffers saved 0.06 mW against s4b.
   In s4b, with release 1.1's hold margins, it sized 3,375 cells down and 1,026 up, and setup
   kept +8.4 ps. The hold margins went back to release 1.1's.
 - The trees of s3, s4 and s4b held 1,331 to 1,414 clock buffers, where s1 and s2 held 948 for the

@@ -55,10 +55,11 @@ Runs
   The routed report of the same layout reads +2.4 ps on ``sf_wdata_ready`` into the beat register.
 - s10: the recovery as ``repair_timing -recover_power 100 -setup_margin 10`` after the routed
   repair, on ``extract_parasitics -for_timing -exact``, then ``detailed_route`` with the stage's
-  arguments and ``repair_routed_timing`` for hold. The exact extraction read the same 10.5 ps as
+  arguments and the router's routed repair for hold (``tools/route_repair.tcl``). The exact extraction read the same 10.5 ps as
   the router's selective one, so selective extraction was not the cause of the 8 ps. The sizing
-  (6,089 cells) left ``u_operand.data3[240]`` at 8.947 ps and was taken back whole: ``RSZ-9930 The
-  repair is taken back (WNS 8.947, TNS -1.1, area -1.2%): it saved no area, or it cost slack``.
+  (6,089 cells) left ``u_operand.data3[240]`` at 8.947 ps and was taken back whole: the router's message
+  of a round taken back (its form is in ``tools/log_excerpts.rst``) read WNS 8.947, TNS -1.1 and
+  area -1.2 %.
 - s11: the same with the margin set to the larger of 15 ps and 2 ps above the worst slack, so that
   the repair first lifts the worst ends and then gives the rest back. It was kept: 5,900 cells
   resized (3,999 down, 1,032 up, 869 to another threshold voltage), area -1.0 %, and power fell by
@@ -80,22 +81,13 @@ Runs
   another threshold voltage), and no cell of a barred size is in s13's final DEF. Power rose by
   0.23 mW over s12, and stands 0.12 mW under s8.
 
-The hook of s12, from a file outside the repository (s10 and s11 differ as described)::
-
-    source flow/route_repair.tcl
-    extract_parasitics -for_timing -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set ::clock_tree_built 1
-    read_sdc $::env(RWF_SDC_FILE)
-    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
-    unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
-    unset_path_exceptions -hold -from [get_ports {rst_n preset_n}]
-    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {rst_n preset_n}]
-    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
-    set margin [expr {max($::env(RWF_RECOVER_MARGIN), $worst + 2.0)}]
-    repair_timing -recover_power 100 -setup_margin $margin
-    detailed_route {*}$::all_args
-    repair_routed_timing -hold_margin $::env(RWF_ROUTED_HOLD_MARGIN) \
-      -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+The hook of s12, from a file outside the repository (s10 and s11 differ as described), was
+``tools/power_recover_route.tcl`` of commit 12b309c without its ``set_dont_use`` line: the routed
+repair (then ``flow/route_repair.tcl``, now ``tools/route_repair.tcl``), exact extraction, the
+constraints read again with the four hold lines of ``flow/tree_repair.tcl``, the margin as the
+larger of ``RWF_RECOVER_MARGIN`` and 2 ps above the worst slack, ``repair_timing -recover_power
+100 -setup_margin`` at that margin, ``detailed_route`` with the stage's arguments, and the routed
+repair again for hold.
 
 s13 is this hook with ``set_dont_use`` first, committed as ``tools/power_recover_route.tcl``
 (commits 5fb58da and 12b309c, ``RWF_RECOVER_MARGIN = 10`` in ``flow/config_1ghz.mk``). Built

@@ -51,17 +51,19 @@ core point 19.49 um from a cluster.
   RWF_ROUTED_HOLD_MARGIN = 5`` added to ``flow/config_1ghz.mk``. The hold buffers fell from 2,647 to
   1,902 and from 0.777 to 0.574 mW; no other kind moved by more than 0.01 mW (table below). The
   routed hold slack at FF stayed +10.5 ps: the router pads endpoints that meet hold narrowly on its
-  own rule, above the margin. Before the recovery the worst setup slack read +0.3 ps, the recovery
+  own rule, above the margin (``tools/log_excerpts.rst``). Run s4 of ``runs/g1-power-2.rst`` had
+  tried hold repaired to 5 ps above the uncertainty in an earlier flow, where it saved 0.06 mW of
+  hold buffers and its recovery round was taken back. Before the recovery the worst setup slack read +0.3 ps, the recovery
   lifted it to +4.4 ps, and the routed report reads +4.0 ps on ``sf_wdata_ready`` into
   ``u_spill_fill.beat_data[47]``, under the recovery's written guard of 5 ps. Power is 0.07 mW over
   the goal, so s14 misses it, and its setup misses the guard.
 - s15 (``final.def`` 9fe9fa2d…): the hold margins at 2 ps, which still covers the 0.8 ps by which
-  the router's hold slack differed from sign-off's in s13, and ``-setup_margin 5`` on the last
-  ``repair_routed_timing`` of ``tools/power_recover_route.tcl``, to lift s14's worst path to the
+  the router's hold slack differed from sign-off's in s13, and a setup margin of 5 ps on the last
+  routed repair of ``tools/power_recover_route.tcl``, to lift s14's worst path to the
   guard. The layout changed from the tree stage on: the worst setup slack read +12.4 ps before the
   recovery, so its margin was 14.4 ps (2 ps above the worst), the sizing left 5 endpoints under
-  that margin, and the router took the whole round back (``RSZ-9930``, TNS -6.6 ps against
-  -3.5 ps). With no recovery, power rose to 11.592 mW, and the hold buffers were 2,375 at
+  that margin, and the router took the whole round back (TNS -6.6 ps against -3.5 ps; the line is in
+  ``tools/log_excerpts.rst``). With no recovery, power rose to 11.592 mW, and the hold buffers were 2,375 at
   0.645 mW, more than in s14 at the lower margin. Not kept.
 
 Power by kind, from sign-off's per-instance power, by cell and by the name that the flow gives each

@@ -122,7 +122,7 @@ Equivalence, proofs, views and layouts::
     layer-xor: PASS 14 frozen layers and the empty cells equal (120 s)
     views-check: PASS                                        (A0, B0, then the grade)
     g1-proof: finished at 04:47:17, both proofs passed
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ...              (g1-equivalence: the grade's routed netlist against its RTL)
+    g1-equivalence: EQUIVALENT (exit 0)                      (g1-equivalence: the grade's routed netlist against its RTL)
     release-layouts: build/rwf/final.def: OK, build/b0/final.def: OK
 
 The grade's view read-back compared each sampled port's setup at SS and hold at FF through the

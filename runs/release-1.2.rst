@@ -162,7 +162,7 @@ Equivalence, proofs, views and layouts::
     layer-xor: PASS 14 frozen layers and the empty cells equal (73 s)
     views-check: PASS                                              (A0, B0, then the grade)
     g1-proof: finished at 17:58:21, every proof passed             (spill, operand, beat, apb, quiet)
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ...                    (g1-equivalence: the grade's routed netlist against its RTL)
+    g1-equivalence: EQUIVALENT (exit 0)                            (g1-equivalence: the grade's routed netlist against its RTL)
     release-layouts: build/rwf/final.def: OK, build/b0/final.def: OK, build/g1/final.def: OK
 
 Bad inputs
