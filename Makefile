@@ -192,10 +192,10 @@ run-final:
 # B0 stepping
 # Each change is a metal-only script on a copy of the A0 layout: spares are connected, the changed
 # nets routed again, and no cell is added, moved or resized. The final stage then writes B0's
-# database and GDS as it does A0's.
+# database and GDS as it does A0's. Each change starts from the one before it.
 B0_BUILD ?= build/b0
 ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/eco_lib.tcl flow/global_route.tcl
-.PHONY: b0-cross-window b0-fill-error b0-final run-eco
+.PHONY: b0-cross-window b0-fill-error b0-reset-ready b0-final run-eco
 
 b0-cross-window: final
 	@$(STAGE) b0-cross-window $(B0_BUILD)/cross_window.stamp \
@@ -207,8 +207,13 @@ b0-fill-error: b0-cross-window
 	  "$(B0_BUILD)/cross_window.odb flow/eco_fill_error.tcl $(ECO_SCRIPTS) $(RECIPES)" "$(B0_BUILD)/fill_error.odb" \
 	  $(MAKE) --no-print-directory run-eco ECO_CHANGE=fill_error ECO_IN=$(B0_BUILD)/cross_window.odb
 
-b0-final: b0-fill-error
-	@$(STAGE) b0-final $(B0_BUILD)/final.stamp "$(B0_BUILD)/fill_error.odb $(BUILD)/routed.sdc $(FINAL_SCRIPTS) $(RECIPES)" \
+b0-reset-ready: b0-fill-error
+	@$(STAGE) b0-reset-ready $(B0_BUILD)/reset_ready.stamp \
+	  "$(B0_BUILD)/fill_error.odb flow/eco_reset_ready.tcl $(ECO_SCRIPTS) $(RECIPES)" "$(B0_BUILD)/reset_ready.odb" \
+	  $(MAKE) --no-print-directory run-eco ECO_CHANGE=reset_ready ECO_IN=$(B0_BUILD)/fill_error.odb
+
+b0-final: b0-reset-ready
+	@$(STAGE) b0-final $(B0_BUILD)/final.stamp "$(B0_BUILD)/reset_ready.odb $(BUILD)/routed.sdc $(FINAL_SCRIPTS) $(RECIPES)" \
 	  "$(B0_BUILD)/final.odb $(B0_BUILD)/final.def $(B0_BUILD)/final.gds" $(MAKE) --no-print-directory run-b0-final
 
 # A change's spares are listed in reports/eco_spares.csv, which the first change starts afresh
@@ -222,7 +227,7 @@ run-eco:
 	grep -E "^ECO" $(B0_BUILD)/reports/eco_$(ECO_CHANGE).log
 
 run-b0-final:
-	cp $(B0_BUILD)/fill_error.odb $(B0_BUILD)/routed.odb
+	cp $(B0_BUILD)/reset_ready.odb $(B0_BUILD)/routed.odb
 	cp $(BUILD)/routed.sdc $(B0_BUILD)/routed.sdc
 	cp $(BUILD)/scan_chains_cts.txt $(B0_BUILD)/scan_chains_cts.txt
 	$(MAKE) --no-print-directory run-final BUILD=$(B0_BUILD)
@@ -231,7 +236,8 @@ run-b0-final:
 B0_RTL = $(sort $(wildcard $(B0_SOURCES)/rtl/*.sv))
 B0_RTL_FILES = $(filter %_pkg.sv,$(B0_RTL)) $(filter-out %_pkg.sv,$(B0_RTL))
 B0_SETTINGS = BUILD=$(B0_BUILD) RTL_FILES="$(B0_RTL_FILES)" DESIGN_JSON=$(B0_BUILD)/design.json
-B0_PATH_ENDS := u_rename.head\[0\]$$$$_DFF_P_/D u_apb.fill_error$$$$_DFF_P_/D
+B0_PATH_ENDS := u_rename.head\[0\]$$$$_DFF_P_/D u_apb.fill_error$$$$_DFF_P_/D u_rename.dec_ready$$$$_DFF_P_/D \
+  u_spill_fill.sf_cmd_ready$$$$_DFF_P_/D u_spill_fill.sf_rdata_ready$$$$_DFFE_PP_/D
 .PHONY: b0-synth b0-equivalence b0-checks b0-paths
 b0-synth: b0-sources
 	@$(MAKE) --no-print-directory synth $(B0_SETTINGS)
@@ -320,7 +326,7 @@ b0-checks: b0-final b0-sources
 
 b0-paths: b0-final
 	@$(MAKE) --no-print-directory paths BUILD=$(B0_BUILD) RWF_TO='$(B0_PATH_ENDS)' \
-	  RWF_THROUGH='eco_fill_beat_n eco_fill_error_next'
+	  RWF_THROUGH='eco_fill_beat_n eco_fill_error_next eco_ready_reset eco_dec_ready_a1 eco_dec_ready_a2'
 
 # Worst paths of a layout: ten for setup at SS, five for hold at FF, in function mode
 PATHS_DB ?= $(BUILD)/final.odb
@@ -575,6 +581,31 @@ b0-sources-bad:
 	@if $(MAKE) --no-print-directory run-b0-sources B0_BUILD=build/checks/b0_patch_bad \
 	  B0_PATCHES="$(B0_PATCHES) tests/cases/b0_patch_bad/03-stale.patch"; \
 	then echo "the check passed a bad input"; exit 1; else echo "the check failed on the bad input, as it must"; fi
+
+# Ready outputs at the clk reset, before and after change 3
+# The run test=reset_ready of change 3's testbench must pass on B0's sources and fail on B0's RTL
+# before that change, which the run takes at that RTL's reset timing (+reset_edges=2).
+B0_READY = $(abspath $(B0_BUILD))/checks/reset_ready
+B0_BEFORE_READY = $(B0_READY)/before/src
+.PHONY: b0-ready-test
+b0-ready-test: b0-sources
+	rm -rf $(B0_READY) && mkdir -p $(B0_READY)
+	@$(MAKE) --no-print-directory run-b0-sources B0_BUILD=$(B0_READY)/before B0_PATCHES="$(filter-out eco/03-%,$(B0_PATCHES))"
+	printf '%s\n' $(abspath $(addprefix $(B0_SOURCES)/,$(RTL_MODELS)) $(B0_RTL_FILES) $(B0_SOURCES)/tb/rwf_model_pkg.sv \
+	  $(B0_SOURCES)/tb/rwf_tb.sv) > $(B0_READY)/after.f
+	{ printf '%s\n' $(abspath $(addprefix $(B0_SOURCES)/,$(RTL_MODELS))); ls $(B0_BEFORE_READY)/rtl/*_pkg.sv; \
+	  ls $(B0_BEFORE_READY)/rtl/*.sv | grep -v _pkg.sv; \
+	  printf '%s\n' $(abspath $(B0_SOURCES)/tb/rwf_model_pkg.sv $(B0_SOURCES)/tb/rwf_tb.sv); } > $(B0_READY)/before.f
+	@echo "b0-ready-test: test=reset_ready on B0's RTL"
+	$(call run_sim,rwf_tb,$(B0_READY)/after.f,$(B0_READY)/after.log,+test=reset_ready)
+	@grep -E "^reached: .* offered at the first edge" $(B0_READY)/after.log
+	@grep -q "^BENCH PASS" $(B0_READY)/after.log || { echo "b0-ready-test: the run fails on B0's RTL"; exit 1; }
+	@echo "b0-ready-test: test=reset_ready on B0's RTL before change 3"
+	$(call run_sim,rwf_tb,$(B0_READY)/before.f,$(B0_READY)/before.log,+test=reset_ready +reset_edges=2)
+	@grep -q "^BENCH FAIL" $(B0_READY)/before.log || { echo "b0-ready-test: the run passes the RTL before change 3"; exit 1; }
+	@grep -m 1 "ready high at an edge at which the clk reset acts" $(B0_READY)/before.log \
+	  || { echo "b0-ready-test: the RTL before change 3 fails for another reason"; exit 1; }
+	@echo "b0-ready-test: test=reset_ready passes on B0's RTL and fails on the RTL before change 3"
 
 # 1 GHz grade
 # The grade is B0's function with the RTL changes of grade/ on top, laid out afresh at 1.000 ns in A0's

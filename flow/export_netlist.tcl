@@ -3,7 +3,14 @@
 # The scan outputs are taken off, as they are off the reference: they stay tied low in the RTL and
 # carry the chains here. The unused spare cells and lockup latches go too, since the RTL has no twin
 # for them, and each one's place in its chain is bridged from its input net to the readers of its output.
+# A spare flop whose D a metal-only change moved off its tie net is logic now, and stays.
 read_db $::env(RWF_IN)
+
+proc spare_flop_used { inst } {
+  set net [[$inst findITerm D] getNet]
+  expr { $net ne "NULL" && ![string match spare_*_low [$net getName]] }
+}
+
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if { [string match scan_out* [$bterm getName]] } {
@@ -11,7 +18,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 foreach inst [$block getInsts] {
-  if { [string match spare_*_flop_* [$inst getName]] } {
+  if { [string match spare_*_flop_* [$inst getName]] && ![spare_flop_used $inst] } {
     set input [[$inst findITerm SI] getNet]
     set output [[$inst findITerm QN] getNet]
     if { $output eq "NULL" } continue
@@ -50,6 +57,7 @@ foreach inst [$block getInsts] {
       if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } { set used 1 }
     }
   }
+  if { [string match spare_*_flop_* [$inst getName]] && [spare_flop_used $inst] } { set used 1 }
   if { !$used } {
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst

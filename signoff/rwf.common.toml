@@ -40,10 +40,11 @@ modes = ["func"]
 reason = "rst_n and preset_n are asynchronous board resets; each enters rwf_reset_sync in its own domain"
 
 # APB bridge: four-phase handshake, each direction through rwf_sync
+# The clk reset's crossing into pclk is listed by each stepping, since its source flop differs.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.acknowledge", "u_apb.stale", "u_clk_reset_sync.reset"]
-reason = "request, acknowledge and the clk reset cross the bridge through two-flop synchronizers"
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.stale"]
+reason = "request and acknowledge cross the bridge through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

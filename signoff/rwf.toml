@@ -17,3 +17,8 @@ what = "unread_input"
 names = ["sf_rdata_poison"]
 reason = "A0 does not read the fill poison flag; B0 wires it to the fill-error bit by a metal-only change"
 
+# The clk reset into pclk, from the synchronizer's output
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset_sync.reset"]
+reason = "the clk reset crosses into pclk through the bridge's two-flop synchronizer"

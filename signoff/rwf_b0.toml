@@ -25,3 +25,9 @@ max = 0
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 2.0
+
+# The clk reset into pclk, from the spare flop that delays it by one edge
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_62_flop_0"]
+reason = "the delayed clk reset crosses into pclk through the bridge's two-flop synchronizer; change 3 built that delay from the spare flop spare_62_flop_0"
