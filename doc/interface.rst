@@ -61,7 +61,8 @@ scan_in         in    16     scan chain inputs
 scan_out        out   16     chain outputs, constant in function after reset
 ==============  ====  =====  ================================================
 
-In function, tie ``scan_mode`` and ``scan_en`` low.
+In function, tie ``scan_mode`` and ``scan_en`` low. ``pclk`` may be stopped
+between APB transfers, or never started. The clk domain does not need it.
 
 Decode (west edge)
 ~~~~~~~~~~~~~~~~~~
@@ -90,6 +91,7 @@ both high. The decode side keeps these rules:
 - ``dec_op_valid`` is ``01`` or ``11``.
 - An operation marked both SAVE and RESTORE is not allowed.
 - Bits of a slot whose ``dec_op_valid`` bit is low are ignored.
+- An offered group may change or be withdrawn while ``dec_ready`` is low.
 
 Commit, flush and checkpoint release (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,6 +328,13 @@ into the global flip-flops. After its drain a register's value reads from the
 store. The drain is not visible at the ports, except that operand values stay
 correct across it and spill and fill wait for it.
 
+An entry committed at edge c (``cmt_valid`` sampled high) is written to its
+target (bank 0, bank 1 or the globals) at edge c + 3 when no older committed
+entry of the same target waits, and one cycle later for each older entry of
+that target that waits. Its entry is freed three edges after that write at
+the earliest. With no backlog, ``dec_ready`` rises again at edge c + 7 after a
+commit that frees the last entry it needs.
+
 Flush
 -----
 
@@ -374,9 +383,13 @@ writeback and operand load of one tag       the writeback is inside ``opd_*``
 Rules for the core
 ~~~~~~~~~~~~~~~~~~
 
-- Write back only tags that have been presented on ``opd_*``, once each.
+- Write back only tags that have been presented on ``opd_*``, from edge
+  ``a + L + 2`` on, once each.
 - Drop the writebacks of killed operations from the edge after the flush.
-- Commit only written entries, in allocation order.
+- Commit only written entries, in allocation order. Commits may pass a live
+  checkpoint. A flush may then not name that checkpoint.
+- Flush to or release a checkpoint only from the second edge after its group
+  is accepted.
 - Release a checkpoint as soon as no flush can name it.
 - Send a spill or fill command only after a full flush, before offering new
   groups.
@@ -399,11 +412,14 @@ eight beats leave in eight consecutive cycles.
 
 A fill waits until the drain is empty, then takes the eight beats in order on
 ``sf_rdata``, with valid and ready, and writes two registers per beat. With
-``sf_rdata_valid`` held high it takes a beat every cycle.
+``sf_rdata_valid`` held high it takes a beat every cycle. ``sf_rdata_ready``
+is high only while a fill takes its beats.
 
 ``sf_done`` pulses for one cycle once the last beat has been taken (spill) or
 written (fill). ``dec_ready`` is low from the edge at which the command is
-accepted until the cycle after ``sf_done``.
+accepted until the cycle after ``sf_done``. A full flush does not stop a
+running command, and ``dec_ready`` stays low until the cycle after
+``sf_done``.
 
 In A0 ``sf_rdata_poison`` is not read. In B0 a fill beat that is taken
 (``sf_rdata_valid`` and ``sf_rdata_ready`` high at one edge) with
@@ -423,9 +439,12 @@ Offset   Name        Type  Fields
 0x004    STATUS      W1C   bit 0 ``RB_ERROR``; bit 1 ``FILL_ERROR`` (B0;
                            reads 0 in A0)
 0x008    ERROR_TAG   RO    bits 6..0: tag of the latest erroneous writeback
-0x00C    STATE       RO    bits 2..0 window pointer of the rename stage;
-                           bits 11..8 live checkpoints; bits 21..16 free
-                           rename-buffer entries
+0x00C    STATE       RO    bits 2..0 window pointer of the rename stage,
+                           which for one cycle can show the pointer after
+                           the first part of a split group or of a group
+                           killed at its acceptance edge; bits 11..8 live
+                           checkpoints; bits 21..16 free rename-buffer
+                           entries
 =======  ==========  ====  ===================================================
 
 Unlisted bits read 0. A write of 1 to a W1C bit clears it. When a new error
@@ -519,7 +538,10 @@ first cycles after preset_n ends          A transfer started in the first
                                           cycle after ``preset_n`` rises waits
                                           (``apb_pready`` low) until the
                                           internal reset ends, then completes
-                                          normally
+                                          normally. If pclk then still sees
+                                          the clk domain in reset, the
+                                          transfer ends with ``apb_pslverr``
+                                          high
 ========================================  ====================================
 
 A transfer in flight in the clk domain when either reset asserts never
@@ -528,8 +550,8 @@ side acts on a request only after it has seen the request low since its own
 reset. A clk reset of four clk cycles is shorter than one pclk period, so
 pclk can miss it. The clk side therefore refuses every request for 14 clk
 cycles after its reset ends and flags the refusal back to pclk, so a transfer
-that overlaps such a short reset ends with ``apb_pslverr`` high and no
-effect. The 14 cycles follow from the 900 MHz and 200 MHz clocks: they cover
+that the clk side has not answered before such a short reset ends with
+``apb_pslverr`` high and no effect. The 14 cycles follow from the 900 MHz and 200 MHz clocks: they cover
 the three pclk edges during which pclk still treats the clk domain as in
 reset.
 
@@ -570,8 +592,8 @@ These points are fixed:
 - A transfer that is pending when the internal clk reset begins, or whose
   setup phase lies within three ``pclk`` cycles after it begins, ends with
   ``apb_pslverr`` high if it is still pending four ``pclk`` cycles after the
-  reset begins. A read that the clk side answered before the reset may end
-  normally. When pclk misses a reset of four clk cycles, a transfer set up
+  reset begins. A transfer that the clk side answered before the reset may
+  end normally. When pclk misses a reset of four clk cycles, a transfer set up
   more than three ``pclk`` cycles after it began may end normally.
 
 Scan

@@ -389,9 +389,11 @@ Spare gates and spare scan flops take about 2 % of the cell area, in clusters
 on a grid no coarser than 24 um. On a square grid of pitch p the farthest
 point lies p / sqrt(2) from a cluster, 17.0 um at 24 um. The store block (two
 8.36 um columns and the channel) keeps clusters out, so clusters stand on both
-of its sides. A point in the middle of the channel lies about 15.5 um east or
-west of the nearest cluster column, so the vertical pitch v of those clusters
-must satisfy sqrt(15.5^2 + (v/2)^2) <= 20 um, that is v <= 25 um. The store
+of its sides, 3 um off the macros. A point in the middle of the channel lies
+(8.36 + 14 + 8.36) / 2 + 3 = 18.36 um east or west of the nearest cluster
+column, so the vertical pitch v of those clusters must satisfy
+sqrt(18.36^2 + (v/2)^2) <= 20 um, that is v <= 15.9 um. The flow uses 0.9 of
+that bound, 14.3 um. The store
 reaches to within a grid pitch of the south and north core edges, so these
 columns run on to the core edge, and the ends of the channel are reached as
 well as its middle. Each cluster has one or two spare flops on an ungated clk
