@@ -16,3 +16,9 @@ gds = "$build/final.gds"
 start = "build/rwf/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the core's floorplan takes either grade, so the ports, every pin's shape, layer and place, the pin order on each edge and the die and core stay as in A0; cells, macros and wires are the grade's own"
+
+# The clk reset into pclk, from the flop that delays it by one edge
+[[crossing]]
+scheme = "synchroniser"
+from = ["reset"]
+reason = "the delayed clk reset crosses into pclk through the bridge's two-flop synchronizer"

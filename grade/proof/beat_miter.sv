@@ -3,6 +3,7 @@
 module beat_miter (
     input  logic         clk,
     input  logic         reset,
+    input  logic         ready_reset,
     input  logic         test_enable,
     input  logic         sf_cmd_valid,
     input  logic         sf_cmd_fill,
@@ -41,7 +42,7 @@ module beat_miter (
         .store_write_address(prior_store_write_address),
         .store_write_data   (prior_store_write_data),
         .fill_poisoned      (prior_fill_poisoned),
-        .clk, .reset, .sf_cmd_valid, .sf_cmd_fill, .sf_cmd_window, .sf_wdata_ready, .sf_rdata_valid,
+        .clk, .reset, .ready_reset, .sf_cmd_valid, .sf_cmd_fill, .sf_cmd_window, .sf_wdata_ready, .sf_rdata_valid,
         .sf_rdata, .sf_rdata_poison, .drain_empty, .store_read_data
     );
 

@@ -3,6 +3,7 @@
 module spill_miter (
     input  logic         clk,
     input  logic         reset,
+    input  logic         ready_reset,
     input  logic         test_enable,
     input  logic         sf_cmd_valid,
     input  logic         sf_cmd_fill,
