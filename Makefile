@@ -88,6 +88,7 @@ signoff: final macro-views b0-final b0-synth g1-final
 	$(MAKE) --no-print-directory macro-views BUILD=$(B0_BUILD) || status=1; \
 	signoff run signoff/rwf_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(B0_BUILD)/signoff.log 2>&1 & job=$$!; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
+	$(MAKE) --no-print-directory b0-ready-test || status=1; \
 	wait $$job || status=1; tail -n 3 $(B0_BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory b0-paths || status=1; \
 	run "B0 equivalence, layer XOR and the views of both"; \

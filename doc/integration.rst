@@ -79,7 +79,7 @@ Steppings
 ---------
 
 Two steppings of the block are delivered, and a faster grade. A0 is the
-taped-out layout, and B0 is made from it by two metal-only changes, so both
+taped-out layout, and B0 is made from it by three metal-only changes, so both
 have the same outline, pins, cells, clock tree and device layers. The 1 GHz
 grade has B0's function, laid out afresh and closed at 1.000 ns on ``clk``,
 in A0's outline with A0's pins in the same places and order and the same M9
@@ -97,6 +97,9 @@ Item                                  A0                          B0            
 group whose slot 1 reads the          split, slot 1 renames one   renamed at once, no split   as B0
 destination of a SAVE or              cycle later, ``dec_ready``
 RESTORE in slot 0                     low for one cycle
+internal clk reset after ``rst_n``    2 edges, ready outputs      3 edges, ready outputs      as B0
+is sampled low                        still high at its first     low from one edge before
+                                      edge (interface, Resets)    it
 views                                 ``build/rwf/handoff``       ``build/b0/handoff``        ``build/g1/handoff``
 ====================================  ==========================  ==========================  ==========================
 
@@ -238,10 +241,10 @@ versions and which step each runs are listed in ``tools/README.rst``.
 on A0 and on B0's patched sources, the lock, design and bench checks of the grade, A0's flow
 through global placement with its equivalence proof, early sign-off and floorplan check, the same
 flow and checks for the grade, the bad inputs of the floorplan, view, patch, release-layout,
-module-proof and idle-power checks, and ``make mutant-22-bench``, and ends with a count of passed
-and failed steps.
+module-proof and idle-power checks, ``make b0-ready-test`` and ``make mutant-22-bench``, and
+ends with a count of passed and failed steps.
 
-``make signoff`` builds A0 to GDS, makes B0 from it by the two metal-only changes and builds the
+``make signoff`` builds A0 to GDS, makes B0 from it by the three metal-only changes and builds the
 grade from B0's sources with the patches in ``grade/``. It runs ``signoff`` on
 ``signoff/rwf.toml``, ``signoff/rwf_b0.toml`` and ``signoff/rwf_1ghz.toml``, each beside that
 layout's own checks, reports the worst paths of each, proves B0's routed netlist equal to its RTL
@@ -270,7 +273,10 @@ Target                             Result
 ``checks-bad``                     each own check on its bad input in ``tests/cases``
 ``b0-sources``, ``b0-synth``,      B0's sources (``eco/*.patch`` on a copy of ``rtl/``, ``tb/`` and
 ``b0-cross-window``,               ``models/``), its synthesis, and each metal-only change as a
-``b0-fill-error``, ``b0-final``    script on a copy of A0's layout
+``b0-fill-error``,                 script on a copy of A0's layout
+``b0-reset-ready``, ``b0-final``
+``b0-ready-test``                  ``test=reset_ready`` on B0's RTL (must pass) and on B0's RTL
+                                   before change 3 at that RTL's reset timing (must fail)
 ``b0-paths``, ``b0-checks``,       B0's worst paths, own checks and views
 ``b0-views``
 ``b0-equivalence``                 B0's routed netlist proved equal to its RTL in two steps, with

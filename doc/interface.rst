@@ -463,10 +463,10 @@ follows:
 ==========  ==================================  ====================================
 Reset       ``FILL_ERROR``                      First read of ``STATUS`` after it
 ==========  ==================================  ====================================
-rst_n       cleared. A poisoned beat taken at   ends with ``apb_pslverr`` high and
-            the edge at which the internal      ``apb_prdata`` zero while pclk
-            reset begins is discarded and       still sees the clk domain in reset
-            sets nothing.                       (see Resets). The first read after
+rst_n       cleared. No fill beat is taken at   ends with ``apb_pslverr`` high and
+            an edge at which the internal       ``apb_prdata`` zero while pclk
+            reset acts.                         still sees the clk domain in reset
+                                                (see Resets). The first read after
                                                 that returns ``FILL_ERROR`` 0
                                                 unless a poisoned beat has been
                                                 taken since.
@@ -491,11 +491,31 @@ Resets
 
 Each reset is active low, is synchronized inside the block by two flip-flops
 in its own domain, and must be held low for at least four cycles of its
-clock. The internal reset starts two edges after the input is sampled low
-and ends two edges after it is sampled high. Every output comes from a flop,
-so the outputs follow the internal reset one edge later. At the edge at which
-``sf_rdata_ready`` is still high but the internal reset has begun, a fill beat
-taken by the data cache is discarded.
+clock. The internal reset resets the control state of its domain at every
+edge from its start to its end. The internal pclk reset starts two edges
+after ``preset_n`` is sampled low and ends two edges after it is sampled high.
+The internal clk reset does the same in A0. In B0 and the grade one more flop
+follows the synchronizer, so the internal clk reset starts three edges after
+``rst_n`` is sampled low and ends three edges after it is sampled high. Every
+output comes from a flop and follows the internal reset one edge later,
+except the ready outputs of the clk domain:
+
+==========  ==================================================================
+Stepping    ``dec_ready``, ``sf_cmd_ready`` and ``sf_rdata_ready``
+==========  ==================================================================
+A0          fall at the edge at which the internal clk reset starts, so they
+            are still high at that edge, and a group, a command or a fill
+            beat taken there is discarded. This breaks the rule that no port
+            accepts a transfer while the logic behind it is in reset.
+B0, grade   fall one edge before the internal clk reset starts, so they are
+            low at every edge at which it acts
+==========  ==================================================================
+
+Against the end of the internal clk reset, the ready outputs rise again at the
+same edge in every stepping. ``sf_wdata_valid`` and ``apb_pready`` follow their internal
+reset one edge later, like the other outputs. A spill beat or an APB
+transfer that ends at the edge at which that reset starts has already been
+sent or answered, so nothing is discarded.
 
 ========================================  ====================================
 Event                                     Outcome

@@ -223,8 +223,8 @@ of a beat have the same store address. While the engine owns the store,
 ``dec_ready`` is low. The poison flag of a fill beat is not read in A0. In B0
 the engine sends ``fill_take && sf_rdata_poison`` (``fill_poisoned``) to the
 register block, where it sets the sticky fill-error bit. The set is taken
-from the clk-domain beat, so a beat discarded at the start of a clk reset
-sets nothing.
+from the clk-domain beat, and B0 takes no beat at an edge at which the clk
+reset acts.
 
 APB and registers
 ~~~~~~~~~~~~~~~~~
@@ -258,7 +258,10 @@ other through a lockup latch. Capture is timed by ``func``.
 Each reset enters through a two-flop synchronizer in its own domain and must
 be held for at least four cycles of its clock. Control state resets
 synchronously from the synchronizer output, because the kit's scan flops have
-no asynchronous reset. Datapath state (checkpoint copies, rename-buffer data,
+no asynchronous reset. In B0 and the grade one flop delays the clk control
+reset by an edge, and the ready flops of the clk ports clear from the
+synchronizer output as well, so each ready is low at every edge at which the
+logic behind it is reset. Datapath state (checkpoint copies, rename-buffer data,
 map tags, globals) is not reset. The synchronized reset is ORed into every
 clock-gate enable, so gated flops see edges during reset. The clk reset is
 also synchronized into pclk for the APB bridge.
@@ -420,8 +423,8 @@ steppings and keeps 35.6 ps, and its group compare 47.9 ps.
 B0 stepping
 -----------
 
-A0 tapes out as closed. B0 is made by two metal-only changes on the A0 routed
-database, each proved equivalent to the B0 RTL and signed off to the same
+A0 tapes out as closed. B0 is made by three metal-only changes on the A0 routed
+database, proved equivalent to the B0 RTL and signed off to the same
 targets.
 
 1. The cross-window match in the dependence check, so that a group in which
@@ -430,24 +433,36 @@ targets.
 2. A sticky fill-error bit, set by the cache's poison flag on a fill, readable
    and write-one-to-clear over APB (``STATUS`` bit 1). A0 holds its flop, clear
    and read path, so the change adds only the set.
+3. Ready outputs ahead of the clk reset. A0 clears ``dec_ready``,
+   ``sf_cmd_ready`` and ``sf_rdata_ready`` with the rest of the clk control
+   state, so each is still high at the first edge at which the logic behind
+   it is reset. A spare flop delays the control reset by one edge and takes
+   over its tree, and four spare AND2 gates clear the three ready flops from
+   the synchronizer's output.
 
 Every placed cell and the device layers are frozen. Spare flops already sit
 on clock leaves and in the scan chains.
 
-The function side of B0 is kept as two patches on the frozen A0 sources in
+The function side of B0 is kept as three patches on the frozen A0 sources in
 ``eco/`` (``eco/README.rst`` lists them), each changing the RTL, the
 testbench and its reference model together. ``make b0-sources`` applies
 them to a fresh copy under ``build/b0/src`` and writes ``build/b0/design.json``
 for ``signoff/rwf_b0.toml``. B0's testbench adds the runs
 ``test=cross_window`` and ``test=fill_error``, and its workload reads SAVE and
 RESTORE destinations in the same group and reports the number of split
-groups, which must be 0.
+groups, which must be 0. Its model resets the clk domain three edges after
+``rst_n`` is sampled low, fails a ready output that is high at an edge at
+which that reset acts, and ``test=reset_clk`` and the run ``test=reset_ready``
+offer a group, a command and fill beats at each edge around the start of a
+reset.
 
-Neither change needs a new flop. Both read only nets that keep their names in
-the A0 netlist: the ports ``dec_op_valid``, ``dec_save``, ``dec_restore``,
+The first two changes need no new flop, and the third takes the spare flop
+next to the clk reset synchronizer. They read only nets that keep their names
+in the A0 netlist: the ports ``dec_op_valid``, ``dec_save``, ``dec_restore``,
 ``sf_rdata_valid`` and ``sf_rdata_poison``, the flops ``u_rename.head[0]``,
-``u_spill_fill.sf_rdata_ready`` and ``u_apb.fill_error``, and the kept net
-``u_apb.fill_error_clear``.
+``u_spill_fill.sf_rdata_ready``, ``u_apb.fill_error`` and
+``u_clk_reset_sync.reset``, the next states of the three ready flops, and the
+kept net ``u_apb.fill_error_clear``.
 
 1 GHz grade
 -----------

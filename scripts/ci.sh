@@ -75,6 +75,7 @@ step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad
 step views_bad_input make views-check-bad
 step b0_patch_bad_input make b0-sources-bad
+step b0_ready_test make b0-ready-test
 step mutant_22 make mutant-22-bench
 step release_layouts_bad_input make release-layouts-bad
 step g1_proof_bad_input make g1-proof-bad
