@@ -44,7 +44,37 @@ lassign [eco_centre $delay_flop] x y
 set reset_net [eco_use_spare INVx2_ASAP7_75t_L $x $y eco_ready_reset [list A $sync_net] $change]
 eco_connect [eco_pin $delay_flop D] $reset_net
 set delayed_net [[eco_pin $delay_flop QN] getNet]
+set chain_pins [$delayed_net getITerms]
 foreach iterm $tree_pins { eco_connect $iterm $delayed_net }
+
+# Keep the scan chains in their order
+# A chain passes from the synchronizer to its next flop through the reset tree's buffers, so the
+# tree's move took that scan input to the spare flop. Each scan input on the tree goes back to
+# the synchronizer, through the spare inverter where the tree inverts.
+set queue [list [list $delayed_net 0]]
+set scan_pins {}
+while { [llength $queue] > 0 } {
+  lassign [lindex $queue 0] net inversions
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [lsearch -exact $chain_pins $iterm] >= 0 } continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$iterm getMTerm] getName] eq "SI" } {
+      lappend scan_pins [list $iterm $inversions]
+    } elseif { [regexp {^(BUF|HB)} $master] } {
+      lappend queue [list [[eco_pin $inst Y] getNet] $inversions]
+    } elseif { [regexp {^(INV|CKINV)} $master] } {
+      lappend queue [list [[eco_pin $inst Y] getNet] [expr { $inversions + 1 }]]
+    }
+  }
+}
+foreach entry $scan_pins {
+  lassign $entry iterm inversions
+  set source [expr { $inversions % 2 ? $reset_net : $sync_net }]
+  puts "ECO $change: [[$iterm getInst] getName] SI moves from [[$iterm getNet] getName] back to [$source getName]"
+  eco_connect $iterm $source
+}
 lappend ::eco_used [$delay_flop getName]
 puts [format "ECO %s: %s (%s) at (%.2f, %.2f) um delays the clk reset onto %s, %d tree pins moved" \
   $change [$delay_flop getName] [[$delay_flop getMaster] getName] $x $y [$delayed_net getName] [llength $tree_pins]]
