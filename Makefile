@@ -672,9 +672,9 @@ g1-views-check: g1-views
 	@$(MAKE) --no-print-directory views-check $(G1_SETTINGS)
 
 # The layouts as released
-# A build of either stepping must give release 1.0.1's final DEF byte for byte, and a build of the
-# grade that of its latest release.
-RELEASE_CHECKSUMS ?= runs/release-1.0.1.sha256 runs/release-grade.sha256
+# A build of either stepping must give release 1.3's final DEF byte for byte (A0's is that of
+# release 1.0.1), and a build of the grade that of its latest release.
+RELEASE_CHECKSUMS ?= runs/release-1.3.sha256 runs/release-grade.sha256
 .PHONY: release-layouts release-layouts-bad
 release-layouts:
 	@echo "release-layouts: the final DEF of A0, B0 and the grade against $(RELEASE_CHECKSUMS)"
