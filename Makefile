@@ -313,14 +313,31 @@ mutant-22-proof: mutant-22-sources synth
 b0-equivalence-direct: b0-final b0-synth
 	@$(MAKE) --no-print-directory equivalence $(B0_SETTINGS) EQUIVALENCE_ODB=$(B0_BUILD)/final.odb
 
-# The bad netlist feeds the fill-error set gate from the poison flag in place of the fill beat
+# One bad netlist feeds the fill-error set gate from the poison flag in place of the fill beat, the
+# other clears sf_cmd_ready from the inverted synchronized reset at change 3's gate. Each must end
+# with a difference; both run even when the first does not.
 B0_BAD_NET = $(abspath $(B0_BUILD))/equivalence_net_bad.v
-b0-equivalence-bad: b0-equivalence-inputs
+B0_BAD_READY_NET = $(abspath $(B0_BUILD))/equivalence_net_bad_ready.v
+.PHONY: b0-equivalence-bad-set b0-equivalence-bad-ready
+b0-equivalence-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory b0-equivalence-bad-set || status=1; \
+	$(MAKE) --no-print-directory b0-equivalence-bad-ready || status=1; \
+	exit $$status
+
+b0-equivalence-bad-set: b0-equivalence-inputs
 	@echo "b0-equivalence on B0's routed netlist with one input of the fill-error set gate moved: the proof must fail"
 	sed -f tests/cases/b0_equivalence_bad/set_input.sed $(B0_ROUTED_NET) > $(B0_BAD_NET)
 	@changed=$$(diff $(B0_ROUTED_NET) $(B0_BAD_NET) | grep -c '^>'); \
 	  if [ "$$changed" != 1 ]; then echo "b0-equivalence-bad: $$changed lines changed, expected 1"; exit 1; fi
 	$(call run_netlist_difference,$(B0_ECO_EQUIVALENCE)/bad,$(B0_SYNTH_NET),$(B0_BAD_NET))
+
+b0-equivalence-bad-ready: b0-equivalence-inputs
+	@echo "b0-equivalence on B0's routed netlist with sf_cmd_ready cleared from the inverted reset: the proof must fail"
+	sed -f tests/cases/b0_equivalence_bad/ready_input.sed $(B0_ROUTED_NET) > $(B0_BAD_READY_NET)
+	@changed=$$(diff $(B0_ROUTED_NET) $(B0_BAD_READY_NET) | grep -c '^>'); \
+	  if [ "$$changed" != 1 ]; then echo "b0-equivalence-bad: $$changed lines changed, expected 1"; exit 1; fi
+	$(call run_netlist_difference,$(B0_ECO_EQUIVALENCE)/bad_ready,$(B0_SYNTH_NET),$(B0_BAD_READY_NET))
 
 b0-checks: b0-final b0-sources
 	@$(MAKE) --no-print-directory checks $(B0_SETTINGS) SPARE_USED="--used $(B0_BUILD)/reports/eco_spares.csv"

@@ -280,8 +280,10 @@ Target                             Result
 ``b0-paths``, ``b0-checks``,       B0's worst paths, own checks and views
 ``b0-views``
 ``b0-equivalence``                 B0's routed netlist proved equal to its RTL in two steps, with
-                                   ``b0-equivalence-bad`` (must fail) and ``b0-equivalence-direct``
-                                   (the direct job, which ends without an answer)
+                                   ``b0-equivalence-bad`` (two faulty netlists, each of which must
+                                   end with a difference; the first ends without an answer since
+                                   change 3) and ``b0-equivalence-direct`` (the direct job, which
+                                   ends without an answer)
 ``layer-xor``, ``gds-compare``     B0's frozen layers against A0's, and two builds of one GDS
                                    compared record by record (``GDS_SECOND=FILE``)
 ``mutant-22``                      ``test=checkpoints`` and the equivalence job on mutant 22 of
