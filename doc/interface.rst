@@ -218,7 +218,7 @@ were accepted, and a presented cycle never holds operations of two groups.
 
 ``dec_ready`` is a register output. It is low:
 
-- while the clk domain is in reset
+- while the clk domain is in reset (Resets gives the edges)
 - from the cycle after a full flush until the committed entries have drained
 - while the spill and fill engine holds the store
 - in the cycle after a group that is split has been accepted
@@ -401,7 +401,7 @@ Spill and fill
 
 The engine accepts a command when ``sf_cmd_valid`` and ``sf_cmd_ready`` are
 high at one edge. ``sf_cmd_ready`` is high when the engine is idle and the
-clk domain is out of reset. A command moves the 16 registers named 16 to 31
+clk domain is out of reset (Resets gives the edges at which it falls and rises). A command moves the 16 registers named 16 to 31
 in window ``sf_cmd_window`` (its locals and ins). Beat k (0 to 7) carries name
 ``16 + 2k`` in bits 63..0 and name ``17 + 2k`` in bits 127..64.
 

@@ -39,3 +39,4 @@ release-1.2,"69ced1b, A0's RTL, B0's patches (eco/), the grade's patches (grade/
 g1-power-4,"grade/01 to 04, flow of acb4b3d (s14, s15) and e616cb7 (s16) with hold margins changed (not committed), runs s14 to s16","routed layouts: s14 hold margins 5 ps (11.274 mW, setup +4.0 ps under the 5 ps guard), s15 hold margins 2 ps (11.592 mW, recovery taken back), s16 s14 with setup aimed at 5 ps in the last routed repair (11.301 mW; full sign-off: every check but goals, frozen passed on its own run); goal 11.2 not met",0 (worst +4.0 s14; +12.2 s15; +6.1 s16; routed report; +10.9 s16 sign-off),0,+10.5 s14; +6.9 s15; +10.6 s16 (FF routed report; +10.4 s16 sign-off),not judged,0 drc (s16 sign-off),21459,43102,not read,0.38 (s14 and s16); 3.28 (s15),g1-power-4.rst
 b0-reset-ready-1,B0 with eco/03 (flow of e67415c),"change 3 on B0's routed database (spare flop, inverter, four AND2); b0-equivalence both steps; b0-ready-test; sign-off --record: SIGNOFF PASS (29 passed)",0 (worst +12.2 sign-off),0,+14.4 (FF sign-off),not judged (metal-only),0 drc (sign-off); router 0 violations,21459,42232,49869 (A0's),0.37,b0-reset-ready-1.rst
 g1-reset-ready-1,grade/01 to 04 rebased on B0 with eco/03 (flow of e67415c),new layout from synthesis with release 1.2's flow; sign-off --record: SIGNOFF OPEN on goals alone (28 passed; 11.423 mW against 11.2),0 (worst +10.5 routed report; +14.8 sign-off),0,+14.9 (FF routed report; +14.5 sign-off),not judged,0 drc (sign-off),21459,42656,54140,0.47,g1-reset-ready-1.rst
+release-1.3,"804579b, A0's RTL, B0's patches eco/01 to 03, the grade's patches (grade/01 to 04)",make signoff from an empty build folder (every step ran; grade SIGNOFF OPEN on goals) and --release on A0 (29 checks) B0 (30) and the grade (SIGNOFF FAIL on goals alone; 29 passed); bad inputs: all failed as they must but b0-equivalence-bad's set-gate netlist (INCONCLUSIVE),0 (worst +12.7 A0; +12.2 B0; +14.8 grade),0,+13.8 A0; +14.4 B0; +14.5 grade (FF sign-off),"not judged (layouts equal to release 1.0.1, b0-reset-ready-1 and g1-reset-ready-1)",0 drc on each,21459,42510 (A0); 42232 (B0); 42656 (grade),49869 (A0 and B0); 54140 (grade),0.37 (A0 and B0); 0.47 (grade),release-1.3.rst
