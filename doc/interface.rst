@@ -491,8 +491,8 @@ Resets
 
 Each reset is active low, is synchronized inside the block by two flip-flops
 in its own domain, and must be held low for at least four cycles of its
-clock. The internal reset resets the control state of its domain at every
-edge from its start to its end. The internal pclk reset starts two edges
+clock. The internal reset resets the control state of its domain at each
+edge from its start until its end. The internal pclk reset starts two edges
 after ``preset_n`` is sampled low and ends two edges after it is sampled high.
 The internal clk reset does the same in A0. In B0 and the grade one more flop
 follows the synchronizer, so the internal clk reset starts three edges after
