@@ -1,5 +1,5 @@
 Release 1.3: B0 and the 1 GHz grade with their ready outputs ahead of the clk reset
-==================================================================================
+===================================================================================
 
 This run is the run of record of release 1.3. In a clone of commit 804579b, with ``build/`` a link
 to an empty cache folder, ``make signoff THREADS=8`` built A0 from synthesis to GDS, B0 from it by
@@ -166,7 +166,10 @@ job gave the same verdict in 28 s. The target gained a second faulty netlist aft
 (``tests/cases/b0_equivalence_bad/ready_input.sed``: change 3's AND2 on ``sf_cmd_ready`` fed from
 the inverted reset), run on the build of b0-reset-ready-1, whose B0 layout is this one: it ended
 ``NOT-EQUIVALENT (exit 1)`` in 10 s, and the first part again ``INCONCLUSIVE``. The first part is
-kept as a listed miss.
+kept as a listed miss. A trial outside make ran the first part's netlists in the job's mode
+``twoway`` from both resets held for 8 cycles, in place of ``settled``: it ended
+``NOT-EQUIVALENT (exit 1)`` after 16 minutes, with the poison flag's spare buffer as its suspect.
+The project's job was not changed, and the good proof was not run in that mode.
 
 Not checked
 -----------
