@@ -56,8 +56,8 @@ Proofs and tests
 ----------------
 
 ``make b0-equivalence`` proves B0's routed netlist equal to B0's synthesized netlist (42,232
-cells) and that netlist equal to B0's RTL; both steps ended ``EQUIVALENT (exit 0)``. The first
-attempt failed (``NOT-EQUIVALENT``, 28,003 registers without partner), because the netlist export
+cells) and that netlist equal to B0's RTL; both steps were proved (exit 0). The first attempt
+found a difference with almost no register paired (``tools/log_excerpts.rst``), because the netlist export
 bridged every spare flop out of its chain, the used one too, which left the reset tree on a scan
 net. ``flow/export_netlist.tcl`` now keeps a spare flop whose D a change moved off its tie net.
 

@@ -23,7 +23,7 @@ Both were written again on the new base with the same changed lines, and 03 conn
 engine's new test enable beside the new ``ready_reset`` input. The spill and beat miters of
 ``make g1-proof`` drive ``ready_reset`` free and equal into both copies. All five proofs
 passed (spill, operand, beat, apb, quiet), and ``make g1-equivalence`` proved the routed netlist
-equal to the grade's RTL (``EQUIVALENT (exit 0)``).
+equal to the grade's RTL (exit 0).
 
 Layout
 ------

@@ -125,11 +125,11 @@ SLVT share was 0.37 % (A0, B0) and 0.47 % (grade).
 Equivalence, proofs, views, tests and layouts::
 
     b0-ready-test: test=reset_ready passes on B0's RTL and fails on the RTL before change 3
-    b0-equivalence: both steps proved                              (EQUIVALENT, exit 0, each step)
+    b0-equivalence: both steps proved                              (exit 0, each step)
     layer-xor: PASS 14 frozen layers and the empty cells equal (53 s)
     views-check: PASS                                              (A0, B0, then the grade)
     g1-proof: finished at 04:06:58, every proof passed             (spill, operand, beat, apb, quiet)
-    g1-equivalence: EQUIVALENT (exit 0)                            (the grade's routed netlist against its RTL)
+    g1-equivalence: proved, exit 0                                 (the grade's routed netlist against its RTL)
     release-layouts: build/rwf/final.def: OK, build/b0/final.def: OK, build/g1/final.def: OK
 
 Bad inputs
@@ -143,7 +143,7 @@ Target                         Parts
 =============================  ===================================================================
 ``make checks-bad``            scan-shift, xcheck, slvt, spares, idle-power, idle-power-unread
 ``make b0-equivalence-bad``    B0's routed netlist with one input of the fill-error set gate
-                               moved: **INCONCLUSIVE (exit 2)**, not a difference
+                               moved: **no answer (exit 2)**, not a difference
 ``make check-floorplan-bad``   ``tests/cases/floorplan_bad`` (15 failures)
 ``make views-check-bad``       a source SDC, a fast view with slow delays, a model that disagrees
                                with flat timing, a fast model whose hold disagrees
@@ -158,21 +158,21 @@ Target                         Parts
 
 The first part of ``make b0-equivalence-bad`` ended::
 
-    [info] [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
     the proof ended with exit 2 instead of a difference
 
-It ended with ``NOT-EQUIVALENT`` at ``apb_prdata[1]`` on release 1.2's B0. A second run of the same
-job gave the same verdict in 28 s. The target gained a second faulty netlist after this run
-(``tests/cases/b0_equivalence_bad/ready_input.sed``: change 3's AND2 on ``sf_cmd_ready`` fed from
-the inverted reset), run on the build of b0-reset-ready-1, whose B0 layout is this one: it ended
-``NOT-EQUIVALENT (exit 1)`` in 10 s, and the first part again ``INCONCLUSIVE``. The first part is
-kept as a listed miss. A trial outside make ran the first part's netlists in the job's mode
-``twoway`` from both resets held for 8 cycles, in place of ``settled``: it ended
-``NOT-EQUIVALENT (exit 1)`` after 16 minutes, with the poison flag's spare buffer as its suspect.
-The project's job was not changed, and the good proof was not run in that mode.
+The proof found no relation between the registers, where on release 1.2's B0 it ended with a
+difference at ``apb_prdata[1]`` (the proof's own lines are in ``tools/log_excerpts.rst``). A
+second run of the same job gave the same answer in 28 s. The target gained a second faulty
+netlist after this run (``tests/cases/b0_equivalence_bad/ready_input.sed``: change 3's AND2 on
+``sf_cmd_ready`` fed from the inverted reset), run on the build of b0-reset-ready-1, whose B0
+layout is this one: it ended with a difference (exit 1) in 10 s, and the first part again
+without an answer. The first part is kept as a listed miss. A trial outside make ran the first
+part's netlists from both resets held for 8 cycles, in place of the job's comparison after a few
+free cycles: it ended with a difference after 16 minutes, with the poison flag's spare buffer as
+its suspect. The project's job was not changed, and the good proof was not run that way.
 
 Not checked
 -----------
 
-``make b0-equivalence-direct`` was not run; it ends INCONCLUSIVE, as the README lists. The
+``make b0-equivalence-direct`` was not run; it ends without an answer, as the README lists. The
 store macros' timing and power are estimates, as in every release.
